@@ -37,8 +37,7 @@ First review
        (hazard 2). A dropped cell writes no pointer.
      - slice ``+test=order`` (h+1 then h, h+1 to h+31 then h, an arrival
        directly followed by a skip of one flow); ``rsq_pipeline`` model
-     - fixed; bench in CI; model passes, but still holds the earlier skip rule
-       (see M1)
+     - fixed; bench in CI; model passes with the current skip rule
    * - R2
      - A two-cell slice FIFO covers a credit loop of five or more cycles, 0.8
        of the rate at best.
@@ -221,9 +220,10 @@ Protocol models
        meets another flow's pending skip waits in its own register until
        that skip issues.
      - slice ``+test=timeout,aging`` (two losses within one window of a
-       full-rate flow at TIMEOUT 3800, which failed on the earlier rule)
-     - fixed; bench in CI; both models still hold the earlier rule and have
-       not been run with the fix
+       full-rate flow at TIMEOUT 3800, which failed on the earlier rule, and
+       ``follow_on_behind_pending``, which fails without the waiting
+       register); ``rsq_messages`` and ``rsq_pipeline_follow_on`` models
+     - fixed; bench in CI; both models pass with the current rule
    * - M2
      - A flow's head is lost and the cells behind it are dropped for want of a
        slot. No age starts until the first beyond-window drop, W numbers

@@ -942,8 +942,8 @@ module rsq_slice_tb;
     csr_write(W_TIMEOUT, TIMEOUT_RESET);
   endtask
 
-  // Eight flows lose their head and the fifth cell after it, so their first skips come together. A
-  // follow-on skip that meets another flow's pending skip must wait for it and not for the next round.
+  // Eight flows lose their head and the fifth cell after it, so their first skips come together, and
+  // each flow's second gap must go within a few cell times of its first.
   task automatic follow_on_skips(int first_flow);
     int ids [8][21];
     int head [8];
@@ -972,12 +972,88 @@ module rsq_slice_tb;
     csr_write(W_TIMEOUT, TIMEOUT_RESET);
   endtask
 
+  // Flow A runs at full rate with cells 0 and 10 lost, and flow A + 1 lost its head two cycles
+  // earlier, so the scanner finds both expired on consecutive visits. A's own cells keep the input
+  // FIFO busy, so A + 1's skip is still waiting behind them when A's follow-on skip is posted. The
+  // follow-on must wait for it in its own register. Dropped, it would wait for the scanner's next
+  // round, and the sender would pass the late limit meanwhile.
+  task automatic follow_on_behind_pending(int flow);
+    int other;
+    int head;
+    int other_head;
+    int other_id;
+    int ids [2200];
+    int resumed;
+    longint phase;
+    longint landing;
+    longint start;
+    longint between;
+    longint values [6];
+    other = flow + 1;
+    csr_write(W_TIMEOUT, TIMEOUT_MIN);
+    scanner_phase(flow, phase);
+    clear_counters();
+    csr_write(W_TIMEOUT, TIMEOUT_MAX);
+    head = flow_head[flow];
+    other_head = flow_head[other];
+
+    // A's age runs out about 150 cycles before its visit, so a skip a round late passes the late limit.
+    landing = next_visit(phase, cycle + TIMEOUT_MAX + 250);
+    start = landing - TIMEOUT_MAX - 150;
+
+    // A's beats 0 go in phase B, so every cell issues in the next cycle and none waits when A's skip is
+    // posted. That skip issues at once, and A + 1's skip is posted between its issue and its write-back.
+    // In the other phase A's skip waits for one cell, the scanner's reread of A + 1 comes after the
+    // write-back, and the follow-on finds the pending place free.
+    if ((start - release_cycle) % 2 != 1) start++;
+    tick(int'(start - 2 - cycle));
+    send(other, other_head + 1, other_id);
+    for (int index = 1; index < 2200; index++) begin
+      if (index != 10) send(flow, head + index, ids[index]);
+    end
+    quiet(64, 8000);
+
+    expect_out(other_id, "follow-on behind a pending skip, other flow");
+    for (int index = 1; index < WINDOW; index++) begin
+      if (index != 10) expect_out(ids[index], "follow-on behind a pending skip, window");
+    end
+    if (cell_state[ids[1]] == CELL_OUT && cell_out_cycle[ids[1]] - start < TIMEOUT_MAX) begin
+      fail($sformatf("follow-on behind a pending skip: first skip after %0d cycles, before the timeout", cell_out_cycle[ids[1]] - start));
+    end
+
+    // The other flow's skip must leave between A's two skips, or the set-up missed the meeting.
+    if (cell_state[other_id] == CELL_OUT && cell_state[ids[9]] == CELL_OUT && cell_state[ids[11]] == CELL_OUT) begin
+      if (cell_out_cycle[other_id] < cell_out_cycle[ids[9]] || cell_out_cycle[other_id] > cell_out_cycle[ids[11]]) begin
+        fail($sformatf("follow-on behind a pending skip: flow %0d's skip left at %0d, not between flow %0d's skips at %0d and %0d",
+                       other, cell_out_cycle[other_id], flow, cell_out_cycle[ids[9]], cell_out_cycle[ids[11]]));
+      end
+      between = cell_out_cycle[ids[11]] - cell_out_cycle[ids[9]];
+      if (between > 64) begin
+        fail($sformatf("follow-on behind a pending skip: flow %0d's second gap went %0d cycles after its first", flow, between));
+      end
+      $display("follow-on behind a pending skip: first skip %0d cycles after the gap opened, second gap %0d cycles later",
+               cell_out_cycle[ids[1]] - start, between);
+    end
+
+    resumed = 0;
+    for (int index = WINDOW; index < 2200; index++) begin
+      if (cell_state[ids[index]] == CELL_OUT && resumed == 0) resumed = index;
+      if (resumed != 0) expect_out(ids[index], "follow-on behind a pending skip, after resynchronization");
+    end
+    if (resumed == 0) fail("follow-on behind a pending skip: the flow never resumed");
+    read_counters(values);
+    if (values[2] != 0) fail($sformatf("follow-on behind a pending skip: %0d cells dropped as late", values[2]));
+    check_balance("follow-on behind a pending skip");
+    csr_write(W_TIMEOUT, TIMEOUT_RESET);
+  endtask
+
   task automatic test_timeout();
     run_case("timeout");
     lost_head_traffic(61, 62);
     long_timeout_wrap(60);
     two_losses_one_timeout(59);
     follow_on_skips(40);
+    follow_on_behind_pending(52);
   endtask
 
   // scanner phase, for tests that must meet a skip in a given cycle

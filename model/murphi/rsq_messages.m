@@ -1,14 +1,14 @@
 -- Hron-RSQ resequencing and credit rules, one slice, at message level.
 --
--- Left out: the update pipeline (every cell and skip is one atomic step),
--- counters, skip_enable = 0, TIMEOUT writes, resets after init, MBIST and the
--- egress beat split. The distributor and the input FIFO are one link with one
--- credit pool. Sizes are 5-bit sequence numbers, W = 4, four slots with a
+-- Left out: the update pipeline (every cell and skip is one atomic step, and
+-- a follow-on skip is posted in a step of its own), counters, skip_enable = 0,
+-- TIMEOUT writes, resets after init, MBIST and the egress beat split. The
+-- distributor and the input FIFO are one link with one credit pool. Sizes are 5-bit sequence numbers, W = 4, four slots with a
 -- reserve of one, two credits and two descriptors. Time advances in cell
 -- times, a flow sends at most one cell per tick and the egress takes at least
 -- one cell in every tick that has one waiting. With two flows a sender stays
--- within three of its head, so traffic running on through a timeout is
--- checked with one flow only.
+-- within three of its head, so traffic running on through a timeout and
+-- follow-on skips are checked with one flow only.
 
 const
   SLOTS: 4;
@@ -36,8 +36,10 @@ const
 
   -- Ticks are cell times. A flow that has timed out is skipped at most
   -- SCAN_DELAY ticks later, which stands for the scan round and the skip issue.
+  -- Its follow-on skip may come one tick after that.
   SCAN_DELAY: 1;
-  AGE_MAX: TIMEOUT + SCAN_DELAY + 1;
+  SCAN_DEADLINE: TIMEOUT + SCAN_DELAY + 1;
+  AGE_MAX: SCAN_DEADLINE + 1;
 
 type
   flow_t: scalarset(FLOWS);
@@ -101,6 +103,13 @@ var
   skip_flow: flow_t;
   skip_ahead: 0..CREDITS;
 
+  -- follow-on skip: posted at the skip's write-back, or held in its own
+  -- register while another skip is pending
+  follow_due: boolean;
+  follow_flow: flow_t;
+  again_waiting: boolean;
+  again_flow: flow_t;
+
   -- release and egress
   pointer_fifo: array [0..SLOTS - 1] of slot_t;
   pointer_count: 0..SLOTS;
@@ -111,6 +120,7 @@ var
 
   -- checks only
   last_sent: array [flow_t] of tag_t;
+  follow_owed: array [flow_t] of boolean;
 
 function seq_of(tag: tag_t): seq_t;
 begin
@@ -348,10 +358,15 @@ begin
     end;
   end;
   release_run(f);
+
+  -- Cells behind a further gap keep the expired age, and the next skip of
+  -- the flow is posted from the write-back.
   if bitmap_empty(f) then
     rows[f].age := 0;
   else
-    rows[f].age := 1;
+    follow_due := true;
+    follow_flow := f;
+    follow_owed[f] := true;
   end;
 end;
 
@@ -362,12 +377,13 @@ begin
 end;
 
 -- The time base freezes while the update pipeline is held, and a flow
--- cannot age past its scan deadline. The egress takes at least one cell in
--- every tick that has one waiting.
+-- cannot age past its scan deadline, or one tick more while its follow-on
+-- skip is owed. No tick falls between a skip and its write-back. The egress
+-- takes at least one cell in every tick that has one waiting.
 function tick_allowed(): boolean;
 begin
-  return !stalled()
-    & forall f: flow_t do rows[f].age < AGE_MAX end
+  return !stalled() & !follow_due
+    & forall f: flow_t do rows[f].age < (follow_owed[f] ? AGE_MAX : SCAN_DEADLINE) end
     & (desc_count = 0 | egress_sent);
 end;
 
@@ -426,6 +442,7 @@ begin
     rows[f].age := 0;
     undefine pointers[f];
     last_sent[f] := TAG_SPACE - 1;
+    follow_owed[f] := false;
   end;
   for s: slot_t do
     slots[s].state := FREE;
@@ -438,6 +455,10 @@ begin
   skip_pending := false;
   undefine skip_flow;
   skip_ahead := 0;
+  follow_due := false;
+  undefine follow_flow;
+  again_waiting := false;
+  undefine again_flow;
   undefine pointer_fifo;
   pointer_count := 0;
   undefine descriptors;
@@ -536,7 +557,7 @@ end;
 
 -- slice updates
 rule "cell update"
-  ready & input_count > 0 & !(skip_pending & skip_ahead = 0) & desc_count < DESC_DEPTH
+  ready & input_count > 0 & !(skip_pending & skip_ahead = 0) & desc_count < DESC_DEPTH & !follow_due
 ==>
 var c: cell_t;
 begin
@@ -564,13 +585,46 @@ ruleset f: flow_t do
 end;
 
 rule "skip update"
-  skip_pending & skip_ahead = 0 & desc_count < DESC_DEPTH
+  skip_pending & skip_ahead = 0 & desc_count < DESC_DEPTH & !follow_due
 ==>
+var f: flow_t;
 begin
-  skip(skip_flow);
-  normalize(skip_flow);
+  f := skip_flow;
   skip_pending := false;
   undefine skip_flow;
+  skip_ahead := 0;
+
+  -- a waiting follow-on skip becomes pending as this one issues
+  if again_waiting then
+    skip_pending := true;
+    skip_flow := again_flow;
+    skip_ahead := input_count;
+    again_waiting := false;
+    undefine again_flow;
+  end;
+
+  follow_owed[f] := false;
+  skip(f);
+  normalize(f);
+end;
+
+-- The scanner may post another skip between a skip and its write-back. A
+-- follow-on skip that meets it waits in its own register.
+rule "follow-on"
+  follow_due
+==>
+begin
+  if !skip_pending then
+    skip_pending := true;
+    skip_flow := follow_flow;
+    skip_ahead := input_count;
+  else
+    assert !again_waiting "follow-on skip met a full waiting register";
+    again_waiting := true;
+    again_flow := follow_flow;
+  end;
+  follow_due := false;
+  undefine follow_flow;
 end;
 
 -- egress
@@ -639,12 +693,20 @@ invariant "out-of-order cells leave the reserve free"
 invariant "descriptors cover the pointer FIFO"
   descriptor_cells() = pointer_count;
 
+-- A skip that leaves cells behind a further gap has its follow-on skip due,
+-- pending or waiting until the next skip of that flow issues.
+invariant "no follow-on skip is lost"
+  forall f: flow_t do
+    follow_owed[f] ->
+      ((follow_due & follow_flow = f) | (skip_pending & skip_flow = f) | (again_waiting & again_flow = f))
+  end;
+
 -- credits
 invariant "every credit is accounted for"
   credits + input_count = (ready ? CREDITS : 0);
 
 -- deadlock: from every state the slice can drain with all credits home
 liveness "quiescent reachable"
-  ready & input_count = 0 & !skip_pending & desc_count = 0
+  ready & input_count = 0 & !skip_pending & !follow_due & desc_count = 0
   & free_count() = SLOTS & credits = CREDITS
   & forall f: flow_t do forall d: span_t do !in_fabric[f][d] end end;

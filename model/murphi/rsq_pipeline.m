@@ -7,6 +7,10 @@
 -- head. The age time base has two values, so "expired" means one tick has
 -- passed. Released pointer lanes are cleared instead of keeping stale slots,
 -- so a stale read shows up as a read of an empty lane.
+--
+-- A follow-on skip needs two gaps with a cell behind each, so W = 2 never
+-- makes one. The follow-on run (the Makefile edits five lines) has W = 4,
+-- 4-bit sequence numbers, arrivals at offset 3 as well, and four cells in all.
 
 const
   FLOWS: 2;
@@ -18,6 +22,13 @@ const
   FIFO_DEPTH: 1;
   DESC_DEPTH: 2;
   TIME_VALUES: 2;
+
+  -- A cell arrives at offset 0, 1 or W (beyond the window), and at W - 1 as
+  -- well when ARRIVALS is 4.
+  ARRIVALS: 3;
+
+  -- cells in all, 0 for no limit
+  CELL_LIMIT: 0;
 
 type
   flow_t: scalarset(FLOWS);
@@ -55,6 +66,7 @@ type
     release_count: run_t;
     release_first: seq_t;
     release_slots: array [lane_t] of slot_t;
+    again: boolean;
   end;
 
   -- read address clocked, rows come out next cycle
@@ -118,10 +130,15 @@ var
 
   input_fifo: array [0..FIFO_DEPTH - 1] of cell_t;
   input_count: 0..FIFO_DEPTH;
+  cells_sent: 0..CELL_LIMIT;
 
   skip_pending: boolean;
   skip_flow: flow_t;
   skip_ahead: 0..FIFO_DEPTH;
+
+  -- follow-on skip held while another skip is pending
+  again_waiting: boolean;
+  again_flow: flow_t;
 
   now: time_t;
 
@@ -136,6 +153,9 @@ var
   -- tables as if every update were done alone, at its compute step
   shadow_row: array [flow_t] of row_t;
   shadow_pointers: array [flow_t] of pointer_row_t;
+
+  -- checks only: a skip left cells behind a further gap
+  follow_owed: array [flow_t] of boolean;
 
 function offset_of(seq: seq_t; head: seq_t): seq_t;
 begin
@@ -218,6 +238,7 @@ begin
   result.release_count := 0;
   undefine result.release_first;
   undefine result.release_slots;
+  result.again := false;
 
   if kind = SKIP then
     if !expired(row) then
@@ -236,7 +257,14 @@ begin
         if i + k < WINDOW then row.bitmap[i] := row.bitmap[i + k]; else row.bitmap[i] := false; end;
       end;
       release(row, pointers, result);
-      row.age := row_empty(row) ? 0 : now;
+
+      -- Cells behind a further gap keep the expired age and post the next
+      -- skip of the flow at the write-back.
+      if row_empty(row) then
+        row.age := 0;
+      else
+        result.again := true;
+      end;
     end;
     result.row := row;
     return;
@@ -451,6 +479,7 @@ begin
     undefine pointer_rf[f];
     shadow_row[f] := state_rf[f];
     undefine shadow_pointers[f];
+    follow_owed[f] := false;
   end;
   forward_valid := false;
   undefine forward_flow;
@@ -465,9 +494,12 @@ begin
   clear_push_stage();
   undefine input_fifo;
   input_count := 0;
+  cells_sent := 0;
   skip_pending := false;
   undefine skip_flow;
   skip_ahead := 0;
+  again_waiting := false;
+  undefine again_flow;
   now := 1;
   for s: slot_t do
     slots[s].used := false;
@@ -485,10 +517,10 @@ end;
 -- whether a cell arrives (flow and offset from the head), which flow the
 -- scanner reads, whether the egress takes a cell and whether the time base
 -- ticks. A cell is two beats, so at most one arrives per cell time.
-ruleset arrival: 0..3; arrival_flow: flow_t; scan_flow: flow_t;
+ruleset arrival: 0..ARRIVALS; arrival_flow: flow_t; scan_flow: flow_t;
         egress_ready: boolean; tick: boolean do
   rule "edge"
-    (arrival = 0 | input_count < FIFO_DEPTH)
+    (arrival = 0 | (input_count < FIFO_DEPTH & (CELL_LIMIT = 0 | cells_sent < CELL_LIMIT)))
     & !(tick & held())
     & (phase_a -> arrival = 0 & !egress_ready & !tick)
   ==>
@@ -505,7 +537,9 @@ ruleset arrival: 0..3; arrival_flow: flow_t; scan_flow: flow_t;
     f: flow_t;
     s: slot_t;
     c: cell_t;
-    offsets: array [1..3] of seq_t;
+    offsets: array [1..4] of seq_t;
+    follow_on: boolean;
+    skip_issued: boolean;
   begin
     -- Reads clocked on this edge see the regfiles from before its write.
     state_before := state_rf;
@@ -554,14 +588,6 @@ ruleset arrival: 0..3; arrival_flow: flow_t; scan_flow: flow_t;
             "update saw a stale pointer";
         end;
       end;
-      if read_stage.kind = SKIP then
-        for i := 0 to FIFO_DEPTH - 1 do
-          if i < input_count then
-            assert !(input_fifo[i].before_skip & input_fifo[i].flow = f)
-              "skip went ahead of a cell that was waiting when it was posted";
-          end;
-        end;
-      end;
 
       compute(read_stage.kind, read_stage.cell, read_stage.slot, seen_row, seen_pointers, result);
       shadow_seen := shadow_row[f];
@@ -569,6 +595,7 @@ ruleset arrival: 0..3; arrival_flow: flow_t; scan_flow: flow_t;
       compute(read_stage.kind, read_stage.cell, read_stage.slot, shadow_seen, shadow_seen_pointers, shadow_result);
       shadow_pointers[f] := shadow_seen_pointers;
       shadow_commit(f, shadow_result);
+      if read_stage.kind = SKIP then follow_owed[f] := shadow_result.again; end;
 
       if result.accepted then
         assert !slots[read_stage.slot].used "allocated slot already in use";
@@ -585,6 +612,7 @@ ruleset arrival: 0..3; arrival_flow: flow_t; scan_flow: flow_t;
     end;
 
     -- cycle 3: row and pointer write-back, payload write
+    follow_on := written.valid & written.result.again;
     if written.valid then
       f := written.flow;
       if written.result.write_row then
@@ -621,16 +649,28 @@ ruleset arrival: 0..3; arrival_flow: flow_t; scan_flow: flow_t;
       push_stage.valid := true;
       push_stage.flow := f;
       push_stage.result := written.result;
+      push_stage.result.again := false;
     end;
 
     -- cycle 1 in phase A: a skip whose cells ahead have gone, else a cell
+    skip_issued := false;
     if phase_a & update_ready() & desc_count + in_flight() < DESC_DEPTH then
       read_stage.valid := true;
       if skip_pending & skip_ahead = 0 then
+        -- Marks belong to the pending skip, the only one posted since the
+        -- last skip issued.
+        for i := 0 to FIFO_DEPTH - 1 do
+          if i < input_count then
+            assert !input_fifo[i].before_skip
+              "skip went ahead of a cell that was waiting when it was posted";
+          end;
+        end;
         read_stage.kind := SKIP;
         read_stage.flow := skip_flow;
+        follow_owed[skip_flow] := false;
         skip_pending := false;
         undefine skip_flow;
+        skip_issued := true;
       else
         read_stage.kind := CELL;
         read_stage.cell := input_fifo[0];
@@ -644,6 +684,34 @@ ruleset arrival: 0..3; arrival_flow: flow_t; scan_flow: flow_t;
       end;
       read_stage.row := state_before[read_stage.flow];
       read_stage.pointers := pointers_before[read_stage.flow];
+    end;
+
+    -- A waiting follow-on skip becomes pending as the pending one issues. A
+    -- new follow-on takes the pending place if it is free by now, else it
+    -- waits. Either is posted behind the cells waiting at this edge.
+    if skip_issued & again_waiting then
+      skip_pending := true;
+      skip_flow := again_flow;
+      skip_ahead := input_count;
+      for i := 0 to FIFO_DEPTH - 1 do
+        if i < input_count then input_fifo[i].before_skip := true; end;
+      end;
+      again_waiting := false;
+      undefine again_flow;
+    end;
+    if follow_on then
+      if !skip_pending then
+        skip_pending := true;
+        skip_flow := written.flow;
+        skip_ahead := input_count;
+        for i := 0 to FIFO_DEPTH - 1 do
+          if i < input_count then input_fifo[i].before_skip := true; end;
+        end;
+      else
+        assert !again_waiting "follow-on skip met a full waiting register";
+        again_waiting := true;
+        again_flow := written.flow;
+      end;
     end;
 
     -- phase B: the scanner reads one row, the egress one payload
@@ -690,11 +758,13 @@ ruleset arrival: 0..3; arrival_flow: flow_t; scan_flow: flow_t;
       offsets[1] := 0;
       offsets[2] := 1;
       offsets[3] := WINDOW;
+      if ARRIVALS = 4 then offsets[4] := WINDOW - 1; end;
       c.flow := arrival_flow;
       c.seq := (shadow_row[arrival_flow].head + offsets[arrival]) % SEQ_SPACE;
       c.before_skip := false;
       input_fifo[input_count] := c;
       input_count := input_count + 1;
+      if CELL_LIMIT != 0 then cells_sent := cells_sent + 1; end;
     end;
 
     if tick then now := now % TIME_VALUES + 1; end;
@@ -713,7 +783,17 @@ invariant "every slot has exactly one owner"
 invariant "input FIFO never overflows"
   input_count <= FIFO_DEPTH;
 
+-- A skip that leaves cells behind a further gap has its follow-on skip on
+-- the way to write-back, pending or waiting until the next skip of that flow
+-- issues.
+invariant "no follow-on skip is lost"
+  forall f: flow_t do
+    follow_owed[f] ->
+      ((write_stage.valid & write_stage.flow = f & write_stage.result.again)
+       | (skip_pending & skip_flow = f) | (again_waiting & again_flow = f))
+  end;
+
 -- deadlock: from every state the pipeline can drain with every slot free
 liveness "idle reachable"
-  input_count = 0 & !skip_pending & !read_stage.valid & !write_stage.valid
+  input_count = 0 & !skip_pending & !again_waiting & !read_stage.valid & !write_stage.valid
   & !push_stage.valid & desc_count = 0 & free_count() = SLOTS;
