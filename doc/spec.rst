@@ -341,9 +341,12 @@ round again. No slot is free only while the egress holds back at least 16
 released cells, because out-of-order cells can hold at most 240 slots.
 
 A follow-on skip that meets another flow's pending skip waits for it in a
-register of its own. No bench test forces that meeting yet: the test of eight
-flows with two gaps each (``+test=timeout,aging``) passes with the waiting
-register and without it, because the egress queue hides the difference.
+register of its own, and becomes pending when that skip issues. The slice test
+``follow_on_behind_pending`` (in ``+test=timeout,aging``) sets up that meeting
+between flows 52 and 53. It fails on a copy of the RTL without the waiting
+register, where the second gap waits a further round and 142 cells are dropped
+as late. The older test of eight flows with two gaps each passes either way,
+because the egress queue hides the difference.
 
 Slot reserve
 ------------
@@ -685,7 +688,10 @@ instead (see Size). The floorplan script therefore sizes the outline from the
 scan-swapped netlist. With 5,413 um2 of cells, the macros and an estimate of
 the taps it set the die to 130.032 x 194.940 um (3:2) for 51.9% (run
 slice-place-1). The later placements kept that outline and placed at 51.6% to
-51.8% (runs slice-place-3 and slice-cts-trial).
+51.8% (runs slice-place-3 and slice-cts-trial). Routed, with the tree and hold
+buffers, the slice has 42,573 cells and 6,284.8 um2 of cell area at 55.4%
+(run slice-route-2). The outline is fixed at 130.032 x 194.940 um from RTL
+freeze on.
 
 Seen with the spine to the south, the input FIFO, arrival logic and the six
 regfiles lie along the spine edge, where the cell input, credit, scan and BIST
@@ -796,6 +802,7 @@ leave out and their results are given in `Protocol models`_.
 The message model found that two losses within one window cost two timeouts
 while a skip restarted the age, which at full rate runs past the late limit.
 Skips now keep the expired age and post a follow-on skip (see Skip), and the
-slice bench repeats the case at full size. Both models still hold the earlier
-rule, and they have not been run with the current one. The model's two other
+slice bench repeats the case at full size. Both models now hold the current
+rule and pass with it, and a configuration of the pipeline model of its own
+reaches a follow-on skip that waits. The model's two other
 findings are open and stated under Known limits.

@@ -224,11 +224,12 @@ foreach inst [$block getInsts] {
 dict set figures keep_out_intruders $intruders
 
 # Scan chains, traced from each scan_in port through buffers, lockup latches
-# and RTL segments to a scan_out port
+# and RTL segments to a scan_out port. Hold repair can string many buffers
+# on one scan hop.
 proc sinks_through_buffers {net} {
   set found {}
   set frontier [list $net]
-  for {set depth 0} {$depth < 6 && [llength $frontier]} {incr depth} {
+  for {set depth 0} {$depth < 64 && [llength $frontier]} {incr depth} {
     set next {}
     foreach net $frontier {
       foreach bterm [$net getBTerms] {

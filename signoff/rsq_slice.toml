@@ -64,12 +64,6 @@ from = ["rst_n"]
 modes = ["func", "mbist"]
 reason = "core reset pin, asserted asynchronously and released through the slice's own synchronizer"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift", "capture"]
-reason = "test_mode holds the synchronizer's clear inactive, so rst_n reaches no register in the test modes"
-
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
