@@ -27,16 +27,17 @@ stage = scripts/stage
 common = flow/$(BLOCK)/config.mk
 constraints = $(wildcard sdc/$(BLOCK)/*)
 
-.PHONY: help synth floorplan place cts grt route final check-floorplan check-design image \
+.PHONY: help synth floorplan place cts grt route final gds check-floorplan check-design image \
 	ci ci-function ci-mutants ci-flow ci-early model top-netlist clean-block
 
 help:
 	@echo "make place [BLOCK=rsq_slice]   synthesis, floorplan and placement of one block"
-	@echo "make cts | grt | route | final  later stages of the same block"
+	@echo "make cts | grt | route | final | gds   later stages of the same block"
 	@echo "make check-floorplan            hold the placed block to the floorplan and scan targets"
 	@echo "make check-design               the flow's constraint, macro and supply checks on the placed block"
 	@echo "make image                      picture of the placed block in runs/"
 	@echo "make ci                         the checks that CI runs"
+	@echo "make signoff                    both levels to GDS, the sign-off command and the own checks"
 
 # Flow stages, each redone only when the content of its inputs changes
 
@@ -76,6 +77,10 @@ final: route
 	$(stage) $(stamps)/final $(results)/6_final.odb $(results)/5_route.odb $(common) -- \
 	  $(orfs) do-finish
 
+gds: final
+	$(stage) $(stamps)/gds $(results)/6_final.gds $(results)/6_final.odb $(common) -- \
+	  $(orfs) do-gds
+
 check-floorplan: place
 	scripts/check_floorplan $(BLOCK) $(results)/3_place.odb flow/$(BLOCK)/config.mk
 
@@ -91,6 +96,42 @@ image: place
 clean-block:
 	rm -rf $(work)
 
+# Sign-off: both levels from a clean checkout to GDS, the sign-off command at
+# the slice and then the top, and the project's own checks on the final
+# layouts. A failing step does not stop the rest, and the target fails at
+# the end if any did. Outside CI: it takes hours.
+slice_final = build/rsq_slice/results/asap7/rsq_slice/base
+top_final = build/rsq_top/results/asap7/rsq_top/base
+own_checks = own-slice-floorplan own-reset-x sims sim-faults checks checks-faults
+
+.PHONY: signoff signoff-build signoff-run own-checks own-slice-floorplan own-reset-x
+
+signoff:
+	$(MAKE) --no-print-directory signoff-build
+	$(MAKE) --no-print-directory -k signoff-run own-checks
+
+signoff-build:
+	$(MAKE) --no-print-directory slice-gds
+	$(MAKE) --no-print-directory slice-views
+	$(MAKE) --no-print-directory top-gds
+
+# The top's levels check reads the slice's whole run, so the slice goes first,
+# and the top runs even when the slice's verdict is FAIL
+signoff-run:
+	status=0; \
+	signoff run -j $(THREADS) --record signoff/rsq_slice.toml || status=1; \
+	signoff run -j $(THREADS) --record signoff/rsq_top.toml || status=1; \
+	exit $$status
+
+own-checks: $(own_checks)
+
+own-slice-floorplan:
+	scripts/check_floorplan rsq_slice $(slice_final)/6_final.odb flow/rsq_slice/config.mk
+
+own-reset-x:
+	scripts/sim_reset_x rsq_slice --netlist $(slice_final)/6_final.v
+	scripts/sim_reset_x rsq_top --netlist $(top_final)/6_final.v --netlist $(slice_final)/6_final.v
+
 # Protocol models, outside CI
 model:
 	$(MAKE) -C model/murphi
@@ -100,8 +141,8 @@ model:
 ci: ci-function ci-mutants ci-flow ci-early
 
 ci-function:
-	signoff run -j $(THREADS) signoff/rsq_slice.toml --only lock,design,bench --out build/ci/rsq_slice.function
-	signoff run -j $(THREADS) signoff/rsq_top.toml --only lock,design,bench --out build/ci/rsq_top.function
+	signoff run -j $(THREADS) signoff/rsq_slice.toml --only lock,design,bench,coverage --out build/ci/rsq_slice.function
+	signoff run -j $(THREADS) signoff/rsq_top.toml --only lock,design,bench,coverage --out build/ci/rsq_top.function
 
 # Mutants from the RTL benches of both levels; the slices stand in the top's
 # draw as RTL, so the top bench answers for them there as well
@@ -149,3 +190,5 @@ top-netlist:
 	  DONT_USE_CELLS='$(dont_use)' do-yosys-canonicalize do-yosys
 
 include flow/rsq_top/rules.mk
+include flow/checks.mk
+include flow/sims.mk

@@ -1,5 +1,5 @@
 # Top level: implementation settings beside the locked limits
-include = "signoff/rsq_top.limits.toml"
+include = ["signoff/rsq_top.limits.toml", "flow/rsq_top/bumps.toml"]
 design = "design.json"
 
 [files]
@@ -83,12 +83,6 @@ scheme = "reset"
 from = ["rst_n", "axi_aresetn"]
 modes = ["func", "mbist", "tap"]
 reason = "domain resets, asserted asynchronously and released through each domain's own synchronizer"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "axi_aresetn"]
-modes = ["shift", "capture"]
-reason = "test_mode holds every synchronizer's clear inactive, so the resets reach no register in the scan modes"
 
 [[crossing]]
 scheme = "other"

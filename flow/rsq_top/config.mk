@@ -72,12 +72,11 @@ export TOP_BUMP_PAD = 16.0
 export TOP_MESH_PITCH = 10.0
 export TOP_MESH_WIDTH = 1.6
 
-# The plane pin and credit registers form the region of the west band beside
-# the spine, where their pins are, and every other cell the spine's. With
-# their port buffers they take about 510 um2, so the region reaches 15 um
-# past the spine on either side and is filled to about 56%.
+# The plane pin and credit registers, with their port buffers about 510 um2,
+# form the region of the west band and the spine's west end beside their
+# pins. Reaching 15 um into the spine, the region is filled to about 23%.
 export TOP_PORT_REGISTERS = ^u_distributor\.g_plane\[\d+\]\.u_plane\.(beat_|pin_credit)
-export TOP_PORT_BAND_REACH = 15.0
+export TOP_PORT_REGION_REACH = 15.0
 
 # Placement. A low density spreads the plane FIFOs along the spine, away
 # from the congested west end. The top's own chains start at scan port 128,
@@ -96,3 +95,21 @@ export SCAN_CHAINS = 8
 export TOP_SCAN_FIRST = 128
 export SCAN_SYNC_FIRST = u_axi_reset_release/sample* u_bist_control/u_run_sync/sample* \
                          u_bist_control/u_request_sync/sample* u_tap_controller/u_ack_sync/sample*
+
+# Clock tree and timing repair. The slices' clock pins carry their insertion
+# delay in the timing views, so the builder reaches them early by that much.
+export PRE_CTS_TCL = flow/rsq_top/clock.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export POST_CTS_TCL = flow/common/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 5
+export TNS_END_PERCENT = 100
+
+# The test clock mux selects the AXI clock ahead of the port budgets'
+# reference pin, where the stock metric reports never finish
+export SKIP_REPORT_METRICS = 1
+
+# Finish: mesh layer resistance for the final report, and the slice's GDS
+export PRE_FINAL_REPORT_TCL = flow/rsq_top/final_rc.tcl
+export ADDITIONAL_GDS = build/rsq_slice/results/asap7/rsq_slice/base/6_final.gds
+export GDS_ALLOW_EMPTY = fake.*

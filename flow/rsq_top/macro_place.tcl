@@ -20,9 +20,12 @@ foreach inst $::geometry(slices) {
 
 source flow/rsq_top/channels.tcl
 
-# Regions. The plane pin and credit registers belong to the west band beside
-# the spine, where their pins are, and every other standard cell to the
-# spine, so the channels keep only the buffers that the flow adds later.
+# Regions. The plane pin and credit registers belong to the west band and
+# the west end of the spine, where their pins are, and every other standard
+# cell to the rest of the spine, so the channels keep only the buffers that
+# the flow adds later. The port region stays within the spine's height: a
+# band that reached past it into the slice rows forced the registers into a
+# column 10 um wide, and the trial global route overflowed there.
 # Names are matched with hierarchy separators as dots and escapes removed.
 proc make_region {name x0 y0 x1 y1} {
   set region [odb::dbRegion_create [ord::get_db_block] $name]
@@ -33,11 +36,10 @@ proc make_region {name x0 y0 x1 y1} {
 
 lassign $::geometry(spine_box) spine_x0 spine_y0 spine_x1 spine_y1
 lassign $::geometry(core) core_x0 core_y0 core_x1 core_y1
-set reach [expr {round($::env(TOP_PORT_BAND_REACH) * $dbu) / $::geometry(y_grid) * $::geometry(y_grid)}]
-set west_y0 [expr {$spine_y0 - $reach}]
-set west_y1 [expr {$spine_y1 + $reach}]
-set spine [make_region spine $spine_x0 $spine_y0 $spine_x1 $spine_y1]
-set west [make_region west $core_x0 $west_y0 $spine_x0 $west_y1]
+set reach [expr {round($::env(TOP_PORT_REGION_REACH) * $dbu) / $::geometry(x_grid) * $::geometry(x_grid)}]
+set boundary [expr {$spine_x0 + $reach}]
+set west [make_region west $core_x0 $spine_y0 $boundary $spine_y1]
+set spine [make_region spine $boundary $spine_y0 $spine_x1 $spine_y1]
 
 # The kit's flops have only QN, so a registered output reaches its pin
 # through an inverter, often behind a synthesis buffer. Those cells go with
@@ -81,7 +83,7 @@ foreach inst [$block getInsts] {
   dict incr members $side
   dict set area $side [expr {[dict get $area $side] + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
-foreach {side x0 y0 x1 y1} [list spine $spine_x0 $spine_y0 $spine_x1 $spine_y1 west $core_x0 $west_y0 $spine_x0 $west_y1] {
+foreach {side x0 y0 x1 y1} [list spine $boundary $spine_y0 $spine_x1 $spine_y1 west $core_x0 $spine_y0 $boundary $spine_y1] {
   set box_area [expr {double($x1 - $x0) * ($y1 - $y0) / $dbu / $dbu}]
   utl::info FLW 964 [format "%s region: %d cells, %.0f um2 of %.0f um2 (%.1f%%)" $side [dict get $members $side] \
     [dict get $area $side] $box_area [expr {100 * [dict get $area $side] / $box_area}]]

@@ -1,12 +1,13 @@
 # Top level and slice view rules for the main Makefile
 
 # Slice views
-# The views come from the placed slice until the slice is routed. Then
-# SLICE_VIEW_SOURCE = 6_final, and the extracted parasitics are read instead
-# of the placement estimate.
-SLICE_VIEW_SOURCE ?= 3_place
+# The views come from the routed slice and its extracted parasitics. An
+# earlier stage (SLICE_VIEW_SOURCE = 3_place, 4_cts or 5_1_grt) gives views
+# with the placement estimate in a folder of their own, so that the top can
+# start before the slice is routed. Only the placed slice has no tree.
+SLICE_VIEW_SOURCE ?= 6_final
 slice_results = build/rsq_slice/results/asap7/rsq_slice/base
-slice_views = build/rsq_slice/views
+slice_views = build/rsq_slice/views$(if $(filter 6_final,$(SLICE_VIEW_SOURCE)),,_$(SLICE_VIEW_SOURCE))
 slice_view_spef = $(if $(filter 6_final,$(SLICE_VIEW_SOURCE)),$(slice_results)/6_final.spef)
 slice_view_inputs = $(slice_results)/$(SLICE_VIEW_SOURCE).odb $(slice_view_spef) flow/rsq_slice/abstract.tcl \
 	$(wildcard sdc/rsq_slice/*)
@@ -14,14 +15,31 @@ nldm = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 sram_views = $(addprefix $(nldm)/,fakeram_256x128.lib fakeregfile_64x64.lib fakeregfile_128x64.lib)
 corner_libs = $(foreach vt,LVT SLVT,$(wildcard $(nldm)/asap7sc7p5t_*_$(vt)_$(1)_nldm_2*.lib*)) $(sram_views)
 slice_view_env = env VIEW_ODB=$(slice_results)/$(SLICE_VIEW_SOURCE).odb VIEW_SPEF=$(slice_view_spef) \
-	VIEW_SDC=sdc/rsq_slice/flow.sdc VIEW_PROPAGATED=$(if $(slice_view_spef),1,0) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
+	VIEW_SDC=sdc/rsq_slice/flow.sdc VIEW_PROPAGATED=$(if $(filter 3_place,$(SLICE_VIEW_SOURCE)),0,1) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
 slice_view_run = openroad -no_splash -threads 1 -exit flow/rsq_slice/abstract.tcl
 
 .PHONY: slice-views slice-abstract $(addprefix slice-view-,SS FF TT)
 
 slice-views: slice-abstract slice-view-SS slice-view-FF slice-view-TT
 
-slice-abstract:
+view_stage_3_place = place
+view_stage_4_cts = cts
+view_stage_5_1_grt = grt
+view_stage_6_final = final
+slice_view_stage = $(view_stage_$(SLICE_VIEW_SOURCE))
+
+.PHONY: slice-stage slice-gds
+# The slice keeps its own thread count, since a stage reruns when the count
+# changes, and its results repeat exactly only at a fixed count
+SLICE_THREADS ?= 8
+
+slice-stage:
+	$(MAKE) --no-print-directory BLOCK=rsq_slice THREADS=$(SLICE_THREADS) $(slice_view_stage)
+
+slice-gds:
+	$(MAKE) --no-print-directory BLOCK=rsq_slice THREADS=$(SLICE_THREADS) gds
+
+slice-abstract: slice-stage
 	mkdir -p $(slice_views)/logs
 	$(stage) $(slice_views)/stamps/lef $(slice_views)/rsq_slice.lef $(slice_view_inputs) -- \
 	  $(slice_view_env) VIEW_KIND=lef VIEW_LIBS= VIEW_CORNER= VIEW_OUTPUT=$(slice_views)/rsq_slice.lef \
@@ -29,7 +47,7 @@ slice-abstract:
 
 # One session a corner: with several corners loaded, every view would get
 # the slow corner's clock-to-output
-$(addprefix slice-view-,SS FF TT): slice-view-%:
+$(addprefix slice-view-,SS FF TT): slice-view-%: slice-stage
 	mkdir -p $(slice_views)/logs
 	$(stage) $(slice_views)/stamps/$* $(slice_views)/rsq_slice_$*.lib $(slice_view_inputs) $(call corner_libs,$*) -- \
 	  $(slice_view_env) VIEW_KIND=lib VIEW_LIBS='$(call corner_libs,$*)' VIEW_CORNER=$* \
@@ -44,7 +62,7 @@ rsq_top_stamps = $(rsq_top_work)/stamps
 rsq_top_rtl = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 rsq_top_views = $(slice_views)/rsq_slice.lef $(slice_views)/rsq_slice_SS.lib $(slice_views)/rsq_slice_FF.lib
 rsq_top_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/rsq_top/config.mk \
-	WORK_HOME=$(rsq_top_work) NUM_CORES=$(THREADS) DONT_USE_CELLS='$(dont_use)'
+	WORK_HOME=$(rsq_top_work) NUM_CORES=$(THREADS) DONT_USE_CELLS='$(dont_use)' SLICE_VIEWS=$(slice_views)
 
 .PHONY: top-synth top-floorplan top-place top-route-trial top-image top-early
 
@@ -82,6 +100,35 @@ top-route-trial: top-place
 
 top-early: top-place
 	signoff run signoff/rsq_top.toml --early $(rsq_top_results)/3_place.odb --out build/top_flow/early -j 4
+
+top-cts: top-place
+	$(stage) $(rsq_top_stamps)/cts $(rsq_top_results)/4_cts.odb \
+	  $(rsq_top_results)/3_place.odb flow/rsq_top/config.mk flow/rsq_top/clock.tcl flow/common/post_cts.tcl \
+	  $(wildcard sdc/rsq_top/*) -- \
+	  $(rsq_top_orfs) do-cts
+
+top-grt: top-cts
+	$(stage) $(rsq_top_stamps)/grt $(rsq_top_results)/5_1_grt.odb $(rsq_top_results)/4_cts.odb \
+	  flow/rsq_top/config.mk -- \
+	  $(rsq_top_orfs) do-grt
+
+top-route: top-grt
+	$(stage) $(rsq_top_stamps)/route $(rsq_top_results)/5_route.odb $(rsq_top_results)/5_1_grt.odb \
+	  flow/rsq_top/config.mk -- \
+	  $(rsq_top_orfs) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+top-final: top-route
+	$(stage) $(rsq_top_stamps)/final $(rsq_top_results)/6_final.odb $(rsq_top_results)/5_route.odb \
+	  flow/rsq_top/config.mk flow/rsq_top/final_rc.tcl -- \
+	  $(rsq_top_orfs) do-finish
+
+# The slice's GDS goes into the top's by the flow's merge
+top-gds: top-final slice-gds
+	$(stage) $(rsq_top_stamps)/gds $(rsq_top_results)/6_final.gds $(rsq_top_results)/6_final.odb \
+	  $(slice_results)/6_final.gds -- \
+	  $(rsq_top_orfs) do-gds
+
+.PHONY: top-cts top-grt top-route top-final top-gds
 
 # The picture script reads the kit's LEFs, and KLayout takes the slice's
 # abstract from the DEF's folder

@@ -45,7 +45,7 @@ def need_files(*paths):
         raise CheckError(f"missing input: {' '.join(missing)}")
 
 
-def run(command, log, minutes, cwd=ROOT):
+def run(command, log, minutes, cwd=ROOT, env=None):
     """Run one tool with its output in a log; a non-zero exit or a time-out is an error."""
     started = time.monotonic()
     with open(log, "w") as handle:
@@ -53,7 +53,7 @@ def run(command, log, minutes, cwd=ROOT):
         handle.flush()
         try:
             result = subprocess.run([str(word) for word in command], cwd=cwd, stdout=handle,
-                                    stderr=subprocess.STDOUT, timeout=60 * minutes)
+                                    stderr=subprocess.STDOUT, timeout=60 * minutes, env=env)
         except subprocess.TimeoutExpired:
             raise CheckError(f"{command[0]} ran past {minutes} minutes, see {log}")
     if result.returncode != 0:

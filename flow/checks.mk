@@ -1,0 +1,78 @@
+# The project's own layout checks on the final databases of both levels, and
+# a run of each on a planted fault that it must report
+
+checks_slice = build/rsq_slice/results/asap7/rsq_slice/base
+checks_top = build/rsq_top/results/asap7/rsq_top/base
+checks_out = build/checks
+
+.PHONY: checks flat-timing clock-measure slvt-share channel-widths \
+	checks-faults flat-timing-faults clock-measure-faults slvt-share-faults channel-widths-faults
+
+checks: flat-timing clock-measure slvt-share channel-widths
+
+# Final layouts
+
+flat-timing:
+	scripts/flat_timing --out $(checks_out)/flat-timing --jobs 2 --threads 2 \
+	  $(checks_top)/6_final.v $(checks_top)/6_final.spef $(checks_slice)/6_final.v $(checks_slice)/6_final.spef
+
+clock-measure:
+	scripts/clock_measure --out $(checks_out)/clock-measure/rsq_slice.txt \
+	  rsq_slice $(checks_slice)/6_final.odb $(checks_slice)/6_final.spef
+	scripts/clock_measure --out $(checks_out)/clock-measure/rsq_top.txt \
+	  rsq_top $(checks_top)/6_final.odb $(checks_top)/6_final.spef
+
+slvt-share:
+	scripts/slvt_share --out $(checks_out)/slvt-share/rsq_slice.txt $(checks_slice)/6_final.odb
+	scripts/slvt_share --out $(checks_out)/slvt-share/rsq_top.txt --slice $(checks_slice)/6_final.odb \
+	  $(checks_top)/6_final.odb
+
+channel-widths:
+	scripts/channel_widths --out $(checks_out)/channel-widths/rsq_top.txt --slice $(checks_slice)/6_final.odb \
+	  $(checks_top)/6_final.odb
+
+# Planted faults. Each script must fail and print every line of its
+# expected file.
+
+checks-faults: flat-timing-faults clock-measure-faults slvt-share-faults channel-widths-faults
+
+define checks_expect
+while read -r line; do \
+  grep -qF -- "$$line" $(1) || { echo "$(2) missed: $$line"; exit 1; }; \
+done < $(3)
+@echo "$(2) caught every planted fault"
+endef
+
+# A missing parasitics file, a slice SPEF with its first net cut out, a mode
+# at a third of the period and a mode that names a ninth slice and a missing
+# file, all at the slow corner
+flat-timing-faults:
+	mkdir -p $(checks_out)/faults
+	awk '/^\*D_NET/ && !dropped { skipping = 1 } skipping { if (/^\*END/) { skipping = 0; dropped = 1 }; next } { print }' \
+	  $(checks_slice)/6_final.spef > $(checks_out)/faults/rsq_slice_cut.spef
+	! scripts/flat_timing --out $(checks_out)/faults/flat-timing-missing \
+	  $(checks_top)/6_final.v $(checks_top)/6_final.spef $(checks_slice)/6_final.v $(checks_out)/faults/none.spef \
+	  > $(checks_out)/faults/flat_timing.log 2>&1
+	! scripts/flat_timing --out $(checks_out)/faults/flat-timing --corners SS --jobs 2 --threads 2 \
+	  --mode tight=tests/cases/flat_timing_tight.sdc --mode broken=tests/cases/flat_timing_broken.sdc \
+	  $(checks_top)/6_final.v $(checks_top)/6_final.spef $(checks_slice)/6_final.v $(checks_out)/faults/rsq_slice_cut.spef \
+	  >> $(checks_out)/faults/flat_timing.log 2>&1
+	$(call checks_expect,$(checks_out)/faults/flat_timing.log,flat_timing,tests/cases/flat_timing_faults.expected)
+
+clock-measure-faults:
+	mkdir -p $(checks_out)/faults
+	! scripts/clock_measure --corners TT --faults tests/cases/clock_measure_faults.tcl \
+	  rsq_slice $(checks_slice)/6_final.odb $(checks_slice)/6_final.spef > $(checks_out)/faults/clock_measure.log 2>&1
+	$(call checks_expect,$(checks_out)/faults/clock_measure.log,clock_measure,tests/cases/clock_measure_faults.expected)
+
+slvt-share-faults:
+	mkdir -p $(checks_out)/faults
+	! scripts/slvt_share --slice $(checks_slice)/6_final.odb $(checks_top)/6_final.odb \
+	  tests/cases/slvt_share_faults.tcl > $(checks_out)/faults/slvt_share.log 2>&1
+	$(call checks_expect,$(checks_out)/faults/slvt_share.log,slvt_share,tests/cases/slvt_share_faults.expected)
+
+channel-widths-faults:
+	mkdir -p $(checks_out)/faults
+	! scripts/channel_widths $(checks_top)/6_final.odb tests/cases/channel_widths_faults.tcl \
+	  > $(checks_out)/faults/channel_widths.log 2>&1
+	$(call checks_expect,$(checks_out)/faults/channel_widths.log,channel_widths,tests/cases/channel_widths_faults.expected)
