@@ -4,8 +4,8 @@ Runs
 Every run below is of the full-size slice, timed with the flow constraints at
 0.943 ns, 5% OCV and the 30 ps and 10 ps uncertainties. Setup figures are at
 the slow corner, hold figures are the worse of the two corners. Placement runs
-have ideal clocks and no hold repair. No run has finished detailed routing
-yet, so the DRC column counts the router's markers where it was stopped.
+have ideal clocks and no hold repair. The DRC column counts the router's
+markers, where it finished or was stopped.
 Figures rest on the fakeram and fakeregfile Liberty views, which are typical
 only, and are estimates for paths that touch a macro.
 
@@ -84,6 +84,14 @@ only, and are estimates for paths that touch a macro.
      - 0 at global route
      - 2,042 markers
      - 13,575 / 55%
+   * - :doc:`slice-route-2`
+     - GDS and a whole sign-off run
+     - +13.0 extracted
+     - 0
+     - -23.8 extracted
+     - 0 at global route
+     - 0 markers
+     - 6,285 and 7,210 of macros / 55.4%
 
 The picture shows the placed slice of the last run, spine edge at the bottom:
 macros in dark blue outline, logic cells grey with SLVT cells in orange, and
@@ -92,5 +100,6 @@ the M7 supply straps in pink.
 .. image:: rsq_slice_place.png
    :width: 45%
 
-The top level has its own record, :doc:`rsq_top_place`, with the placed
-top at -133.8 ps WNS at SS.
+The top level has its own records: :doc:`rsq_top_place`, with the placed
+top at -133.8 ps WNS at SS and later +0.2 ps, and :doc:`rsq_top_route-1`, with
+its clock tree and a global route that ends in overflow.

@@ -8,17 +8,22 @@ ten SRAMs. The top level (`rsq_top`) holds the distributor that steers the
 planes' 256-bit beats to the slices, an AXI4-Lite register block, an
 IEEE 1149.1 TAP and the MBIST controller. It is built in ASAP7 at 1.06 GHz.
 
-**Status: not signed off.** Both levels are synthesized and placed at full
-size. The slice has been taken through the clock tree and global route with
-setup and hold met at that stage. Its first detailed routing pass was stopped
-at the time budget with 2,042 markers left, so no GDS exists yet
-(runs/slice-route-1.rst). The top is placed at +0.2 ps
-WNS at SS on estimated slice views, but its trial global route still overflows
-at the spine edges of slice pairs 0 and 1 (runs/rsq_top_place.rst). No `signoff run` has
-been made on a routed layout, and every such check stands open in
-signoff/pending with its reason.
+**Status: not signed off.** The slice is routed to GDS, and its first whole
+`signoff run` leaves four checks open: hold (-23.8 ps at SS), slew on 49 pins,
+the port-register skew (48.2 ps against 47.15 ps) and the static IR drop (3.07%
+against 0.8%) (runs/slice-route-2.rst). The top has been taken through its clock
+tree on the routed slice's views, and its global route ends with 195,796
+tracks of overflow, so the top has no GDS and no whole sign-off run yet
+(runs/rsq_top_route-1.rst). Every miss stands
+in signoff/pending with its figure.
 
-![placed top level](runs/rsq_top_place.png)
+**RTL freeze.** The RTL is frozen from this commit on. The routed slice has
+42,573 cells and 6,284.8 um2 of cell area beside 7,209.7 um2 of macros, at
+55.4% of its outline, which is fixed at 130.032 x 194.940 um (run
+slice-route-2). From here an RTL change needs a reason from a report, a
+review or a failing test, and CI runs coverage at both levels.
+
+![routed slice](runs/rsq_slice_final.png) ![placed top level](runs/rsq_top_place.png)
 
 ## Targets and results
 
@@ -28,25 +33,25 @@ measured the figure yet.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| slice throughput, sustained | at least 271 Gb/s | 271 Gb/s | slice bench `+test=workload`, RTL, `signoff --only bench` (commit 2048666) |
+| slice throughput, sustained | at least 271 Gb/s | 271 Gb/s | slice bench `+test=workload`, in the whole run of runs/slice-route-2.rst |
 | first beat in to first beat out, in-order cell | at most 12 cycles | 10 cycles | same run |
 | four planes at full rate, all slices | at least 1085 Gb/s | 1085 Gb/s | top bench `+test=workload +seed=1`, RTL (commit 2048666) |
-| slice size | about 22,000 cells (bar 66,000) | 35,815 cells, 163% | runs/slice-synthesis.rst |
+| slice size | about 22,000 cells (bar 66,000) | 35,681 cells synthesized, 42,573 placed and routed | runs/slice-route-2.rst |
 | top's own size | about 15,000 cells (bar 45,000) | 35,674 cells, 27,103 without buffers | top synthesis, runs/rsq_top_place.rst |
-| slice setup at SS, placed, ideal clocks | within 5% of 0.943 ns (-47 ps) for the trial netlist | +17.5 ps, TNS 0 | runs/slice-place-3.rst |
-| top setup at SS, placed, slice views | within 5% (-47 ps) | +0.2 ps, TNS 0; trial global route overflows by 76,746 tracks | runs/rsq_top_place.rst |
-| slice outline | 3:2 at 52% | 130.032 x 194.940 um at 51.6% | runs/slice-place-3.rst |
-| SLVT share | at most 32% of cells | 14.3% (slice, placed) | runs/slice-place-3.rst |
-| scan chains | 16 per slice and 8 at top, lengths within 2% | slice: 16 of 495 to 496 flops, 285 lockup latches | runs/slice-place-3.rst, `scripts/sim_scan_shift` |
-| MBIST, March C- on every macro | passes on the final netlist | passes on the synthesized and placed slice netlists; top netlist not run | `scripts/sim_mbist` |
-| mutants caught, slice | 85% of 30, 70% of 20 | 29 of 30, 16 of 20 | `make ci` in a fresh clone (commit 2048666) |
+| slice setup and hold, every mode, SS and FF, extracted | no negative slack | setup +13.0 ps; hold -23.8 ps at SS and -15.6 ps at FF (not met) | runs/slice-route-2.rst |
+| top setup and hold, extracted | no negative slack | not run (the top is not routed) | |
+| slice outline | 3:2 at 52% | 130.032 x 194.940 um, 51.9% planned, 55.4% routed | runs/slice-route-2.rst |
+| SLVT share | at most 32% of cells | 12.6% (routed slice) | `scripts/slvt_share` on the slice of runs/slice-route-2.rst |
+| scan chains | 16 per slice and 8 at top, lengths within 2% | slice: 16 of 495 to 496 flops, 286 lockup latches, shift passes on the final netlist; top: 8 of 1,845 to 1,846 (placed) | `make sim-scan-slice`, runs/rsq_top_place.rst |
+| MBIST, March C- on every macro | passes on the final netlist | slice: passes, and two injected faults give their macro and address; top netlist not run | `make sim-mbist-slice` |
+| mutants caught, slice | 85% of 30, 70% of 20 | 96.7% of 30, 80% of 20 | runs/slice-route-2.rst |
 | mutants caught, top | 85% of 30, 70% of 20 | 26 of 30, 17 of 20 | `make ci` in a fresh clone (commit 2048666) |
-| coverage, lines and branches | 90% | passes at both levels | `signoff --only coverage` |
-| setup and hold in every mode, SS and FF, extracted | no negative slack | not run (no level is routed) | |
-| slice setup and hold at SS, after global route | no negative slack | +2.7 ps setup, TNS 0, +5.0 ps hold, no overflow (placement parasitics) | runs/slice-route-1.rst |
-| clock tree, skew at port registers | 5% or 30 ps | not met: slice register latency 278 to 441 ps at SS (163 ps skew) | runs/slice-route-1.rst |
-| static IR drop | 0.8% slice, 1.6% top | not run | |
-| DRC and LVS | no class beyond a stock block's | not run | |
+| coverage, lines and branches | 90% | slice 100% of lines, 98.4% of branches | runs/slice-route-2.rst |
+| clock tree, skew at port registers | 5% or 30 ps | slice 48.2 ps at SS against 47.15 ps, one register over (not met) | runs/slice-route-2.rst |
+| clock-pin slew at TT | at most 60 ps | slice 47.3 ps at register pins by sign-off; 70.4 ps at an SRAM clock pin by `scripts/clock_measure` (not met) | runs/slice-route-2.rst |
+| static IR drop | 0.8% slice, 1.6% top | slice 3.07% on VDD, 2.01% on VSS (not met); top not run | runs/slice-route-2.rst |
+| slice power on the workload | estimate | 81.5 mW at SS, 66.4 mW of it in the macros | runs/slice-route-2.rst |
+| DRC and LVS | no class beyond a stock block's | slice: passes (21,028 markers in 15 stock classes, 56 of 280 windows); top not run | runs/slice-route-2.rst |
 
 ## Using the repository
 
@@ -54,19 +59,48 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run --only lock,design,bench` at both levels, the slice flow
-through placement with the floorplan check, and `signoff run --early` on the
-placed slice and the synthesized top.
+It runs `signoff run --only lock,design,bench,coverage` at both levels, the
+mutants at both levels, the slice flow through placement with the floorplan and
+design checks, and `signoff run --early` on the placed slice and the
+synthesized top.
+
+Sign-off, outside CI because it takes hours:
+
+    make signoff
+
+It builds the slice to GDS, writes the slice's abstract and its SS, TT and FF
+timing views from the routed slice (each corner in a session of its own),
+builds the top to GDS with those views, runs `signoff run` whole on the slice
+and then on the top, and then the project's own checks on the final layouts.
+
+| own check | command | what it judges |
+|---|---|---|
+| floorplan | `scripts/check_floorplan` | slice outline, macro places, Vt and scan targets |
+| reset | `scripts/sim_reset_x` | no control output unknown after reset, four-state (Icarus) |
+| scan shift | `make sim-scan-slice`, `make sim-scan-top` | every chain shifts with its traced length |
+| MBIST | `make sim-mbist-slice`, `make sim-mbist-top` | all macros pass, and an injected fault gives its macro and address |
+| MBIST power | `make mbist-power` | all-slice MBIST draws less than full traffic |
+| flat timing | `make flat-timing` | setup and hold across both levels, every mode, SS and FF |
+| clock tree | `make clock-measure` | insertion delay, skew, clock-pin slew and port-register spread |
+| SLVT share | `make slvt-share` | at most 32% of cells |
+| channels | `make channel-widths` | every channel at most 12 um, slice outline and utilization |
+
+`make checks-faults` and `make sim-faults` run each of these on a planted bad
+input that it must fail. The static IR drop is the sign-off command's own
+check, at the traffic workload's power against the specification's shares
+divided by 1.25. Static drop grows in proportion to the current, so that is
+the drop at 1.25 times the heavier workload as long as `make mbist-power`
+finds MBIST the lighter one.
 
 Other targets:
 
 | command | what it does |
 |---|---|
-| `make place BLOCK=rsq_slice` | synthesis, floorplan and placement of the slice |
-| `make top-place` | the slice views, then the top through placement |
+| `make gds BLOCK=rsq_slice` | the slice through every stage to GDS |
+| `make slice-views` | the slice's abstract and timing views |
+| `make top-gds` | the top through every stage to GDS |
 | `make check-floorplan` | holds the placed slice to the floorplan and scan targets |
-| `make model` | the Murphi models of the protocol and the update pipeline (outside CI) |
-| `scripts/sim_reset_x`, `scripts/sim_scan_shift`, `scripts/sim_mbist` | the project's own simulation checks |
+| `make model` | the Murphi models of the protocol and the update pipeline (outside CI, about 10 minutes) |
 
 Every stage saves a database under `build/BLOCK/` and is redone only when the
 content of its inputs changes.
