@@ -50,7 +50,7 @@ synth:
 
 floorplan: synth
 	$(stage) $(stamps)/floorplan $(results)/2_floorplan.odb \
-	  $(results)/1_2_yosys.v $(common) $(wildcard flow/common/scan_swap.tcl flow/$(BLOCK)/outline.tcl \
+	  $(results)/1_2_yosys.v $(common) $(constraints) $(wildcard flow/common/scan_swap.tcl flow/$(BLOCK)/outline.tcl \
 	  flow/$(BLOCK)/floorplan.tcl flow/$(BLOCK)/pdn.tcl) -- \
 	  $(orfs) do-floorplan
 

@@ -8,6 +8,21 @@ read_db $::env(VIEW_ODB)
 # Abstract with the M7 supply pins
 if {$::env(VIEW_KIND) eq "lef"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_OUTPUT)
+
+  # The slice has only its supply straps on M7, and they stand in the view as
+  # pins. The bloated M7 obstruction would close the slices to the top's M7
+  # wiring, and leave the west-edge plane wires only the 12 um edge band to
+  # reach the spine, so it is taken out.
+  set file [open $::env(VIEW_OUTPUT)]
+  set lef [read $file]
+  close $file
+  set cut [regsub {\n    LAYER M7 ;\n     RECT [^\n]*;} $lef {} lef]
+  if {$cut != 1} {
+    utl::error FLW 960 "abstract: expected one M7 obstruction, found $cut"
+  }
+  set file [open $::env(VIEW_OUTPUT) w]
+  puts -nonewline $file $lef
+  close $file
   exit
 }
 

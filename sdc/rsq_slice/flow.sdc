@@ -3,3 +3,11 @@
 set clock_period 943
 source sdc/rsq_slice/clocks.tcl
 source sdc/rsq_slice/ports.tcl
+
+# Flow-only margins, ahead of extraction. The first whole sign-off run found
+# hold on scan_in up to 23.8 ps short and slew up to 341.8 ps on the test-mode
+# net, both after the placement estimate had passed (runs/slice-route-2.rst).
+# The flow therefore repairs hold from scan_in 30 ps beyond the sign-off
+# constraint, and slew to 260 ps against the sign-off limit of 320 ps.
+set_input_delay {*}$core -min -30 [get_ports {scan_in[*]}]
+set_max_transition 260 [current_design]

@@ -21,3 +21,9 @@ set_max_delay -ignore_clock_latency $clock_period -from [get_clocks axi_clk] -to
 set_max_delay -ignore_clock_latency $clock_period -from [get_clocks tck] -to [get_clocks axi_clk]
 set_false_path -hold -from [get_clocks axi_clk] -to [get_clocks tck]
 set_false_path -hold -from [get_clocks tck] -to [get_clocks axi_clk]
+
+# Every sign-off mode holds test_mode and scan_en constant, and here they are
+# free only so that the flow repairs the scan shift paths. Their paths into
+# the TCK domain would otherwise take the one-period bound above from an input
+# delay at the mean register clock, which no placement can meet.
+set_false_path -from [get_ports {test_mode scan_en}] -to [get_clocks tck]
