@@ -5,8 +5,8 @@ Hron-RSQ design review
 The plan was reviewed before any design work by reviewers who had only the
 requirement and the plan, and who reported each fault with a case that fails.
 A second review of the plan later added six cases (S1 to S6), and the protocol
-models found three more (M1 to M3). The *Hron-RSQ specification* states every
-rule as it now stands.
+models found three more (M1 to M3). The gate-level checks found one more
+(G1). The *Hron-RSQ specification* states every rule as it now stands.
 
 The last two columns name the test or run that covers each case and say how far
 it has been run. A slice run is a run of ``rsq_slice_tb`` and a top run one of
@@ -85,8 +85,8 @@ First review
        ``+test=axi`` (core reset held, AXI released), ``+test=tap`` (TRST with
        TCK stopped low and high); four-state reset simulation
        (``scripts/sim_reset_x``)
-     - fixed; bench in CI; the reset simulation runs outside CI and has no run
-       record for the current RTL
+     - fixed; bench in CI; the reset simulation runs outside CI and passes on
+       the RTL and on the synthesized netlists of both levels (see G1)
    * - R7
      - Out-of-order cells take all 256 slots and every head cell is dropped
        for want of a slot.
@@ -186,8 +186,8 @@ Second review
        too. The minimum lengths include them.
      - top ``+test=reset_sweep +seed=5`` (minimum lengths, alone and together,
        in each cycle of an access); four-state reset simulation
-     - fixed; bench in CI; the reset simulation has no run record for the
-       current RTL
+     - fixed; bench in CI; the reset simulation passes on the RTL and the
+       synthesized netlists (see G1)
    * - S6
      - Initial plane credits reach a sender that is still in reset, and the
        plane never sends.
@@ -242,3 +242,33 @@ Protocol models
        only while the egress holds back at least 16 released cells.
      - no test yet
      - open
+
+Gate-level checks
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 7 22 25 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - state
+   * - G1
+     - In a four-state netlist simulation the AXI clock divider never leaves
+       X. Its stop condition reads ``axi_reset_applied``, which only an
+       ``axi_clk`` edge can set, so ``axi_clk_out`` and every AXI handshake
+       output stay unknown after reset. RTL simulation hides it, because an
+       unknown condition takes the else branch.
+     - high
+     - In the first clk cycle after a joint reset the divider loads 1 instead
+       of toggling. For a stopped divider that is the same edge. A divider
+       still running high stays high one more cycle, while the AXI domain is
+       still in reset.
+     - ``scripts/sim_reset_x rsq_top`` on the synthesized top and slice
+       netlists, seeds 1 and 2. On the previous RTL it saw no ``axi_clk_out``
+       edge and 6,586 unknown control outputs.
+     - fixed; passes on the synthesized netlists; not yet run on the final
+       netlists. No bench run forces the stretched-clock case.

@@ -122,12 +122,13 @@ module rsq_top
   logic axi_reset_scan;
   logic axi_reset_applied;
   logic axi_reset_released;
+  logic joint_reset;
+  logic joint_reset_held;
 
   // The divider stops only while both domains are in reset and the AXI logic has already seen its
   // reset on a clock edge, so either reset alone keeps both clocks running. It restarts from the
   // core synchronizer or from axi_aresetn sampled on clk, because the AXI synchronizer cannot
-  // release without its own clock. With the toggle as the guarded branch, a four-state simulation
-  // loses its X once the core reset has acted.
+  // release without its own clock.
   rsq_sync_bit u_axi_reset_release (
     .clk   (clk),
     .rst_n (1'b1),
@@ -139,8 +140,21 @@ module rsq_top
     axi_reset_applied <= !axi_rst_n;
   end
 
+  assign joint_reset = !core_rst_n && !axi_reset_released;
+
   always_ff @(posedge clk) begin
-    if (core_rst_n || !axi_reset_applied || axi_reset_released) begin
+    joint_reset_held <= joint_reset;
+  end
+
+  // The first cycle out of a joint reset loads a 1 rather than toggling. For a stopped divider that
+  // is the same edge. We need it because a netlist starts with the divider and axi_reset_applied
+  // unknown, and with no known axi_clk edge neither would ever resolve in a four-state simulation.
+  // A divider that is still running and high at that point stays high for one more clk cycle, and
+  // the AXI domain is still in reset then.
+  always_ff @(posedge clk) begin
+    if (joint_reset_held && !joint_reset) begin
+      axi_clk_divided <= 1'b1;
+    end else if (core_rst_n || !axi_reset_applied || axi_reset_released) begin
       axi_clk_divided <= !axi_clk_divided;
     end else begin
       axi_clk_divided <= 1'b0;
