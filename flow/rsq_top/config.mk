@@ -100,7 +100,7 @@ export SCAN_SYNC_FIRST = u_axi_reset_release/sample* u_bist_control/u_run_sync/s
 # delay in the timing views, so the builder reaches them early by that much.
 export PRE_CTS_TCL = flow/rsq_top/clock.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
-export POST_CTS_TCL = flow/common/post_cts.tcl
+export POST_CTS_TCL = flow/rsq_top/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 5
 export TNS_END_PERCENT = 100

@@ -103,7 +103,8 @@ top-early: top-place
 
 top-cts: top-place
 	$(stage) $(rsq_top_stamps)/cts $(rsq_top_results)/4_cts.odb \
-	  $(rsq_top_results)/3_place.odb flow/rsq_top/config.mk flow/rsq_top/clock.tcl flow/common/post_cts.tcl \
+	  $(rsq_top_results)/3_place.odb flow/rsq_top/config.mk flow/rsq_top/clock.tcl flow/rsq_top/post_cts.tcl \
+	  flow/rsq_top/clock_balance.tcl flow/common/post_cts.tcl \
 	  $(wildcard sdc/rsq_top/*) -- \
 	  $(rsq_top_orfs) do-cts
 
