@@ -54,6 +54,18 @@ proc balance_center {name} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Slice clock pins. The tree reaches them over long wires, with up to 170 ps
+# of slew, so each gets a buffer of its own beside the pin.
+foreach inst [$balance_block getInsts] {
+  if {[[$inst getMaster] getName] ne "rsq_slice"} continue
+  set pin [$inst findITerm clk]
+  lassign [$pin getAvgXY] found x y
+  set name clock_pin_[$inst getName]
+  insert_buffer -load_pins [get_pins [$inst getName]/clk] -buffer_cell BUFx12_ASAP7_75t_L \
+    -buffer_name $name -net_name ${name}_net \
+    -location [list [expr {$x / double($balance_dbu)}] [expr {$y / double($balance_dbu)}]]
+}
+
 source /opt/signoff/sdc.tcl
 estimate_parasitics -placement
 set leaves [balance_leaves]
