@@ -26,7 +26,8 @@ proc balance_leaves {} {
     if {$edge eq ""} continue
     set arrivals [::clock_arrival::at_vertex $vertex $edge]
     if {![dict exists $arrivals clk]} continue
-    set latency [lindex [dict values [dict get $arrivals clk]] 0]
+    set corners [dict get $arrivals clk]
+    set latency [expr {[dict exists $corners slow] ? [dict get $corners slow] : [lindex [dict values $corners] 0]}]
     set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] 0]
     if {$driver eq ""} continue
     set inst [$driver instance]
@@ -89,8 +90,8 @@ dict for {leaf latency} $averages {
     }
   }
   if {$best eq ""} continue
-  set input [$balance_db($leaf) findITerm A]
-  set target_net [[$balance_db($best) findITerm A] getNet]
+  set input [$::balance_db($leaf) findITerm A]
+  set target_net [[$::balance_db($best) findITerm A] getNet]
   $input disconnect
   $input connect $target_net
   incr moved
