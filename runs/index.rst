@@ -101,5 +101,7 @@ the M7 supply straps in pink.
    :width: 45%
 
 The top level has its own records: :doc:`rsq_top_place`, with the placed
-top at -133.8 ps WNS at SS and later +0.2 ps, and :doc:`rsq_top_route-1`, with
-its clock tree and a global route that ends in overflow.
+top at -133.8 ps WNS at SS and later +0.2 ps, :doc:`rsq_top_route-1`, with
+its clock tree and a global route that ends in overflow, and
+:doc:`rsq_top_route-2`, with the slices opened to M7, a balanced clock tree
+and a trial route that still overflows.

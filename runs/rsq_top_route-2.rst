@@ -31,7 +31,25 @@ the pins to the plane FIFOs exceed the spine's horizontal tracks, and the
 router pushes them into the slice rows at y 190 to 210 um and 280 to 300 um,
 where the slices leave no horizontal layer. The second place is the channel
 between the first two slice columns (x 130 to 160 um) at the same heights,
-where the slices' input pins meet the lanes. Neither is fixed yet.
+where the slices' input pins meet the lanes.
+
+Both places lack horizontal tracks at the spine, and the slices offer none,
+so the spine was sized again at 35% of its horizontal tracks instead of 50%
+(``TOP_SPINE_TRACK_USE``). It grows from 86.1 um to 122.85 um and the die to
+578.448 x 536.490 um, with the bands and channels unchanged. Floorplanned,
+placed and routed on trial in a copy with the same settings otherwise::
+
+   M2             2949218        807312           27.37%            11 /  1 / 4715
+   M3             3784742        940025           24.84%             2 / 16 / 10490
+   M5             2790400        404861           14.51%             1 / 10 / 4723
+   M7             1776998        105543            5.94%             0 /  7 / 2418
+   Total         15992712       3025928           18.92%            30 / 35 / 25098
+
+The overflow falls from 43,786 to 25,098 tracks, in the same places at the
+spine's new edges. The taller spine is in the committed configuration, with
+the bump feed points written again from its floorplan. The rest needs the
+plane registers and FIFOs spread further east, or the slices' input pins
+spread along their spine edge, and is open.
 
 Clock tree
 ----------

@@ -18,7 +18,7 @@ if {$::env(VIEW_KIND) eq "lef"} {
   close $file
   set cut [regsub {\n    LAYER M7 ;\n     RECT [^\n]*;} $lef {} lef]
   if {$cut != 1} {
-    utl::error FLW 960 "abstract: expected one M7 obstruction, found $cut"
+    utl::error FLW 975 "abstract: expected one M7 obstruction, found $cut"
   }
   set file [open $::env(VIEW_OUTPUT) w]
   puts -nonewline $file $lef

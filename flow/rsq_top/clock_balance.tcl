@@ -44,7 +44,7 @@ proc balance_summary {label leaves} {
   set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
   set low [tcl::mathfunc::min {*}$all]
   set high [tcl::mathfunc::max {*}$all]
-  utl::info FLW 980 [format "Clock balance %s: %d leaves, %d registers, latency %.1f min %.1f mean %.1f max ps" \
+  utl::info FLW 990 [format "Clock balance %s: %d leaves, %d registers, latency %.1f min %.1f mean %.1f max ps" \
     $label [dict size $leaves] [llength $all] [expr {$low * 1e12}] [expr {$mean * 1e12}] [expr {$high * 1e12}]]
   return $mean
 }
@@ -96,7 +96,7 @@ dict for {leaf latency} $averages {
   $input connect $target_net
   incr moved
 }
-utl::info FLW 981 "Clock balance: $moved late leaves moved onto a nearby leaf's input"
+utl::info FLW 991 "Clock balance: $moved late leaves moved onto a nearby leaf's input"
 
 # Delay in front of early leaves, one buffer a round, since a buffer's delay
 # depends on the leaf it drives
@@ -117,7 +117,7 @@ for {set round 0} {$round < 10} {incr round} {
   }
   if {!$added} break
 }
-utl::info FLW 982 "Clock balance: $inserted delay buffers in front of early leaves"
+utl::info FLW 992 "Clock balance: $inserted delay buffers in front of early leaves"
 
 estimate_parasitics -placement
 set leaves [balance_leaves]
@@ -127,5 +127,5 @@ dict for {leaf values} $leaves {
   lappend late [list [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] $leaf]
 }
 foreach entry [lrange [lsort -real -decreasing -index 0 $late] 0 4] {
-  utl::info FLW 983 [format "Clock balance: late leaf %s at %.1f ps" [lindex $entry 1] [expr {[lindex $entry 0] * 1e12}]]
+  utl::info FLW 993 [format "Clock balance: late leaf %s at %.1f ps" [lindex $entry 1] [expr {[lindex $entry 0] * 1e12}]]
 }

@@ -59,12 +59,13 @@ export TOP_CORE_MARGIN = 1.0
 export TOP_SIDE_PIN_LAYERS = M4 M6
 export TOP_PIN_TRACK_STEP = 2
 
-# The spine is sized for its through wires at half of its horizontal tracks.
+# The spine is sized for its through wires at 35% of its horizontal tracks.
 # Global routing leaves a quarter of every layer free (the platform's layer
 # adjustment of 0.25), and the plane FIFOs' own wiring takes much of the
-# rest at the west end, where a spine sized for 75% overflowed in the trial
-# global route.
-export TOP_SPINE_TRACK_USE = 0.5
+# rest at the west end. At 50% (an 86 um spine) the trial global route
+# overflowed by 43,786 tracks at the spine's edges, and at 35% (123 um) by
+# 25,098 (runs/rsq_top_route-2.rst).
+export TOP_SPINE_TRACK_USE = 0.35
 
 # Power: bump array and the M8/M9 mesh under it
 export TOP_BUMP_PITCH = 50.0
