@@ -8,14 +8,18 @@ ten SRAMs. The top level (`rsq_top`) holds the distributor that steers the
 planes' 256-bit beats to the slices, an AXI4-Lite register block, an
 IEEE 1149.1 TAP and the MBIST controller. It is built in ASAP7 at 1.06 GHz.
 
-**Status: not signed off.** The slice is routed to GDS, and its first whole
-`signoff run` leaves four checks open: hold (-23.8 ps at SS), slew on 49 pins,
-the port-register skew (48.2 ps against 47.15 ps) and the static IR drop (3.07%
-against 0.8%) (runs/slice-route-2.rst). The top has been taken through its clock
-tree on the routed slice's views, and its global route ends with 195,796
-tracks of overflow, so the top has no GDS and no whole sign-off run yet
-(runs/rsq_top_route-1.rst). Every miss stands
-in signoff/pending with its figure.
+**Status: not signed off.** The slice was routed to GDS once and put through a
+whole `signoff run` (runs/slice-route-2.rst). Four checks stayed open there: hold
+(-23.8 ps at SS), slew on 49 pins, the port-register skew (48.2 ps against
+47.15 ps) and the static IR drop (3.07% against 0.8%). Rebuilt with a denser
+grid over its macros and flow margins for hold and slew, its second whole run
+gives 1.23% drop, -1.8 ps hold at FF, no slew miss, 57.2 ps port skew and five
+unbuffered scan_out ports (runs/slice-route-3.rst). The top has been taken through its clock tree
+on the slice's clock-tree views. Its tree now spreads 98 ps instead of 237 ps
+after leaf balancing, but hold repair still stops short, and its trial global
+route still overflows by 25,098 tracks. So the top has no GDS and no whole
+sign-off run yet (runs/rsq_top_route-2.rst). Every miss stands in
+signoff/pending with its figure.
 
 **RTL freeze.** The RTL is frozen from this commit on. The routed slice has
 42,573 cells and 6,284.8 um2 of cell area beside 7,209.7 um2 of macros, at
@@ -47,7 +51,7 @@ measured the figure yet.
 | mutants caught, slice | 85% of 30, 70% of 20 | 96.7% of 30, 80% of 20 | runs/slice-route-2.rst |
 | mutants caught, top | 85% of 30, 70% of 20 | 26 of 30, 17 of 20 | `make ci` in a fresh clone (commit 2048666) |
 | coverage, lines and branches | 90% | slice 100% of lines, 98.4% of branches | runs/slice-route-2.rst |
-| clock tree, skew at port registers | 5% or 30 ps | slice 48.2 ps at SS against 47.15 ps, one register over (not met) | runs/slice-route-2.rst |
+| clock tree, skew at port registers | 5% or 30 ps | slice 48.2 ps at SS against 47.15 ps, one register over (not met); top after its tree, 58.0 ps, 289 of 1,138 over (not met, placement parasitics, an estimate) | runs/slice-route-2.rst, runs/rsq_top_route-2.rst |
 | clock-pin slew at TT | at most 60 ps | slice 47.3 ps at register pins by sign-off; 70.4 ps at an SRAM clock pin by `scripts/clock_measure` (not met) | runs/slice-route-2.rst |
 | static IR drop | 0.8% slice, 1.6% top | slice 3.07% on VDD, 2.01% on VSS (not met); top not run | runs/slice-route-2.rst |
 | slice power on the workload | estimate | 81.5 mW at SS, 66.4 mW of it in the macros | runs/slice-route-2.rst |
