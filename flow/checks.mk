@@ -5,10 +5,11 @@ checks_slice = build/rsq_slice/results/asap7/rsq_slice/base
 checks_top = build/rsq_top/results/asap7/rsq_top/base
 checks_out = build/checks
 
-.PHONY: checks flat-timing clock-measure slvt-share channel-widths \
-	checks-faults flat-timing-faults clock-measure-faults slvt-share-faults channel-widths-faults
+.PHONY: checks flat-timing clock-measure slvt-share channel-widths scan-in-paths \
+	checks-faults flat-timing-faults clock-measure-faults slvt-share-faults channel-widths-faults \
+	scan-in-paths-faults
 
-checks: flat-timing clock-measure slvt-share channel-widths
+checks: flat-timing clock-measure slvt-share channel-widths scan-in-paths
 
 # Final layouts
 
@@ -31,10 +32,15 @@ channel-widths:
 	scripts/channel_widths --out $(checks_out)/channel-widths/rsq_top.txt --slice $(checks_slice)/6_final.odb \
 	  $(checks_top)/6_final.odb
 
+scan-in-paths:
+	scripts/scan_in_paths --out $(checks_out)/scan-in-paths/scan_in_paths.txt \
+	  $(checks_top)/6_final.v $(checks_slice)/6_final.v
+
 # Planted faults. Each script must fail and print every line of its
 # expected file.
 
-checks-faults: flat-timing-faults clock-measure-faults slvt-share-faults channel-widths-faults
+checks-faults: flat-timing-faults clock-measure-faults slvt-share-faults channel-widths-faults \
+	scan-in-paths-faults
 
 define checks_expect
 while read -r line; do \
@@ -76,3 +82,25 @@ channel-widths-faults:
 	! scripts/channel_widths $(checks_top)/6_final.odb tests/cases/channel_widths_faults.tcl \
 	  > $(checks_out)/faults/channel_widths.log 2>&1
 	$(call checks_expect,$(checks_out)/faults/channel_widths.log,channel_widths,tests/cases/channel_widths_faults.expected)
+
+# The clean pair of small netlists passes first. Then a scan input on a
+# functional D pin, a scan enable through a gate, a synchronizer mux that
+# selects on test_mode, a cell in no Liberty file read, a slice without
+# scan_in and a missing netlist.
+scan_in_paths_cases = \
+	"tests/cases/scan_in_paths_top.v tests/cases/scan_in_paths_d_fault.v" \
+	"tests/cases/scan_in_paths_se_fault.v tests/cases/scan_in_paths_slice.v" \
+	"tests/cases/scan_in_paths_mux_fault.v tests/cases/scan_in_paths_slice.v" \
+	"tests/cases/scan_in_paths_top.v tests/cases/scan_in_paths_cell_fault.v" \
+	"tests/cases/scan_in_paths_top.v tests/cases/scan_in_paths_port_fault.v" \
+	"$(checks_out)/faults/none.v tests/cases/scan_in_paths_slice.v"
+
+scan-in-paths-faults:
+	mkdir -p $(checks_out)/faults
+	scripts/scan_in_paths tests/cases/scan_in_paths_top.v tests/cases/scan_in_paths_slice.v \
+	  > $(checks_out)/faults/scan_in_paths.log 2>&1
+	for netlists in $(scan_in_paths_cases); do \
+	  ! scripts/scan_in_paths $$netlists >> $(checks_out)/faults/scan_in_paths.log 2>&1 || \
+	    { echo "scan_in_paths passed on $$netlists"; exit 1; }; \
+	done
+	$(call checks_expect,$(checks_out)/faults/scan_in_paths.log,scan_in_paths,tests/cases/scan_in_paths_faults.expected)

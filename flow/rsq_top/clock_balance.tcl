@@ -49,6 +49,21 @@ proc balance_summary {label leaves} {
   return $mean
 }
 
+# The net at the top of a leaf's buffer chain: the tree's root, or the
+# output of a clock gate or mux. A leaf moves only within its own tree, or
+# an ungated register would end up behind a FIFO entry's clock gate.
+proc balance_root {name} {
+  set net [[$::balance_db($name) findITerm A] getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set master [[$driver getInst] getMaster]
+    if {![regexp {^(BUF|INV|HB)} [$master getName]]} break
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return [expr {$net eq "NULL" ? "" : [$net getName]}]
+}
+
 proc balance_center {name} {
   set inst $::balance_db($name)
   set box [$inst getBBox]
@@ -68,6 +83,77 @@ foreach inst [$balance_block getInsts] {
 }
 
 source /opt/signoff/sdc.tcl
+
+# AXI clock mux. The tree builder puts a chain of its delay buffers (430 ps
+# at FF) on the mux's clk leg (B1), so that in the scan modes, and in this
+# flow where test_mode is free, the AXI registers are clocked long after
+# the core's, and hold repair works against that. The chain goes, and the
+# leg gets delay buffers until the AXI registers' mean latency through it
+# matches their latency through the divider leg (A1).
+set balance_mux [$balance_block findInst u_axi_clock_mux/u_mux]
+if {$balance_mux eq "NULL"} {
+  utl::error FLW 994 "no AXI clock mux u_axi_clock_mux/u_mux"
+}
+# The chain is taken out in the database, since remove_buffers strips every
+# buffer in the design when its list comes out empty.
+set chain {}
+set chain_nets {}
+set net [[$balance_mux findITerm B1] getNet]
+while {[set driver [$net getFirstOutput]] ne "NULL"} {
+  set inst [$driver getInst]
+  if {![string match *delaybuf_* [$inst getName]] || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} break
+  lappend chain $inst
+  lappend chain_nets $net
+  set net [[$inst findITerm A] getNet]
+}
+if {[llength $chain]} {
+  set leg [$balance_mux findITerm B1]
+  $leg disconnect
+  $leg connect $net
+  foreach inst $chain {
+    odb::dbInst_destroy $inst
+  }
+  foreach chain_net $chain_nets {
+    odb::dbNet_destroy $chain_net
+  }
+}
+
+proc balance_axi_latency {select} {
+  set_case_analysis $select [get_ports test_mode]
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set all {}
+  foreach pin [all_registers -clock axi_clk -clock_pins] {
+    set vertex [lindex [$pin vertices] 0]
+    set edge [::clock_arrival::active_edge $vertex]
+    if {$edge eq ""} continue
+    dict for {clock corners} [::clock_arrival::at_vertex $vertex $edge] {
+      if {[dict exists $corners slow]} {
+        lappend all [dict get $corners slow]
+      }
+    }
+  }
+  unset_case_analysis [get_ports test_mode]
+  if {![llength $all]} {
+    utl::error FLW 995 "no AXI register clock latency with test_mode at $select"
+  }
+  return [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+}
+
+lassign [[$balance_mux findITerm B1] getAvgXY] found mux_x mux_y
+set leg_buffers 0
+for {set round 0} {$round < 40} {incr round} {
+  set divided [balance_axi_latency 0]
+  set scan [balance_axi_latency 1]
+  if {$scan >= $divided - $balance_window} break
+  set name clock_axi_leg_[incr leg_buffers]
+  insert_buffer -load_pins [get_pins u_axi_clock_mux/u_mux/B1] -buffer_cell $balance_buffer \
+    -buffer_name $name -net_name ${name}_net \
+    -location [list [expr {$mux_x / double($balance_dbu)}] [expr {$mux_y / double($balance_dbu)}]]
+}
+utl::info FLW 996 [format "AXI clock mux: %d tree delay buffers removed from the clk leg, %d added, AXI register latency %.1f ps divided and %.1f ps on clk at SS" \
+  [llength $chain] $leg_buffers [expr {$divided * 1e12}] [expr {$scan * 1e12}]]
+
 estimate_parasitics -placement
 set leaves [balance_leaves]
 set mean [balance_summary before $leaves]
@@ -78,10 +164,12 @@ set moved 0
 dict for {leaf latency} $averages {
   if {$latency <= $mean + 2 * $balance_window} continue
   lassign [balance_center $leaf] x y
+  set root [balance_root $leaf]
   set best ""
   set best_distance [expr {$balance_reach * $balance_dbu}]
   dict for {other other_latency} $averages {
     if {$other eq $leaf || abs($other_latency - $mean) > $balance_window} continue
+    if {[balance_root $other] ne $root} continue
     lassign [balance_center $other] ox oy
     set distance [expr {abs($ox - $x) + abs($oy - $y)}]
     if {$distance < $best_distance} {

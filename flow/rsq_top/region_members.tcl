@@ -5,6 +5,8 @@
 # the spine half of a slice joins the spine, the nearest place it may take.
 
 set block [ord::get_db_block]
+set core [$block getCoreArea]
+lassign [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] core_x0 core_y0 core_x1 core_y1
 set boxes {}
 foreach name {spine west} {
   set region [$block findRegion $name]
@@ -35,7 +37,12 @@ foreach inst [$block getInsts] {
       || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
     continue
   }
+  # A cell on a pin outside the core is matched at the nearest core point.
+  # The west port buffers already lie outside the port region after global
+  # placement, so they join no group here and are moved before the tree.
   lassign [$inst getLocation] x y
+  set x [expr {max($core_x0, min($x, $core_x1 - 1))}]
+  set y [expr {max($core_y0, min($y, $core_y1 - 1))}]
   foreach {group box} $boxes {
     lassign $box x0 y0 x1 y1
     if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {

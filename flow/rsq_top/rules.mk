@@ -76,12 +76,17 @@ top-synth:
 	$(PYTHON) scripts/cell_count.py $(rsq_top_results)/1_2_yosys.v $(rsq_top_reports)/cell_count.txt \
 	  --planned $$(sed -n 's/^cells *= *\([0-9]*\).*/\1/p' signoff/rsq_top.limits.toml)
 
-rsq_top_floorplan_inputs = flow/common/scan_swap.tcl $(wildcard flow/rsq_top/*.tcl) $(rsq_top_views)
+rsq_top_floorplan_inputs = flow/common/scan_swap.tcl $(addprefix flow/rsq_top/,floorplan.tcl pins.tcl \
+	macro_place.tcl pdn.tcl bump_pins.tcl geometry.tcl channels.tcl) $(rsq_top_views)
+
+# The flow reads only its own constraints, and the sign-off modes' files
+# may change without a new layout
+rsq_top_flow_sdc = sdc/rsq_top/flow.sdc sdc/rsq_top/clocks.tcl sdc/rsq_top/ports.tcl
 
 top-floorplan: top-synth slice-views
 	cp sdc/rsq_top/flow.sdc $(rsq_top_results)/1_2_yosys.sdc
 	$(stage) $(rsq_top_stamps)/floorplan $(rsq_top_results)/2_floorplan.odb \
-	  $(rsq_top_results)/1_2_yosys.v flow/rsq_top/config.mk $(wildcard sdc/rsq_top/*) $(rsq_top_floorplan_inputs) -- \
+	  $(rsq_top_results)/1_2_yosys.v flow/rsq_top/config.mk $(rsq_top_flow_sdc) $(rsq_top_floorplan_inputs) -- \
 	  $(rsq_top_orfs) do-1_synth do-floorplan
 
 top-place: top-floorplan
@@ -104,9 +109,8 @@ top-early: top-place
 top-cts: top-place
 	$(stage) $(rsq_top_stamps)/cts $(rsq_top_results)/4_cts.odb \
 	  $(rsq_top_results)/3_place.odb flow/rsq_top/config.mk flow/rsq_top/clock.tcl flow/rsq_top/post_cts.tcl \
-	  flow/rsq_top/clock_balance.tcl flow/common/post_cts.tcl \
-	  $(wildcard sdc/rsq_top/*) -- \
-	  $(rsq_top_orfs) do-cts
+	  flow/rsq_top/clock_balance.tcl $(rsq_top_flow_sdc) sdc/rsq_top/flow_tree.sdc -- \
+	  $(rsq_top_orfs) BLOCK_SDC=sdc/rsq_top/flow_tree.sdc do-cts
 
 top-grt: top-cts
 	$(stage) $(rsq_top_stamps)/grt $(rsq_top_results)/5_1_grt.odb $(rsq_top_results)/4_cts.odb \

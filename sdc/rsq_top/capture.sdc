@@ -10,3 +10,8 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 source sdc/rsq_top/ports.tcl
+
+# With scan_en held at 0, every scan flop and the reset synchronizer's own scan
+# mux select their functional input, so no state depends on scan_in in this
+# mode. The scan-in-paths check proves this on the netlists of both levels.
+set_false_path -from [get_ports {scan_in[*]}]
