@@ -8,8 +8,9 @@ set_wire_rc -clock -layer M5
 # regions, so the buffers of the west pins land in the band beside the
 # slices, and their wires crowd the corners where the band meets the spine
 # (runs/rsq_top_route-3.rst). Each buffer on the net of a pin beside a
-# region moves to the nearest point inside it, and the legalizer after the
-# tree places it there.
+# region moves into it at its pin's height, where the legalizer after the
+# tree finds room. Moved to the region's nearest edge instead, they piled up
+# there, and the legalizer put 422 of them back outside.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set moved 0
@@ -28,7 +29,7 @@ foreach region [$block getRegions] {
       if {[$master isBlock] || [$inst getGroup] ne "NULL" || [$inst getPlacementStatus] ne "PLACED"} continue
       lassign [$inst getLocation] x y
       set new_x [expr {max([$box xMin], min($x, [$box xMax] - [$master getWidth]))}]
-      set new_y [expr {max([$box yMin], min($y, [$box yMax] - [$master getHeight]))}]
+      set new_y [expr {max([$box yMin], min($pin_y - [$master getHeight] / 2, [$box yMax] - [$master getHeight]))}]
       if {$new_x != $x || $new_y != $y} {
         $inst setLocation $new_x $new_y
         incr moved
