@@ -104,4 +104,7 @@ The top level has its own records: :doc:`rsq_top_place`, with the placed
 top at -133.8 ps WNS at SS and later +0.2 ps, :doc:`rsq_top_route-1`, with
 its clock tree and a global route that ends in overflow, and
 :doc:`rsq_top_route-2`, with the slices opened to M7, a balanced clock tree
-and a trial route that still overflows.
+and a trial route that still overflows, and :doc:`rsq_top_route-3`, on the
+routed slice's views, with the west port buffers moved into the port region
+(trial overflow 20,770 down to 107 tracks), the AXI clock mux's tree delay
+buffers taken out and the scan inputs excepted outside the shift mode.

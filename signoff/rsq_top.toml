@@ -2,6 +2,10 @@
 include = ["signoff/rsq_top.limits.toml", "flow/rsq_top/bumps.toml"]
 design = "design.json"
 
+# The top's layout holds eight routed slices, so its extraction, timing and
+# rule decks take several times a slice's
+patience = 3
+
 [files]
 synth = "build/rsq_top/results/asap7/rsq_top/base/1_2_yosys.v"
 odb = "build/rsq_top/results/asap7/rsq_top/base/6_final.odb"

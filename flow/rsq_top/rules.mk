@@ -112,10 +112,16 @@ top-cts: top-place
 	  flow/rsq_top/clock_balance.tcl $(rsq_top_flow_sdc) sdc/rsq_top/flow_tree.sdc -- \
 	  $(rsq_top_orfs) BLOCK_SDC=sdc/rsq_top/flow_tree.sdc do-cts
 
+# After 30 congestion iterations the global route left 34 tracks of overflow,
+# one or two in a cell, at the mouths of the first two slice channels at the
+# spine (runs/rsq_top_route-3.rst). The route goes on past them with fewer
+# iterations, and detailed routing takes them up.
+top_grt_args = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+
 top-grt: top-cts
 	$(stage) $(rsq_top_stamps)/grt $(rsq_top_results)/5_1_grt.odb $(rsq_top_results)/4_cts.odb \
 	  flow/rsq_top/config.mk -- \
-	  $(rsq_top_orfs) do-grt
+	  $(rsq_top_orfs) GLOBAL_ROUTE_ARGS='$(top_grt_args)' do-grt
 
 top-route: top-grt
 	$(stage) $(rsq_top_stamps)/route $(rsq_top_results)/5_route.odb $(rsq_top_results)/5_1_grt.odb \

@@ -14,12 +14,13 @@ whole `signoff run` (runs/slice-route-2.rst). Four checks stayed open there: hol
 47.15 ps) and the static IR drop (3.07% against 0.8%). Rebuilt with a denser
 grid over its macros and flow margins for hold and slew, its second whole run
 gives 1.23% drop, -1.8 ps hold at FF, no slew miss, 57.2 ps port skew and five
-unbuffered scan_out ports (runs/slice-route-3.rst). The top has been taken through its clock tree
-on the slice's clock-tree views. Its tree now spreads 98 ps instead of 237 ps
-after leaf balancing, but hold repair still stops short, and its trial global
-route still overflows by 25,098 tracks. So the top has no GDS and no whole
-sign-off run yet (runs/rsq_top_route-2.rst). Every miss stands in
-signoff/pending with its figure.
+unbuffered scan_out ports (runs/slice-route-3.rst). The top was rebuilt on the
+routed slice's views and taken through its clock tree and global route
+(runs/rsq_top_route-3.rst). Its trial global route is down from 20,770 tracks of
+overflow to 107, and the flow's global route leaves 34. After the tree it
+misses setup by 238.0 ps at SS and hold by 134.3 ps at FF on placement
+parasitics. The top has no GDS and no whole sign-off run yet. Every miss
+stands in signoff/pending with its figure.
 
 **RTL freeze.** The RTL is frozen from this commit on. The routed slice has
 42,573 cells and 6,284.8 um2 of cell area beside 7,209.7 um2 of macros, at
@@ -42,19 +43,19 @@ measured the figure yet.
 | four planes at full rate, all slices | at least 1085 Gb/s | 1085 Gb/s | top bench `+test=workload +seed=1`, RTL (commit 2048666) |
 | slice size | about 22,000 cells (bar 66,000) | 35,681 cells synthesized, 42,573 placed and routed | runs/slice-route-2.rst |
 | top's own size | about 15,000 cells (bar 45,000) | 35,674 cells, 27,103 without buffers | top synthesis, runs/rsq_top_place.rst |
-| slice setup and hold, every mode, SS and FF, extracted | no negative slack | setup +13.0 ps; hold -23.8 ps at SS and -15.6 ps at FF (not met) | runs/slice-route-2.rst |
-| top setup and hold, extracted | no negative slack | not run (the top is not routed) | |
+| slice setup and hold, every mode, SS and FF, extracted | no negative slack | setup +13.7 ps; hold -1.8 ps at FF on 5 endpoints (not met) | runs/slice-route-3.rst |
+| top setup and hold, extracted | no negative slack | not extracted; after the tree on placement parasitics, func: setup -238.0 ps at SS, hold -182.3 ps at SS and -134.3 ps at FF (not met, an estimate) | runs/rsq_top_route-3.rst |
 | slice outline | 3:2 at 52% | 130.032 x 194.940 um, 51.9% planned, 55.4% routed | runs/slice-route-2.rst |
-| SLVT share | at most 32% of cells | 12.6% (routed slice) | `scripts/slvt_share` on the slice of runs/slice-route-2.rst |
+| SLVT share | at most 32% of cells | 12.1% (routed slice) | `scripts/slvt_share` on the slice of runs/slice-route-3.rst |
 | scan chains | 16 per slice and 8 at top, lengths within 2% | slice: 16 of 495 to 496 flops, 286 lockup latches, shift passes on the final netlist; top: 8 of 1,845 to 1,846 (placed) | `make sim-scan-slice`, runs/rsq_top_place.rst |
 | MBIST, March C- on every macro | passes on the final netlist | slice: passes, and two injected faults give their macro and address; top netlist not run | `make sim-mbist-slice` |
 | mutants caught, slice | 85% of 30, 70% of 20 | 96.7% of 30, 80% of 20 | runs/slice-route-2.rst |
 | mutants caught, top | 85% of 30, 70% of 20 | 26 of 30, 17 of 20 | `make ci` in a fresh clone (commit 2048666) |
 | coverage, lines and branches | 90% | slice 100% of lines, 98.4% of branches | runs/slice-route-2.rst |
-| clock tree, skew at port registers | 5% or 30 ps | slice 48.2 ps at SS against 47.15 ps, one register over (not met); top after its tree, 58.0 ps, 289 of 1,138 over (not met, placement parasitics, an estimate) | runs/slice-route-2.rst, runs/rsq_top_route-2.rst |
+| clock tree, skew at port registers | 5% or 30 ps | slice 57.2 ps at SS against 47.15 ps, 8 registers over (not met); top: see runs/rsq_top_route-3.rst (placement parasitics, an estimate) | runs/slice-route-3.rst, runs/rsq_top_route-3.rst |
 | clock-pin slew at TT | at most 60 ps | slice 47.3 ps at register pins by sign-off; 70.4 ps at an SRAM clock pin by `scripts/clock_measure` (not met) | runs/slice-route-2.rst |
-| static IR drop | 0.8% slice, 1.6% top | slice 3.07% on VDD, 2.01% on VSS (not met); top not run | runs/slice-route-2.rst |
-| slice power on the workload | estimate | 81.5 mW at SS, 66.4 mW of it in the macros | runs/slice-route-2.rst |
+| static IR drop | 0.8% slice, 1.6% top | slice 1.23% on VDD, 1.24% on VSS (not met, an estimate); top not run | runs/slice-route-3.rst |
+| slice power on the workload | estimate | 81.6 mW at SS | runs/slice-route-3.rst |
 | DRC and LVS | no class beyond a stock block's | slice: passes (21,028 markers in 15 stock classes, 56 of 280 windows); top not run | runs/slice-route-2.rst |
 
 ## Using the repository
