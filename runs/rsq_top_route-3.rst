@@ -104,12 +104,21 @@ Scan inputs outside the shift mode
 The slices' timing views carry setup and hold arcs from ``scan_in`` that
 no case analysis on ``scan_en`` removes, so the top's func, capture, mbist
 and tap modes timed the ``scan_in`` ports at full speed into the slices
-(-189.4 ps at SS on the placed spine trial, ideal clocks). Those modes now
+(-189.4 ps at SS on the placed top of the spine trial in :doc:`rsq_top_route-2`,
+ideal clocks). Those modes now
 have a false path from ``scan_in``. ``scripts/scan_in_paths`` proves on the
 netlists of both levels that every ``scan_in`` reaches only SI pins of scan
 flops, slice ``scan_in`` pins, and one gate that ``scan_en`` holds, and that
 every such SE pin is driven from ``scan_en`` through buffers. It fails on six
 planted faults (``make scan-in-paths-faults``).
+
+On the netlist written from this pass's tree (physical-only cells left out)
+and the slice's final netlist::
+
+   scan_in_paths: rsq_top 136 scan_in ports reach 128 rsq_slice scan_in pins, 7 SI pins,
+   1 gate pin held by scan_en through 158 buffers and inverters and 0 lockup latches;
+   7 SE pins and 8 rsq_slice scan_en pins driven from scan_en through buffers
+   scan_in_paths: PASS rsq_slice and rsq_top, 152 scan_in ports, no offending pin
 
 The tck hops of the top's first chain into the AXI domain had no bound in the
 func, mbist and tap modes, and showed -872.8 ps hold at SS on the first tree
@@ -185,3 +194,20 @@ at FF after the gate. On the worst such path at FF, on the first tree of this
 pass, the launching plane pin
 register is clocked at 558.3 ps and the entry at 688.4 ps, and one pass of
 hold repair did not cover the 130 ps between them on every path.
+
+Global route
+------------
+
+``make top-gds THREADS=8`` took the tree on to global routing. With the
+stock 30 congestion iterations the route ended in GRT-0116::
+
+   M3             3783374        877280           23.19%             0 /  1 /  9
+   M5             2789032        367966           13.19%             0 /  1 / 10
+   Total         15977991       2932188           18.35%             2 /  3 / 34
+
+The 34 tracks lie one or two a cell at the mouths of the channels between
+the first three slice columns, where the spine's wires turn into the
+channels (x 140 to 155 um and 282 to 296 um, at both spine edges). The top's
+global route now runs 10 iterations and goes on past its overflow
+(``top_grt_args`` in ``flow/rsq_top/rules.mk``), which left 64 tracks there
+for detailed routing.

@@ -17,7 +17,9 @@ gives 1.23% drop, -1.8 ps hold at FF, no slew miss, 57.2 ps port skew and five
 unbuffered scan_out ports (runs/slice-route-3.rst). The top was rebuilt on the
 routed slice's views and taken through its clock tree and global route
 (runs/rsq_top_route-3.rst). Its trial global route is down from 20,770 tracks of
-overflow to 107, and the flow's global route leaves 34. After the tree it
+overflow to 107. The flow's global route leaves 34 tracks after 30
+congestion iterations and goes on to detailed routing with 64 after 10,
+at two slice-channel mouths. After the tree it
 misses setup by 238.0 ps at SS and hold by 134.3 ps at FF on placement
 parasitics. The top has no GDS and no whole sign-off run yet. Every miss
 stands in signoff/pending with its figure.
@@ -89,6 +91,7 @@ and then on the top, and then the project's own checks on the final layouts.
 | clock tree | `make clock-measure` | insertion delay, skew, clock-pin slew and port-register spread |
 | SLVT share | `make slvt-share` | at most 32% of cells |
 | channels | `make channel-widths` | every channel at most 12 um, slice outline and utilization |
+| scan inputs | `make scan-in-paths` | every scan_in reaches only scan data pins, and every such flop's scan enable comes from scan_en, the proof behind the top's scan_in false path outside shift |
 
 `make checks-faults` and `make sim-faults` run each of these on a planted bad
 input that it must fail. The static IR drop is the sign-off command's own
