@@ -211,3 +211,20 @@ channels (x 140 to 155 um and 282 to 296 um, at both spine edges). The top's
 global route now runs 10 iterations and goes on past its overflow
 (``top_grt_args`` in ``flow/rsq_top/rules.mk``), which left 64 tracks there
 for detailed routing.
+
+Not run
+-------
+
+When this record was written, the global route stage had inserted 298
+buffers for 231 slew misses and was still in its incremental route after
+that repair, 25 minutes in. Its timing repair, detailed routing, GDS, the
+top's whole sign-off run and the own checks on the top's final layout were
+not run. Every timing and clock figure above rests on placement parasitics
+and the typical-only SRAM views, and is an estimate.
+
+Two stage stamps were written without a second run of the same command.
+The placement stage's wrapper was stopped while the flow's own steps ran on
+to the end, and its stamp was written afterwards for the same inputs and
+command. The tree stage was run with the same command, inputs and thread
+count in a folder of its own while the first tree was being routed on
+trial, and its results were copied in with their stamp.
