@@ -13,12 +13,13 @@ Port buffers beside the slices
 The trial global route of the new placement overflowed by 20,770 tracks, all
 but a few hundred of them within 25 um of the west die edge and 10 um of the
 spine's two edges. The nets in those cells were mostly the ``pl*`` port nets
-and the nets of their input buffers. After global placement 523 of the 1,119
-west input buffers stood in the west band beside the slices, above and below
-the spine::
+and the nets of their input buffers. On the placed database those buffers
+stood mostly in the west band beside the slices, just above and below the
+spine (the ``pl*`` nets' input buffers by 20 um square, spine from y 206.8
+to 329.7 um)::
 
-   west input buffers by 20 um square (x, y): (0,180) 109  (0,200) 324
-                                              (0,320) 339  (0,340) 128
+   (x 0, y 160) 46   (x 0, y 180) 109   (x 0, y 200) 324
+   (x 0, y 320) 339  (x 0, y 340) 128   (x 0, y 360) 40
 
 The placer keeps every cell that belongs to no group out of the placement
 regions, and the port buffers, added by the flow, belong to none. Their
@@ -29,8 +30,10 @@ band meets the spine.
 The step before the tree (``flow/rsq_top/clock.tcl``) now moves each buffer
 on the net of a pin beside a region into the region at the pin's height,
 before the regions are removed. A first version moved them to the nearest
-edge of the region instead. They piled up there, the legalizer put 422 of
-them back outside, and the trial route still overflowed by 13,291 tracks.
+edge of the region instead. They piled up there, and the legalizer put
+many back outside (523 of the 1,119 on the first tree of this pass, 422 in a
+test of the move and legalization alone), so the trial route still
+overflowed by 13,291 tracks.
 Placed at their pins' height, all 1,119 stay inside after legalization.
 The trial global route (``flow/rsq_top/route_trial.tcl``, 8 congestion
 iterations, 4 threads) on each database:
@@ -168,10 +171,14 @@ Their clk-to-AXI paths then miss hold, and their own port budgets count
 from the forwarded clock, which moves with them. The divider needs an early
 tap of the core's tree, and that is open.
 
-Hold repair after the tree added 10,327 buffers and stopped
-(RSZ-0064) on an AXI input register at -493.1 ps, a figure that only the
-two-corner session shows. Timed one corner a session on placement
-parasitics with the sign-off constraints of the func mode:
+Hold repair after the tree added 10,327 buffers and stopped (RSZ-0064),
+with its worst endpoint at -493.1 ps on ``u_axi_regs/core_wdata[21]``, an
+AXI input register whose port budget counts from the forwarded clock
+``axi_clk_out``, a generated clock like the divided one. That endpoint was
+not timed again one corner a session, and the figure is not confirmed.
+Setup repair before it stopped at -369.7 ps on the AXI
+read data, which the flow times on clk at 943 ps. Timed one corner a session
+on placement parasitics with the sign-off constraints of the func mode:
 
 .. list-table::
    :header-rows: 1
