@@ -222,11 +222,17 @@ for detailed routing.
 Not run
 -------
 
-When this record was written, the global route stage had inserted 298
-buffers for 231 slew misses and was still in its incremental route after
-that repair, 25 minutes in. Its timing repair, detailed routing, GDS, the
-top's whole sign-off run and the own checks on the top's final layout were
-not run. Every timing and clock figure above rests on placement parasitics
+The global route stage then inserted 298 buffers for 231 slew misses, and
+its incremental route after that repair failed after 83 minutes in all::
+
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+The incremental route does not take the stage's ``-allow_congestion``, so
+the remaining overflow at the channel mouths stops the stage there. The
+mouths need room before the next run (fewer cells at the spine's edges
+beside the channels, or soft blockages there), or the slew repair's buffers
+kept out of them. Its timing repair, detailed routing, GDS, the top's whole
+sign-off run and the own checks on the top's final layout were not run. Every timing and clock figure above rests on placement parasitics
 and the typical-only SRAM views, and is an estimate.
 
 Two stage stamps were written without a second run of the same command.

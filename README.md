@@ -18,8 +18,8 @@ unbuffered scan_out ports (runs/slice-route-3.rst). The top was rebuilt on the
 routed slice's views and taken through its clock tree and global route
 (runs/rsq_top_route-3.rst). Its trial global route is down from 20,770 tracks of
 overflow to 107. The flow's global route leaves 34 tracks after 30
-congestion iterations and goes on to detailed routing with 64 after 10,
-at two slice-channel mouths. After the tree it
+congestion iterations, at two slice-channel mouths, and its incremental
+route after slew repair fails there. After the tree it
 misses setup by 238.0 ps at SS and hold by 134.3 ps at FF on placement
 parasitics. The top has no GDS and no whole sign-off run yet. Every miss
 stands in signoff/pending with its figure.
