@@ -114,8 +114,9 @@ top-cts: top-place
 
 # After 30 congestion iterations the global route left 34 tracks of overflow,
 # one or two in a cell, at the mouths of the first two slice channels at the
-# spine (runs/rsq_top_route-3.rst). The route goes on past them with fewer
-# iterations, and detailed routing takes them up.
+# spine (runs/rsq_top_route-3.rst). The first route goes on past them with
+# fewer iterations, but the stage's incremental route after slew repair
+# still stops on them (GRT-0232).
 top_grt_args = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 
 top-grt: top-cts
