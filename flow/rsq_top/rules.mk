@@ -117,17 +117,35 @@ top-cts: top-place
 # spine (runs/rsq_top_route-3.rst). The first route goes on past them with
 # fewer iterations, but the stage's incremental route after slew repair
 # still stops on them (GRT-0232).
+# The step before the route (pre_grt.tcl) passes the same flag to the
+# incremental routes, and says why the overflow left is the router's model of
+# the slice's corner pins. It also leaves the stage's timing repair out on
+# this pass, and says why.
 top_grt_args = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+
+# Antenna repair is left out of both routing stages. After a route that ends
+# with overflow, the global-route stage's repair_antennas found no violation
+# (ANT-0002, 0 nets) and yet left the design without global routes, so the
+# next estimate_parasitics stopped the stage (EST-0005); a test on the tree's
+# database gave the same after the first route and two incremental ones with
+# -allow_congestion, each of which estimated cleanly (runs/rsq_top_route-4.rst).
+# The repair after detailed routing works through the same global router on a
+# database whose guides overflow, so it is left out too rather than risk the
+# routed result; check_antennas still reports after detailed routing, and
+# sign-off's antenna check decides.
+top_antenna = SKIP_ANTENNA_REPAIR=1 SKIP_ANTENNA_REPAIR_POST_DRT=1
+
 
 top-grt: top-cts
 	$(stage) $(rsq_top_stamps)/grt $(rsq_top_results)/5_1_grt.odb $(rsq_top_results)/4_cts.odb \
-	  flow/rsq_top/config.mk -- \
-	  $(rsq_top_orfs) GLOBAL_ROUTE_ARGS='$(top_grt_args)' do-grt
+	  flow/rsq_top/config.mk flow/rsq_top/pre_grt.tcl -- \
+	  $(rsq_top_orfs) GLOBAL_ROUTE_ARGS='$(top_grt_args)' PRE_GLOBAL_ROUTE_TCL=flow/rsq_top/pre_grt.tcl \
+	  $(top_antenna) do-grt
 
 top-route: top-grt
 	$(stage) $(rsq_top_stamps)/route $(rsq_top_results)/5_route.odb $(rsq_top_results)/5_1_grt.odb \
 	  flow/rsq_top/config.mk -- \
-	  $(rsq_top_orfs) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	  $(rsq_top_orfs) $(top_antenna) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 top-final: top-route
 	$(stage) $(rsq_top_stamps)/final $(rsq_top_results)/6_final.odb $(rsq_top_results)/5_route.odb \

@@ -1,0 +1,122 @@
+Top global route past the slice-channel mouths, fourth pass
+===========================================================
+
+This pass starts from the top's clock tree of :doc:`rsq_top_route-3`
+(``4_cts.odb``, tree B), unchanged, and takes it through the flow's
+global-route stage (``make top-grt THREADS=8``). Three faults stopped the
+stage on the way; each is in the flow's handling of a route that ends with
+overflow, and none changes the design.
+
+Where the overflow is
+---------------------
+
+After 10 congestion iterations the first route leaves 64 tracks of overflow
+(``congestion.rpt``)::
+
+   M2             2941956        781292           26.56%             3 /  1 / 12
+   M3             3783374        875395           23.14%             0 /  3 / 24
+   M4             2889120        613693           21.24%             1 /  0 /  5
+   M5             2789032        367544           13.18%             0 /  2 / 11
+   M6             1797511        201203           11.19%             1 /  0 /  1
+   M7             1776998         90884            5.11%             0 /  2 / 11
+   Total         15977991       2930011           18.34%             5 /  8 / 64
+
+The report's 34 entries fall in 30 global-routing cells, all at the four
+corners where the first two slice channels (x 141.7 to 153.4 um and 283.4 to
+295.1 um) meet the spine (y 206.8 to 329.7 um): at x 140.8 to 297.0 um and
+y 205.8 to 207.5 or 328.9 to 330.6 um. Sixteen entries have a capacity of 0
+or 1 and a usage of 1 to 5; the other 18 have a capacity of 3 to 26 and are
+over by one to three. The nets in the zero-capacity cells include the
+slices' ``csr_rdata``, ``bist_done`` and ``bist_fail_addr`` pins and the
+lane taps beside them.
+
+The slice's abstract (``build/rsq_slice/views/rsq_slice.lef``) puts its 684
+signal pins on M5 along its two long edges, to within 0.2 um of the corners
+(``csr_rdata[31]`` at x 129.79 of 130.03 um, ``in_data[0]`` at x 1.34 um).
+A global-routing cell that holds such a pin straddles the slice's edge, and
+the router counts the horizontal tracks through it as blocked by the slice.
+Where the channel's wires turn into the spine at the same corner, there is
+no horizontal room left in the router's model, while the detailed router
+reaches an M5 pin from the channel side.
+
+The fix at the source is a keep-out of a few microns at the slice's corners
+for its pins. It changes the slice's floorplan and so every slice stage and
+view after it, so it waits for the slice's next rebuild (pending row
+``slice_pin_corners``). On this pass the top's stage goes on past the
+overflow, and the detailed router's violation count decides.
+
+Faults in the stage, and the fixes
+----------------------------------
+
+1. **Incremental routes stop on the overflow (GRT-0232).** The stage's first
+   route takes ``-allow_congestion`` from ``GLOBAL_ROUTE_ARGS``, but its
+   incremental routes after each repair do not, and the first of them
+   stopped after slew repair (run of :doc:`rsq_top_route-3`, 83 minutes).
+   ``flow/rsq_top/pre_grt.tcl`` now adds the flag to every
+   ``global_route -end_incremental`` of the stage. With it the incremental
+   route after slew repair (298 buffers on 231 nets, as before) finished in
+   11 seconds with the same overflow (GRT-0115, a warning).
+
+2. **Timing repair without gain.** In the same run the setup repair, on all
+   916 violating endpoints, made about 410 passes in some seven minutes at a
+   worst slack of -430.4 ps and was stopped. With ``TNS_END_PERCENT=5`` it
+   repaired 45 of the 916 for more than half an hour::
+
+      final |      25 |     308 |       26 |      0 |    64 |    +0.0% | -430.442 |   -44686.1 |   -57974.8 |    891 | u_axi_regs/s_axi_rdata\[5\]$_DFFE_PP_/D
+      [WARNING RSZ-0062] Unable to repair all setup violations.
+      [INFO RSZ-0046] Found 5285 endpoints with hold violations.
+
+   The worst endpoint is an AXI read data register, which the flow times on
+   clk through the test clock mux after the tree (``flow_tree.sdc``), so
+   that its budget is one core period. Hold repair then started at -515.2 ps
+   (TNS -84,407 ps) on an AXI input register, whose budget counts from the
+   forwarded clock ``axi_clk_out`` (pending row ``flow_forwarded_clock``),
+   and added about 20 buffers a minute (216 after 160 passes, 256 after 170)
+   on 5,285 endpoints. It was stopped. The stage's timing repair is left out
+   on this pass (``pre_grt.tcl``), and the top's setup and hold go to its
+   timing closure on the routed database. Slew and capacitance repair still
+   runs.
+
+3. **Antenna repair empties the global routes (EST-0005).** With both fixes
+   the stage reached its antenna repair, which found no violation::
+
+      [WARNING GRT-0246] No diode with LEF class CORE ANTENNACELL found.
+      [INFO ANT-0002] Found 0 net violations.
+      [INFO ANT-0001] Found 0 pin violations.
+      estimate_parasitics -global_routing
+      [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
+
+   The slice's stage, whose route ended without overflow, passes the same
+   steps. A test on the tree's database (first route with 2 congestion
+   iterations and ``-allow_congestion``, then a detailed placement and two
+   incremental routes with the flag, then ``repair_antennas -iterations 5``)
+   estimated parasitics cleanly after each route and failed with EST-0005
+   only after the antenna repair. Antenna repair is now left out of the
+   top's global-route stage (``SKIP_ANTENNA_REPAIR=1``) and, since it goes
+   through the same global router on overflowing guides, after detailed
+   routing too (``SKIP_ANTENNA_REPAIR_POST_DRT=1``). The route stage's
+   ``check_antennas`` still reports, and sign-off's antenna check decides.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run (log in ``build/logs``)
+     - stage settings
+     - result
+   * - ``top_grt4``
+     - allow-congestion on incremental routes, stock timing repair
+     - incremental route passed; setup repair stopped by hand after about
+       410 passes at -430.4 ps
+   * - ``top_grt5``
+     - as above, ``TNS_END_PERCENT=5``
+     - setup repair 45 of 916 endpoints, -430.4 ps; hold repair stopped by
+       hand at about 20 buffers a minute
+   * - ``top_grt6``
+     - timing repair left out
+     - failed at EST-0005 after the antenna repair, 25 min 51 s
+   * - ``top_grt7``
+     - antenna repair left out
+     - see below
