@@ -107,4 +107,7 @@ its clock tree and a global route that ends in overflow, and
 and a trial route that still overflows, and :doc:`rsq_top_route-3`, on the
 routed slice's views, with the west port buffers moved into the port region
 (trial overflow 20,770 down to 107 tracks), the AXI clock mux's tree delay
-buffers taken out and the scan inputs excepted outside the shift mode.
+buffers taken out and the scan inputs excepted outside the shift mode, and
+:doc:`rsq_top_route-4`, whose global-route stage goes on past the 64 tracks
+of overflow at the slice-channel mouths, where the slice's pins reach its
+corners, and which starts the top's detailed route.

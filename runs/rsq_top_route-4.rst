@@ -119,4 +119,75 @@ Runs
      - failed at EST-0005 after the antenna repair, 25 min 51 s
    * - ``top_grt7``
      - antenna repair left out
-     - see below
+     - ``5_1_grt.odb`` written after 22 min 25 s: first route 401 s with 64
+       tracks of overflow, 298 slew buffers in 231 nets, incremental routes
+       with overflow (GRT-0115, a warning)
+
+The committed stage is the last row. The incremental routes do not write
+their congestion reports when they go on past overflow, so the overflow
+after slew repair is not known; the detailed router's count decides.
+
+Timing after the global route
+-----------------------------
+
+One corner a session, mode func, placement parasitics on ``5_1_grt.odb``
+(an estimate; the stage itself has no timing repair):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup WNS (ps), endpoints
+     - hold WNS (ps), endpoints
+   * - SS
+     - -239.9, 204
+     - -182.3, 1,810
+   * - FF
+     - +62.0, 0
+     - -134.3, 9,221
+
+Setup misses are at the lane taps' ``in_data`` (89), the plane pin
+registers' ``beat_data`` (37), the CSR master's read data (19) and the
+slices' CSR inputs. At FF, 4,211 of the hold misses are FIFO entry data
+inputs behind their clock gates and 983 are ``beat_data``; these are the
+figures of the tree stage (runs/rsq_top_route-3.rst), since the stage added
+only slew buffers.
+
+Hold repair passes, a trial for the next tree stage
+---------------------------------------------------
+
+The tree stage's hold repair (``post_cts.tcl``) makes one pass. In its log it
+found 10,513 endpoints, inserted 10,327 buffers and stopped with RSZ-0064
+at TNS -82,618.5 ps. The flow's own session on ``5_1_grt.odb`` (both corners,
+``5_1_grt.sdc``, placement parasitics) still counts 1,800 hold misses at the
+slow corner and 9,201 at the fast one, the same as the one-corner sessions
+above. A trial on a copy of ``4_cts.odb`` in the same kind of session
+(``repair_timing -hold -hold_margin 5``, run again and again; 4 threads;
+not committed) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - after
+     - buffers added
+     - hold misses, slow / fast
+     - setup WNS (ps, flow view)
+   * - the tree stage
+     - 10,327
+     - 1,801 / 9,178
+     - n/a
+   * - a second pass
+     - 12,381
+     - 500 / 1,558
+     - -393.3
+   * - a third pass
+     - 2,366
+     - 411 / 881
+     - -393.2
+
+The worst hold stays at -512.6 ps on ``u_axi_regs/core_wdata[6]``, an AXI
+input whose budget counts from the forwarded clock (pending row
+``flow_forwarded_clock``). About 25,000 hold buffers in all would be a poor
+fix for FIFO entries whose gated clock branches are late at FF; the next tree
+stage should pull those branches in first and then repair what is left in
+more than one pass.
