@@ -142,10 +142,22 @@ top-grt: top-cts
 	  $(rsq_top_orfs) GLOBAL_ROUTE_ARGS='$(top_grt_args)' PRE_GLOBAL_ROUTE_TCL=flow/rsq_top/pre_grt.tcl \
 	  $(top_antenna) do-grt
 
+# Detailed route, first pass: the router's first iteration only, at 12
+# threads. At 8 threads its first iteration took 54 min 36 s and left 30,494
+# violations, and its second had reached 20% (23,056) after 16 min 32 s, so
+# the full route would not have finished within the working session; the
+# slice's full route took 3 h 45 min (runs/rsq_top_route-4.rst). The first
+# pass needs a routed database for the whole sign-off run, however dirty, and
+# the misses go to the pending list. The router's result depends on the
+# thread count, which is pinned here.
+TOP_ROUTE_THREADS = 12
+top_route_end_iteration = 1
+
 top-route: top-grt
 	$(stage) $(rsq_top_stamps)/route $(rsq_top_results)/5_route.odb $(rsq_top_results)/5_1_grt.odb \
 	  flow/rsq_top/config.mk -- \
-	  $(rsq_top_orfs) $(top_antenna) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	  $(rsq_top_orfs) NUM_CORES=$(TOP_ROUTE_THREADS) DETAILED_ROUTE_END_ITERATION=$(top_route_end_iteration) \
+	  $(top_antenna) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 top-final: top-route
 	$(stage) $(rsq_top_stamps)/final $(rsq_top_results)/6_final.odb $(rsq_top_results)/5_route.odb \
