@@ -191,3 +191,30 @@ input whose budget counts from the forwarded clock (pending row
 fix for FIFO entries whose gated clock branches are late at FF; the next tree
 stage should pull those branches in first and then repair what is left in
 more than one pass.
+
+Detailed route
+--------------
+
+The first detailed route (``top_route1``, 8 threads, the flow's stock
+iterations) took 5 min 53 s for pin access and 54 min 36 s for its first
+iteration, at 21.9 GB peak, and left 30,494 violations on 1,684,033 um of
+wire::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    514      0    375      0     59      0     29      0
+   EOL                  0   1481      0    460      0    198      0     23      0     13      0      2
+   Metal Spacing      451    686      0   1751      0    552      0    118      0     22      0      6
+   Recheck             20   3174      0   2518      0   1206      0    251      0     37      0      4
+   Short                0   2901    227   1590     28    581     33    237     14    174      2     24
+   eolKeepOut           0   7992      0   1568      0    989      0    120      0     63      0      0
+
+Its second iteration was at 20% (23,056 violations) after 16 min 32 s. At
+that pace, and with the slice's route as a guide (first iteration 38 min, the
+next three 61, 59 and 43 min, 3 h 45 min in all;
+:doc:`slice-route-3`), the full route would have ended after the working
+session, and the flow writes no database before the route ends. The run was
+stopped by hand, and the route stage of this first pass stops the router
+early (``DETAILED_ROUTE_END_ITERATION=1``, at a pinned 12 threads). With
+that setting the router ran its 0th and its 1st iteration, not the 0th
+alone, so that a routed, if dirty, database reaches GDS and the whole
+sign-off run. The full route comes back with the top's timing closure.

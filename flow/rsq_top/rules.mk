@@ -142,8 +142,8 @@ top-grt: top-cts
 	  $(rsq_top_orfs) GLOBAL_ROUTE_ARGS='$(top_grt_args)' PRE_GLOBAL_ROUTE_TCL=flow/rsq_top/pre_grt.tcl \
 	  $(top_antenna) do-grt
 
-# Detailed route, first pass: the router's first iteration only, at 12
-# threads. At 8 threads its first iteration took 54 min 36 s and left 30,494
+# Detailed route, first pass: the router's first two iterations only
+# (-droute_end_iter 1 runs its 0th and its 1st), at 12 threads. At 8 threads its first iteration took 54 min 36 s and left 30,494
 # violations, and its second had reached 20% (23,056) after 16 min 32 s, so
 # the full route would not have finished within the working session; the
 # slice's full route took 3 h 45 min (runs/rsq_top_route-4.rst). The first
