@@ -218,3 +218,23 @@ early (``DETAILED_ROUTE_END_ITERATION=1``, at a pinned 12 threads). With
 that setting the router ran its 0th and its 1st iteration, not the 0th
 alone, so that a routed, if dirty, database reaches GDS and the whole
 sign-off run. The full route comes back with the top's timing closure.
+
+The stage (``top_route2``) took 1 h 28 min 44 s for the route at 24.1 GB
+peak: pin access, then the 0th iteration in 37 min 40 s with the same
+30,494 violations as at 8 threads, then the 1st in 51 min 2 s. It ends with
+6,081 violations on 1,682,556 um of wire and 787,104 vias, and no antenna
+violation by ``check_antennas`` (0 nets, 0 pins)::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0     84      0    136      0      3      0      1      0
+   EOL                  0    489      0    117      0     31      0      3      0      1      0      1
+   Metal Spacing      222    116      0    762      0     79      0      5      0      3      0      2
+   Recheck             11    372      0    253      0     30      0      1      0      0      0      0
+   Short                0    291     17    203      2     57      0      2      0      0      0      0
+   eolKeepOut           0   2235      0    400      0    140      0      9      0      3      0      0
+
+Most of the violations are on M2 and M3, among the standard cells; 572 are
+shorts. The route was stopped while its count was still falling fivefold an
+iteration (30,494 to 6,081). The slice's route went from 16,422 after its 0th
+iteration to 2,176 after its 1st and to none at the end; whether the top's
+closes the same way is not known until its full route runs.

@@ -15,13 +15,16 @@ whole `signoff run` (runs/slice-route-2.rst). Four checks stayed open there: hol
 grid over its macros and flow margins for hold and slew, its second whole run
 gives 1.23% drop, -1.8 ps hold at FF, no slew miss, 57.2 ps port skew and five
 unbuffered scan_out ports (runs/slice-route-3.rst). The top was rebuilt on the
-routed slice's views and taken through its clock tree and global route
-(runs/rsq_top_route-3.rst). Its trial global route is down from 20,770 tracks of
-overflow to 107. The flow's global route leaves 34 tracks after 30
-congestion iterations, at two slice-channel mouths, and its incremental
-route after slew repair fails there. After the tree it
-misses setup by 238.0 ps at SS and hold by 134.3 ps at FF on placement
-parasitics. The top has no GDS and no whole sign-off run yet. Every miss
+routed slice's views and taken through its clock tree (runs/rsq_top_route-3.rst).
+Its global-route stage now goes on past 64 tracks of overflow at the corners
+where the first two slice channels meet the spine, where the slice's pins
+reach its corners, with its timing and antenna repair left out on this pass.
+A first detailed route, stopped by the stage's iteration limit after the router's second
+iteration, ends with 6,081 violations, 572 of them shorts
+(runs/rsq_top_route-4.rst). After global routing the top misses setup by
+239.9 ps at SS and hold by 182.3 ps at SS and 134.3 ps at FF on placement
+parasitics (func, one corner a session). Its GDS and its first whole sign-off
+run follow from that route. Every miss
 stands in signoff/pending with its figure.
 
 **RTL freeze.** The RTL is frozen from this commit on. The routed slice has
@@ -46,7 +49,7 @@ measured the figure yet.
 | slice size | about 22,000 cells (bar 66,000) | 35,681 cells synthesized, 42,573 placed and routed | runs/slice-route-2.rst |
 | top's own size | about 15,000 cells (bar 45,000) | 35,674 cells, 27,103 without buffers | top synthesis, runs/rsq_top_place.rst |
 | slice setup and hold, every mode, SS and FF, extracted | no negative slack | setup +13.7 ps; hold -1.8 ps at FF on 5 endpoints (not met) | runs/slice-route-3.rst |
-| top setup and hold, extracted | no negative slack | not extracted; after the tree on placement parasitics, func: setup -238.0 ps at SS, hold -182.3 ps at SS and -134.3 ps at FF (not met, an estimate) | runs/rsq_top_route-3.rst |
+| top setup and hold, extracted | no negative slack | not extracted yet; after global routing on placement parasitics, func: setup -239.9 ps at SS, hold -182.3 ps at SS and -134.3 ps at FF (not met, an estimate) | runs/rsq_top_route-4.rst |
 | slice outline | 3:2 at 52% | 130.032 x 194.940 um, 51.9% planned, 55.4% routed | runs/slice-route-2.rst |
 | SLVT share | at most 32% of cells | 12.1% (routed slice) | `scripts/slvt_share` on the slice of runs/slice-route-3.rst |
 | scan chains | 16 per slice and 8 at top, lengths within 2% | slice: 16 of 495 to 496 flops, 286 lockup latches, shift passes on the final netlist; top: 8 of 1,845 to 1,846 (placed) | `make sim-scan-slice`, runs/rsq_top_place.rst |
