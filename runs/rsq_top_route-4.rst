@@ -238,3 +238,16 @@ shorts. The route was stopped while its count was still falling fivefold an
 iteration (30,494 to 6,081). The slice's route went from 16,422 after its 0th
 iteration to 2,176 after its 1st and to none at the end; whether the top's
 closes the same way is not known until its full route runs.
+
+Final and GDS
+-------------
+
+``make top-gds THREADS=8`` then took the routed database through the flow's
+final stage (extraction of 62,909 nets) and merged the slice's GDS
+(``6_final.gds``), in about 25 minutes. The flow's own drop report in the
+final stage, with its default sources and power, gives a worst drop of
+15.27% on VDD and an average of 1.96 mV; sign-off's drop check, fed at the
+bump positions, decides. The routed picture (``make top-image-final``):
+
+.. image:: rsq_top_final.png
+   :width: 60%

@@ -64,7 +64,7 @@ rsq_top_views = $(slice_views)/rsq_slice.lef $(slice_views)/rsq_slice_SS.lib $(s
 rsq_top_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/rsq_top/config.mk \
 	WORK_HOME=$(rsq_top_work) NUM_CORES=$(THREADS) DONT_USE_CELLS='$(dont_use)' SLICE_VIEWS=$(slice_views)
 
-.PHONY: top-synth top-floorplan top-place top-route-trial top-image top-early
+.PHONY: top-synth top-floorplan top-place top-route-trial top-image top-image-final top-early
 
 # The slices are black boxes in synthesis, so the netlist does not wait for
 # their views. Nor does it depend on the constraints, which the floorplan
@@ -180,6 +180,14 @@ top-image: top-place
 	cp $(slice_views)/rsq_slice.lef $(rsq_top_work)/image/
 	openroad -exit -no_splash $(rsq_top_work)/write_def.tcl
 	$(PYTHON_EXE) scripts/layout_image.py $(rsq_top_work)/image/3_place.def runs/rsq_top_place.png
+
+# The routed top's picture
+top-image-final: top-final
+	echo 'read_db $(rsq_top_results)/6_final.odb; write_def $(rsq_top_work)/image/6_final.def' > $(rsq_top_work)/write_def_final.tcl
+	mkdir -p $(rsq_top_work)/image
+	cp $(slice_views)/rsq_slice.lef $(rsq_top_work)/image/
+	openroad -exit -no_splash $(rsq_top_work)/write_def_final.tcl
+	$(PYTHON_EXE) scripts/layout_image.py $(rsq_top_work)/image/6_final.def runs/rsq_top_final.png
 
 # Bump feed points for sign-off's drop analysis. The floorplan's bump pins are
 # written to build/rsq_top/bumps.toml, and rsq-top-bumps-update copies that

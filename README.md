@@ -23,8 +23,9 @@ A first detailed route, stopped by the stage's iteration limit after the router'
 iteration, ends with 6,081 violations, 572 of them shorts
 (runs/rsq_top_route-4.rst). After global routing the top misses setup by
 239.9 ps at SS and hold by 182.3 ps at SS and 134.3 ps at FF on placement
-parasitics (func, one corner a session). Its GDS and its first whole sign-off
-run follow from that route. Every miss
+parasitics (func, one corner a session). Its GDS, with the slices' merged in,
+is built from that route (`make top-gds`); its first whole sign-off run was
+started on it and had not ended when this was written. Every miss
 stands in signoff/pending with its figure.
 
 **RTL freeze.** The RTL is frozen from this commit on. The routed slice has
@@ -33,7 +34,7 @@ stands in signoff/pending with its figure.
 slice-route-2). From here an RTL change needs a reason from a report, a
 review or a failing test, and CI runs coverage at both levels.
 
-![routed slice](runs/rsq_slice_final.png) ![placed top level](runs/rsq_top_place.png)
+![routed slice](runs/rsq_slice_final.png) ![routed top level, first pass](runs/rsq_top_final.png)
 
 ## Targets and results
 
