@@ -251,3 +251,77 @@ bump positions, decides. The routed picture (``make top-image-final``):
 
 .. image:: rsq_top_final.png
    :width: 60%
+
+First whole sign-off run, unfinished
+------------------------------------
+
+``signoff run -j 8 --record signoff/rsq_top.toml`` started on the new GDS at
+14:02 and had not ended when the session closed: its DRC, cut into 627
+windows, had finished 63 of them by 14:47, at about three a minute, and
+clocks, routing, the constraint checks, levels, goals, faults and record
+were still to come. So the run wrote no report and no record row. The
+checks that had ended, as the tool printed them::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 41 s
+   FAIL  antenna      0 of 1 items passed, 41 s
+   OPEN  structure    3 of 6 items passed, 102 s
+   PASS  design       14 of 14 items passed, 126 s
+   FAIL  placement    4 of 5 items passed, 130 s
+   PASS  bench        16 of 16 items passed, 146 s
+   PASS  coverage     3 of 3 items passed, 211 s
+   FAIL  equiv        6 of 7 items passed, 409 s
+   OPEN  gatesim      0 of 24 items passed, 412 s
+   FAIL  rtl          6 of 7 items passed, 1038 s
+   OPEN  crossings    5 of 10 items passed, 1216 s
+   FAIL  power        3 of 4 items passed, 1223 s
+   PASS  mutants      2 of 2 items passed, 1268 s
+   FAIL  grid         7 of 8 items passed, 1379 s
+   FAIL  parasitics   3 of 4 items passed, 1400 s
+   OPEN  electrical   16 of 31 items passed, 1407 s
+   FAIL  macros       7 of 8 items passed, 1417 s
+   FAIL  corners      20 of 21 items passed, 1422 s
+   OPEN  slack        43 of 84 items passed, 1424 s
+   OPEN  lvs          6 of 7 items passed, 2113 s
+   OPEN  ir           0 of 2 items passed, 2632 s
+
+Each FAIL above is the same single item, ``nothing fails under the pending
+row ...: remove the row``: antenna, placement, equiv, rtl, power, grid,
+parasitics, macros and corners passed on the first-pass layout, and their
+rows are gone from signoff/pending. The open items, now in their rows with
+the figures:
+
+- **gatesim**: all 24 runs, on the synthesized and the final netlist, stop
+  at time 0 on the slice RTL's ``a_no_overflow`` assertion in
+  ``u_slice5.u_desc_fifo``, from seeds 1 to 3 and from all ones. The bench
+  passes at RTL. The cause is not yet found.
+- **structure**: 3 lockup latches, 2 constant AXI response bits and 10 unread
+  AXI inputs. They are now listed under ``[[allow]]`` with reasons, not yet
+  run.
+- **crossings**: 169 to 178 crossings a mode with no ``[[crossing]]`` entry,
+  and ``rst_n`` reaching the slices' ``rst_n`` pins.
+- **electrical**: slew over 320 ps on 506 pins at SS (worst 384.3 ps), 111
+  at TT and 94 at FF.
+- **slack**: 41 of 84 items, among them func setup -174.7 ps at SS, hold
+  -115.3 ps at SS and -78.3 ps at FF, and shift hold -231.3 ps at SS.
+- **lvs**: 273 shorts, from the unfinished route.
+- **ir**: 7.26% on VSS and 6.39% on VDD against 1.6%. The worst VDD point is
+  inside ``u_slice7``; the worst VSS point is a lane tap cell at the spine's
+  edge.
+
+Own checks on the final netlists
+--------------------------------
+
+``make -k -j2 own-checks THREADS=8 SIM_THREADS=2`` was started beside the
+run. By the landing it had given:
+
+- ``scripts/check_floorplan`` on the slice: passed.
+- ``scripts/sim_reset_x``: passed on the slice's and the top's final netlists.
+- ``scripts/sim_mbist`` on the slice: passed, with both injected faults found.
+- ``scripts/sim_scan_shift`` on the slice: 16 chains, 1,072 shifts, passed.
+- ``scripts/sim_mbist_top`` on the final top and slice netlists: two-state
+  clean run passed (80 macros read, 0 failing), and the injected fault in
+  slice 5 macro 8 was found at address 100.
+
+The rest (the top's scan shift, MBIST power, the fault runs and the layout
+checks) had not ended at the landing.

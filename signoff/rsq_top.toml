@@ -92,3 +92,18 @@ reason = "domain resets, asserted asynchronously and released through each domai
 scheme = "other"
 from = ["trst_n"]
 reason = "IEEE 1149.1 TAP reset, clearing the TAP controller and instruction register asynchronously while TCK may be stopped"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches that the top's scan stitcher puts where one of its chains passes from one clock root to another"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the register block answers OKAY or SLVERR only, never EXOKAY or DECERR, so bit 0 of each AXI response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awprot[*]", "s_axi_arprot[*]"]
+reason = "the registers are 32-bit words, so the byte offset in address bits 1:0 is not decoded, and the block makes no use of the AXI protection attributes"

@@ -24,8 +24,12 @@ iteration, ends with 6,081 violations, 572 of them shorts
 (runs/rsq_top_route-4.rst). After global routing the top misses setup by
 239.9 ps at SS and hold by 182.3 ps at SS and 134.3 ps at FF on placement
 parasitics (func, one corner a session). Its GDS, with the slices' merged in,
-is built from that route (`make top-gds`); its first whole sign-off run was
-started on it and had not ended when this was written. Every miss
+is built from that route (`make top-gds`); its first whole sign-off run on that GDS
+did not end within the session, in its DRC. The checks that ended give
+extracted func setup -174.7 ps at SS and hold -115.3 ps at SS and -78.3 ps
+at FF, a static drop of 7.26% on VSS, 273 LVS shorts from the unfinished
+route, and gate-level runs that stop at time 0 on a slice assertion
+(runs/rsq_top_route-4.rst). Every miss
 stands in signoff/pending with its figure.
 
 **RTL freeze.** The RTL is frozen from this commit on. The routed slice has
@@ -50,19 +54,19 @@ measured the figure yet.
 | slice size | about 22,000 cells (bar 66,000) | 35,681 cells synthesized, 42,573 placed and routed | runs/slice-route-2.rst |
 | top's own size | about 15,000 cells (bar 45,000) | 35,674 cells, 27,103 without buffers | top synthesis, runs/rsq_top_place.rst |
 | slice setup and hold, every mode, SS and FF, extracted | no negative slack | setup +13.7 ps; hold -1.8 ps at FF on 5 endpoints (not met) | runs/slice-route-3.rst |
-| top setup and hold, extracted | no negative slack | not extracted yet; after global routing on placement parasitics, func: setup -239.9 ps at SS, hold -182.3 ps at SS and -134.3 ps at FF (not met, an estimate) | runs/rsq_top_route-4.rst |
+| top setup and hold, extracted | no negative slack | func: setup -174.7 ps at SS, hold -115.3 ps at SS and -78.3 ps at FF; shift hold -231.3 ps at SS; 41 of 84 items miss (not met; first-pass route, no timing repair after the tree) | first whole run, runs/rsq_top_route-4.rst |
 | slice outline | 3:2 at 52% | 130.032 x 194.940 um, 51.9% planned, 55.4% routed | runs/slice-route-2.rst |
 | SLVT share | at most 32% of cells | 12.1% (routed slice) | `scripts/slvt_share` on the slice of runs/slice-route-3.rst |
 | scan chains | 16 per slice and 8 at top, lengths within 2% | slice: 16 of 495 to 496 flops, 286 lockup latches, shift passes on the final netlist; top: 8 of 1,845 to 1,846 (placed) | `make sim-scan-slice`, runs/rsq_top_place.rst |
-| MBIST, March C- on every macro | passes on the final netlist | slice: passes, and two injected faults give their macro and address; top netlist not run | `make sim-mbist-slice` |
+| MBIST, March C- on every macro | passes on the final netlist | slice: passes, and two injected faults give their macro and address; top: the final netlists pass in two-state (80 macros), and an injected fault gives slice 5, macro 8, address 100 | `make sim-mbist-slice`, `make sim-mbist-top`, runs/rsq_top_route-4.rst |
 | mutants caught, slice | 85% of 30, 70% of 20 | 96.7% of 30, 80% of 20 | runs/slice-route-2.rst |
 | mutants caught, top | 85% of 30, 70% of 20 | 26 of 30, 17 of 20 | `make ci` in a fresh clone (commit 2048666) |
 | coverage, lines and branches | 90% | slice 100% of lines, 98.4% of branches | runs/slice-route-2.rst |
 | clock tree, skew at port registers | 5% or 30 ps | slice 57.2 ps at SS against 47.15 ps, 8 registers over (not met); top: see runs/rsq_top_route-3.rst (placement parasitics, an estimate) | runs/slice-route-3.rst, runs/rsq_top_route-3.rst |
 | clock-pin slew at TT | at most 60 ps | slice 47.3 ps at register pins by sign-off; 70.4 ps at an SRAM clock pin by `scripts/clock_measure` (not met) | runs/slice-route-2.rst |
-| static IR drop | 0.8% slice, 1.6% top | slice 1.23% on VDD, 1.24% on VSS (not met, an estimate); top not run | runs/slice-route-3.rst |
+| static IR drop | 0.8% slice, 1.6% top | slice 1.23% on VDD, 1.24% on VSS (not met, an estimate); top 7.26% on VSS and 6.39% on VDD (not met, an estimate) | runs/slice-route-3.rst, runs/rsq_top_route-4.rst |
 | slice power on the workload | estimate | 81.6 mW at SS | runs/slice-route-3.rst |
-| DRC and LVS | no class beyond a stock block's | slice: passes (21,028 markers in 15 stock classes, 56 of 280 windows); top not run | runs/slice-route-2.rst |
+| DRC and LVS | no class beyond a stock block's | slice: passes (21,028 markers in 15 stock classes, 56 of 280 windows); top: LVS 273 shorts from the first-pass route, DRC unfinished | runs/slice-route-2.rst, runs/rsq_top_route-4.rst |
 
 ## Using the repository
 
