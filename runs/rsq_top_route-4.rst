@@ -252,14 +252,15 @@ bump positions, decides. The routed picture (``make top-image-final``):
 .. image:: rsq_top_final.png
    :width: 60%
 
-First whole sign-off run, unfinished
-------------------------------------
+First whole sign-off run, unfinished at the landing
+--------------------------------------------------
 
 ``signoff run -j 8 --record signoff/rsq_top.toml`` started on the new GDS at
-14:02 and had not ended when the session closed: its DRC, cut into 627
-windows, had finished 63 of them by 14:47, at about three a minute, and
-clocks, routing, the constraint checks, levels, goals, faults and record
-were still to come. So the run wrote no report and no record row. The
+14:02 and had not ended at the landing: its DRC, cut into 627 windows, had
+finished 63 of them by 14:47, at about three a minute, which puts its end
+some four hours later, past the session's end; clocks, routing, the
+constraint checks, levels, goals, faults and record were still to come. So
+the run has written no report and no record row. The
 checks that had ended, as the tool printed them::
 
    PASS  lock         2 of 2 items passed, 0 s
