@@ -292,10 +292,22 @@ parasitics, macros and corners passed on the first-pass layout, and their
 rows are gone from signoff/pending. The open items, now in their rows with
 the figures:
 
-- **gatesim**: all 24 runs, on the synthesized and the final netlist, stop
-  at time 0 on the slice RTL's ``a_no_overflow`` assertion in
-  ``u_slice5.u_desc_fifo``, from seeds 1 to 3 and from all ones. The bench
-  passes at RTL. The cause is not yet found.
+- **gatesim**: all 24 runs, on the synthesized and the final netlist,
+  stopped in the first core cycle (printed as time 0 ns) on the slice RTL's
+  ``a_no_overflow`` assertion in ``u_slice5.u_desc_fifo``, from seeds 1 to 3
+  and from all ones, while the bench passes at RTL. Cause: the slices run
+  as RTL in the top's gate-level model, and each domain reset reaches its
+  logic through ``rsq_reset_sync``, whose last two stages are plain
+  registers, so the domain reset asserts only on the third clock edge. In a
+  two-state simulation those registers power up at random, so for the first
+  cycles the FIFO's reset is off and its count and push are random, and the
+  assertion, disabled only by that reset, fires. The bench now holds the
+  design's assertions off until the first reset has been applied and
+  released (``$assertoff``/``$asserton`` in ``tb/rsq_top_tb.sv``); all 21 of
+  them carry a ``disable iff`` on their domain reset. ``signoff run
+  signoff/rsq_top.toml --only gatesim`` then passed all 24 runs on the same
+  netlists (``build/gatesim_check/run1``, 270 s), and the pending row is
+  gone.
 - **structure**: 3 lockup latches, 2 constant AXI response bits and 10 unread
   AXI inputs. They are now listed under ``[[allow]]`` with reasons, not yet
   run.

@@ -1160,6 +1160,17 @@ module rsq_top_tb;
 
   // Resets
 
+  // The domain resets assert on clock edges (rsq_reset_sync retimes them),
+  // so for the first few core cycles after power-up the design runs from
+  // its power-up state, which a two-state gate-level simulation draws at
+  // random. The design's assertions are held off until the first reset has
+  // been applied and released; every one of them is disabled in reset.
+  initial begin
+    $assertoff(0, dut);
+    wait (rst_n === 1'b1);
+    $asserton(0, dut);
+  end
+
   task automatic power_on(input int low_cycles);
     rst_n = 1'b0;
     axi_aresetn = 1'b0;

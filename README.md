@@ -28,8 +28,9 @@ is built from that route (`make top-gds`); its first whole sign-off run on that 
 did not end within the session, in its DRC. The checks that ended give
 extracted func setup -174.7 ps at SS and hold -115.3 ps at SS and -78.3 ps
 at FF, a static drop of 7.26% on VSS, 273 LVS shorts from the unfinished
-route, and gate-level runs that stop at time 0 on a slice assertion
-(runs/rsq_top_route-4.rst). Every miss
+route, and gate-level runs that stopped in the first cycle on a slice
+assertion, a fault of the bench's power-up, since fixed; the 24 gate-level
+runs then passed (runs/rsq_top_route-4.rst). Every miss
 stands in signoff/pending with its figure.
 
 **RTL freeze.** The RTL is frozen from this commit on. The routed slice has
