@@ -307,7 +307,9 @@ the figures:
   them carry a ``disable iff`` on their domain reset. ``signoff run
   signoff/rsq_top.toml --only gatesim`` then passed all 24 runs on the same
   netlists (``build/gatesim_check/run1``, 270 s), and the pending row is
-  gone.
+  gone. With the bench change, ``--only bench,coverage,mutants``
+  (``build/gatesim_check/bench1``) passed: 16 of 16 runs, 98.5% of lines
+  and 96.5% of branches, and 26 of 30 and 17 of 20 mutants caught.
 - **structure**: 3 lockup latches, 2 constant AXI response bits and 10 unread
   AXI inputs. They are now listed under ``[[allow]]`` with reasons, not yet
   run.
@@ -332,9 +334,10 @@ run. By the landing it had given:
 - ``scripts/sim_reset_x``: passed on the slice's and the top's final netlists.
 - ``scripts/sim_mbist`` on the slice: passed, with both injected faults found.
 - ``scripts/sim_scan_shift`` on the slice: 16 chains, 1,072 shifts, passed.
-- ``scripts/sim_mbist_top`` on the final top and slice netlists: two-state
-  clean run passed (80 macros read, 0 failing), and the injected fault in
-  slice 5 macro 8 was found at address 100.
+- ``scripts/sim_mbist_top`` on the final top and slice netlists: passed, 3
+  runs in 3,839 s: two-state clean (80 macros read, 0 failing), two-state
+  with the injected fault in slice 5 macro 8 found at address 100, and
+  four-state on three macros with the same fault.
 
 The rest (the top's scan shift, MBIST power, the fault runs and the layout
 checks) had not ended at the landing.

@@ -59,10 +59,10 @@ measured the figure yet.
 | slice outline | 3:2 at 52% | 130.032 x 194.940 um, 51.9% planned, 55.4% routed | runs/slice-route-2.rst |
 | SLVT share | at most 32% of cells | 12.1% (routed slice) | `scripts/slvt_share` on the slice of runs/slice-route-3.rst |
 | scan chains | 16 per slice and 8 at top, lengths within 2% | slice: 16 of 495 to 496 flops, 286 lockup latches, shift passes on the final netlist; top: 8 of 1,845 to 1,846 (placed) | `make sim-scan-slice`, runs/rsq_top_place.rst |
-| MBIST, March C- on every macro | passes on the final netlist | slice: passes, and two injected faults give their macro and address; top: the final netlists pass in two-state (80 macros), and an injected fault gives slice 5, macro 8, address 100 | `make sim-mbist-slice`, `make sim-mbist-top`, runs/rsq_top_route-4.rst |
+| MBIST, March C- on every macro | passes on the final netlist | slice: passes, and two injected faults give their macro and address; top: the first-pass final netlists pass (80 macros in two-state, 3 in four-state), and an injected fault gives slice 5, macro 8, address 100 | `make sim-mbist-slice`, `make sim-mbist-top`, runs/rsq_top_route-4.rst |
 | mutants caught, slice | 85% of 30, 70% of 20 | 96.7% of 30, 80% of 20 | runs/slice-route-2.rst |
-| mutants caught, top | 85% of 30, 70% of 20 | 26 of 30, 17 of 20 | `make ci` in a fresh clone (commit 2048666) |
-| coverage, lines and branches | 90% | slice 100% of lines, 98.4% of branches | runs/slice-route-2.rst |
+| mutants caught, top | 85% of 30, 70% of 20 | 26 of 30, 17 of 20 | `signoff run --only bench,coverage,mutants` on commit 26506a1 |
+| coverage, lines and branches | 90% | slice 100% of lines, 98.4% of branches; top 98.5% of lines, 96.5% of branches | runs/slice-route-2.rst; top: `signoff run --only bench,coverage,mutants` on commit 26506a1 |
 | clock tree, skew at port registers | 5% or 30 ps | slice 57.2 ps at SS against 47.15 ps, 8 registers over (not met); top: see runs/rsq_top_route-3.rst (placement parasitics, an estimate) | runs/slice-route-3.rst, runs/rsq_top_route-3.rst |
 | clock-pin slew at TT | at most 60 ps | slice 47.3 ps at register pins by sign-off; 70.4 ps at an SRAM clock pin by `scripts/clock_measure` (not met) | runs/slice-route-2.rst |
 | static IR drop | 0.8% slice, 1.6% top | slice 1.23% on VDD, 1.24% on VSS (not met, an estimate); top 7.26% on VSS and 6.39% on VDD (not met, an estimate) | runs/slice-route-3.rst, runs/rsq_top_route-4.rst |
