@@ -339,5 +339,13 @@ run. By the landing it had given:
   with the injected fault in slice 5 macro 8 found at address 100, and
   four-state on three macros with the same fault.
 
-The rest (the top's scan shift, MBIST power, the fault runs and the layout
-checks) had not ended at the landing.
+- ``scripts/sim_scan_shift`` on the final top and slice netlists: 136
+  chains, 3,700 shifts, passed (simulation 4,812 s).
+- ``scripts/mbist_power`` on the final netlists with their parasitics (TT,
+  estimates): a slice draws 64.58 mW at full traffic and 52.67 mW in MBIST;
+  the top with its eight slices 623.74 mW and 528.49 mW (its own logic
+  counted as one vectorless 107.11 mW in both); MBIST / traffic 0.847,
+  passed.
+
+The fault runs and the layout checks (flat timing, clock measure, SLVT
+share, channel widths, scan-in paths) had not ended at the landing.

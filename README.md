@@ -58,7 +58,7 @@ measured the figure yet.
 | top setup and hold, extracted | no negative slack | func: setup -174.7 ps at SS, hold -115.3 ps at SS and -78.3 ps at FF; shift hold -231.3 ps at SS; 41 of 84 items miss (not met; first-pass route, no timing repair after the tree) | first whole run, runs/rsq_top_route-4.rst |
 | slice outline | 3:2 at 52% | 130.032 x 194.940 um, 51.9% planned, 55.4% routed | runs/slice-route-2.rst |
 | SLVT share | at most 32% of cells | 12.1% (routed slice) | `scripts/slvt_share` on the slice of runs/slice-route-3.rst |
-| scan chains | 16 per slice and 8 at top, lengths within 2% | slice: 16 of 495 to 496 flops, 286 lockup latches, shift passes on the final netlist; top: 8 of 1,845 to 1,846 (placed) | `make sim-scan-slice`, runs/rsq_top_place.rst |
+| scan chains | 16 per slice and 8 at top, lengths within 2% | slice: 16 of 495 to 496 flops, 286 lockup latches, shift passes on the final netlist; top: 8 of 1,845 to 1,846, and all 136 chains of the first-pass final netlists shift (3,700 shifts) | `make sim-scan-slice`, `make sim-scan-top`, runs/rsq_top_route-4.rst |
 | MBIST, March C- on every macro | passes on the final netlist | slice: passes, and two injected faults give their macro and address; top: the first-pass final netlists pass (80 macros in two-state, 3 in four-state), and an injected fault gives slice 5, macro 8, address 100 | `make sim-mbist-slice`, `make sim-mbist-top`, runs/rsq_top_route-4.rst |
 | mutants caught, slice | 85% of 30, 70% of 20 | 96.7% of 30, 80% of 20 | runs/slice-route-2.rst |
 | mutants caught, top | 85% of 30, 70% of 20 | 26 of 30, 17 of 20 | `signoff run --only bench,coverage,mutants` on commit 26506a1 |
@@ -67,6 +67,7 @@ measured the figure yet.
 | clock-pin slew at TT | at most 60 ps | slice 47.3 ps at register pins by sign-off; 70.4 ps at an SRAM clock pin by `scripts/clock_measure` (not met) | runs/slice-route-2.rst |
 | static IR drop | 0.8% slice, 1.6% top | slice 1.23% on VDD, 1.24% on VSS (not met, an estimate); top 7.26% on VSS and 6.39% on VDD (not met, an estimate) | runs/slice-route-3.rst, runs/rsq_top_route-4.rst |
 | slice power on the workload | estimate | 81.6 mW at SS | runs/slice-route-3.rst |
+| MBIST power against traffic | estimate | top 528.5 mW in all-slice MBIST against 623.7 mW at full traffic (ratio 0.847), TT, on the first-pass final netlists with parasitics | `make mbist-power`, runs/rsq_top_route-4.rst |
 | DRC and LVS | no class beyond a stock block's | slice: passes (21,028 markers in 15 stock classes, 56 of 280 windows); top: LVS 273 shorts from the first-pass route, DRC unfinished | runs/slice-route-2.rst, runs/rsq_top_route-4.rst |
 
 ## Using the repository
