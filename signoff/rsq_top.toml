@@ -83,6 +83,12 @@ stage = "layout"
 reason = "the flow swaps every flop for a scan flop and stitches the chains after global placement"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_slice*.rst_n"]
+reason = "each slice takes rst_n into its own reset synchronizer, asserted asynchronously and released on its clk, which the slice's own crossings check judges; at the top the slice is a hardened block whose pin is no flip-flop"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "axi_aresetn"]
 modes = ["func", "mbist", "tap"]
@@ -92,6 +98,40 @@ reason = "domain resets, asserted asynchronously and released through each domai
 scheme = "other"
 from = ["trst_n"]
 reason = "IEEE 1149.1 TAP reset, clearing the TAP controller and instruction register asynchronously while TCK may be stopped"
+
+[[crossing]]
+scheme = "reset"
+from = ["axi_aresetn"]
+modes = ["capture"]
+reason = "in capture test_mode holds every reset synchronizer's asynchronous clear off at both levels, so the tester steps the domain resets through the chains; axi_aresetn still reaches the two-stage synchronizer that restarts the AXI clock divider"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap_controller.g_reset_flop[8].u_flop.g_clear.u_flop", "u_tap_controller.g_reset_flop[9].u_flop.g_clear.u_flop"]
+reason = "the TAP's MBIST run level and its select request toggle (TCK) enter the clk domain through the BIST controller's two-stage synchronizers u_run_sync and u_request_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist_control.status_ack"]
+gated_by = ["u_tap_controller.g_reset_flop[0].u_flop.g_clear.u_flop", "u_tap_controller.g_reset_flop[1].u_flop.g_clear.u_flop", "u_tap_controller.g_reset_flop[2].u_flop.g_clear.u_flop", "u_tap_controller.g_reset_flop[3].u_flop.g_clear.u_flop"]
+reason = "the BIST controller's acknowledge toggle (clk) enters the TCK domain through the TAP's two-stage synchronizer u_ack_sync, which the TAP state register clears synchronously in Test-Logic-Reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tap_controller.select"]
+reason = "the MBIST slice and macro select (TCK) is held from UPDATE-DR until the next select request; the TAP flips its request toggle on the same TCK edge that updates the select, and the BIST controller loads the select only on a change of that toggle after its two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bist_control.status_hold"]
+reason = "the BIST status word (clk) is held from the acknowledge toggle until the next select request; the TAP captures it only while the synchronized acknowledge equals its request toggle, and captures zeros otherwise"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_slice*.scan_in"]
+modes = ["func", "capture", "mbist", "tap"]
+reason = "scan data into the slices' chains; outside shift scan_en is held at 0, so every scan flop and scan mux selects its functional input and no state depends on scan_in (scripts/scan_in_paths proves this on the netlists of both levels: make scan-in-paths)"
 
 [[allow]]
 what = "latch"
