@@ -61,8 +61,11 @@ rsq_top_logs = $(rsq_top_work)/logs/asap7/rsq_top/base
 rsq_top_stamps = $(rsq_top_work)/stamps
 rsq_top_rtl = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 rsq_top_views = $(slice_views)/rsq_slice.lef $(slice_views)/rsq_slice_SS.lib $(slice_views)/rsq_slice_FF.lib
+# The top's stages pin their thread count like the slice's, so THREADS sets
+# only the sign-off and check jobs
+TOP_THREADS ?= 8
 rsq_top_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/rsq_top/config.mk \
-	WORK_HOME=$(rsq_top_work) NUM_CORES=$(THREADS) DONT_USE_CELLS='$(dont_use)' SLICE_VIEWS=$(slice_views)
+	WORK_HOME=$(rsq_top_work) NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS='$(dont_use)' SLICE_VIEWS=$(slice_views)
 
 .PHONY: top-synth top-floorplan top-place top-route-trial top-image top-image-final top-early
 

@@ -89,6 +89,10 @@ It builds the slice to GDS, writes the slice's abstract and its SS, TT and FF
 timing views from the routed slice (each corner in a session of its own),
 builds the top to GDS with those views, runs `signoff run` whole on the slice
 and then on the top, and then the project's own checks on the final layouts.
+The flow stages run at pinned thread counts (`SLICE_THREADS` and `TOP_THREADS`,
+8 by default, and 12 for the top's detailed route), because the router's
+result depends on the count and a stage is redone when its command changes.
+`THREADS` sets only the sign-off and check jobs.
 
 | own check | command | what it judges |
 |---|---|---|
