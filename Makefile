@@ -129,8 +129,10 @@ own-slice-floorplan:
 	scripts/check_floorplan rsq_slice $(slice_final)/6_final.odb flow/rsq_slice/config.mk
 
 own-reset-x:
-	scripts/sim_reset_x rsq_slice --netlist $(slice_final)/6_final.v
-	scripts/sim_reset_x rsq_top --netlist $(top_final)/6_final.v --netlist $(slice_final)/6_final.v
+	status=0; \
+	scripts/sim_reset_x rsq_slice --netlist $(slice_final)/6_final.v || status=1; \
+	scripts/sim_reset_x rsq_top --netlist $(top_final)/6_final.v --netlist $(slice_final)/6_final.v || status=1; \
+	exit $$status
 
 # Protocol models, outside CI
 model:

@@ -17,16 +17,21 @@ flat-timing:
 	scripts/flat_timing --out $(checks_out)/flat-timing --jobs 2 --threads 2 \
 	  $(checks_top)/6_final.v $(checks_top)/6_final.spef $(checks_slice)/6_final.v $(checks_slice)/6_final.spef
 
+# Both levels are measured even when the first fails
 clock-measure:
+	status=0; \
 	scripts/clock_measure --out $(checks_out)/clock-measure/rsq_slice.txt \
-	  rsq_slice $(checks_slice)/6_final.odb $(checks_slice)/6_final.spef
+	  rsq_slice $(checks_slice)/6_final.odb $(checks_slice)/6_final.spef || status=1; \
 	scripts/clock_measure --out $(checks_out)/clock-measure/rsq_top.txt \
-	  rsq_top $(checks_top)/6_final.odb $(checks_top)/6_final.spef
+	  rsq_top $(checks_top)/6_final.odb $(checks_top)/6_final.spef || status=1; \
+	exit $$status
 
 slvt-share:
-	scripts/slvt_share --out $(checks_out)/slvt-share/rsq_slice.txt $(checks_slice)/6_final.odb
+	status=0; \
+	scripts/slvt_share --out $(checks_out)/slvt-share/rsq_slice.txt $(checks_slice)/6_final.odb || status=1; \
 	scripts/slvt_share --out $(checks_out)/slvt-share/rsq_top.txt --slice $(checks_slice)/6_final.odb \
-	  $(checks_top)/6_final.odb
+	  $(checks_top)/6_final.odb || status=1; \
+	exit $$status
 
 channel-widths:
 	scripts/channel_widths --out $(checks_out)/channel-widths/rsq_top.txt --slice $(checks_slice)/6_final.odb \

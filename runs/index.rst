@@ -111,3 +111,8 @@ buffers taken out and the scan inputs excepted outside the shift mode, and
 :doc:`rsq_top_route-4`, whose global-route stage goes on past the 64 tracks
 of overflow at the slice-channel mouths, where the slice's pins reach its
 corners, and which starts the top's detailed route.
+
+:doc:`signoff-1` is the first complete ``make signoff``: the whole sign-off
+run of the slice (OPEN in four checks) and of the top (FAIL, 19 checks
+passed), and every own check on the final layouts, with the analysis of the
+top's timing and drop misses.

@@ -33,10 +33,11 @@ set_output_delay -clock axi_clk_out -max $axi_budget $axi_outputs
 set_output_delay -clock axi_clk_out -min 0 $axi_outputs
 
 # TAP, 40% of TCK. TDO leaves on the falling edge and is taken on the rising one.
-set_input_delay -clock tck -max [expr {0.4 * $tck_period}] [get_ports {tms tdi}]
-set_input_delay -clock tck -min 0 [get_ports {tms tdi}]
-set_output_delay -clock tck -max [expr {0.4 * $tck_period}] [get_ports tdo]
-set_output_delay -clock tck -min 0 [get_ports tdo]
+set tap [at_mean_arrival tck]
+set_input_delay {*}$tap -max [expr {0.4 * $tck_period}] [get_ports {tms tdi}]
+set_input_delay {*}$tap -min 0 [get_ports {tms tdi}]
+set_output_delay {*}$tap -max [expr {0.4 * $tck_period}] [get_ports tdo]
+set_output_delay {*}$tap -min 0 [get_ports tdo]
 
 # Forwarded AXI clock. Its edge is timed as data from the divider, so that
 # the port is bounded like the other east-edge outputs.
@@ -53,7 +54,10 @@ set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 # Resets. rst_n and axi_aresetn are asynchronous and reach only synchronizer
 # clear pins, and trst_n clears the TAP controller directly, as IEEE 1149.1
 # requires. Each is bounded to one period of its clock and has no hold check.
-set_input_delay {*}$core 0 [get_ports {rst_n axi_aresetn}]
+# The reset inputs count from the clock source rather than the mean register
+# arrival, because the bound ignores the capture latency and would otherwise
+# leave the wire only the difference.
+set_input_delay -clock clk 0 [get_ports {rst_n axi_aresetn}]
 set_max_delay -ignore_clock_latency $clock_period -from [get_ports {rst_n axi_aresetn}]
 set_false_path -hold -from [get_ports {rst_n axi_aresetn}]
 set_input_delay -clock tck 0 [get_ports trst_n]

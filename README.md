@@ -8,36 +8,32 @@ ten SRAMs. The top level (`rsq_top`) holds the distributor that steers the
 planes' 256-bit beats to the slices, an AXI4-Lite register block, an
 IEEE 1149.1 TAP and the MBIST controller. It is built in ASAP7 at 1.06 GHz.
 
-**Status: not signed off.** The slice was routed to GDS once and put through a
-whole `signoff run` (runs/slice-route-2.rst). Four checks stayed open there: hold
-(-23.8 ps at SS), slew on 49 pins, the port-register skew (48.2 ps against
-47.15 ps) and the static IR drop (3.07% against 0.8%). Rebuilt with a denser
-grid over its macros and flow margins for hold and slew, its second whole run
-gives 1.23% drop, -1.8 ps hold at FF, no slew miss, 57.2 ps port skew and five
-unbuffered scan_out ports (runs/slice-route-3.rst). The top was rebuilt on the
-routed slice's views and taken through its clock tree (runs/rsq_top_route-3.rst).
-Its global-route stage now goes on past 64 tracks of overflow at the corners
-where the first two slice channels meet the spine, where the slice's pins
-reach its corners, with its timing and antenna repair left out on this pass.
-A first detailed route, stopped by the stage's iteration limit after the router's second
-iteration, ends with 6,081 violations, 572 of them shorts
-(runs/rsq_top_route-4.rst). After global routing the top misses setup by
-239.9 ps at SS and hold by 182.3 ps at SS and 134.3 ps at FF on placement
-parasitics (func, one corner a session). Its GDS, with the slices' merged in,
-is built from that route (`make top-gds`); its first whole sign-off run on that GDS
-did not end within the session, in its DRC. The checks that ended give
-extracted func setup -174.7 ps at SS and hold -115.3 ps at SS and -78.3 ps
-at FF, a static drop of 7.26% on VSS, 273 LVS shorts from the unfinished
-route, and gate-level runs that stopped in the first cycle on a slice
-assertion, a fault of the bench's power-up, since fixed; the 24 gate-level
-runs then passed (runs/rsq_top_route-4.rst). Every miss
-stands in signoff/pending with its figure.
+**Status: not signed off.** Both levels have been built to GDS and put
+through a complete `make signoff`, with the whole `signoff run` of the slice
+and then of the top and the project's own checks (runs/signoff-1.rst, commit
+305829f). The slice is OPEN in four checks: static drop 1.23% against 0.8%,
+hold -1.8 ps at FF on 5 endpoints, port-register skew 57.2 ps against
+47.15 ps, and five scan_out ports without a buffer (runs/slice-route-3.rst).
+The top's first-pass layout (runs/rsq_top_route-4.rst), whose detailed route
+stops after the router's second iteration, FAILs: 19 checks pass, among them
+bench, coverage, mutants, gate-level simulation, equivalence, crossings and
+power. Setup misses by 174.7 ps at SS and hold by 231.3 ps (shift, SS), the
+static drop is 7.26% against 1.6%, DRC finds 276 markers in rules that stock
+blocks do not break (in the 627 windows that the deck ran on), LVS 273
+shorts, and the TAP port budgets and two unused exceptions failed the
+constraint checks (since fixed in the constraints). The causes found so far,
+the AXI domain clocked 213 ps late, unrepeated CSR nets into the slices whose
+inputs carry no slew limit, and supply rails beside the slices without via
+stacks, are in the same record. Every miss stands in signoff/pending with
+its figure.
 
-**RTL freeze.** The RTL is frozen from this commit on. The routed slice has
-42,573 cells and 6,284.8 um2 of cell area beside 7,209.7 um2 of macros, at
-55.4% of its outline, which is fixed at 130.032 x 194.940 um (run
-slice-route-2). From here an RTL change needs a reason from a report, a
-review or a failing test, and CI runs coverage at both levels.
+**RTL freeze.** The RTL has been frozen since the slice's first routed run
+(slice-route-2). The final slice of runs/slice-route-3.rst has 44,283
+standard cells (tap and fill cells aside) and 6,407.7 um2 of cell area
+beside 7,209.7 um2 of macros, at 55.9% of its outline, which is fixed at
+130.032 x 194.940 um (sign-off figure cell_area_um2 and `scripts/check_floorplan`
+in the whole run of commit 305829f). An RTL change needs a reason from a
+report, a review or a failing test, and CI runs coverage at both levels.
 
 ![routed slice](runs/rsq_slice_final.png) ![routed top level, first pass](runs/rsq_top_final.png)
 
@@ -55,20 +51,20 @@ measured the figure yet.
 | slice size | about 22,000 cells (bar 66,000) | 35,681 cells synthesized, 42,573 placed and routed | runs/slice-route-2.rst |
 | top's own size | about 15,000 cells (bar 45,000) | 35,674 cells, 27,103 without buffers | top synthesis, runs/rsq_top_place.rst |
 | slice setup and hold, every mode, SS and FF, extracted | no negative slack | setup +13.7 ps; hold -1.8 ps at FF on 5 endpoints (not met) | runs/slice-route-3.rst |
-| top setup and hold, extracted | no negative slack | func: setup -174.7 ps at SS, hold -115.3 ps at SS and -78.3 ps at FF; shift hold -231.3 ps at SS; 41 of 84 items miss (not met; first-pass route, no timing repair after the tree) | first whole run, runs/rsq_top_route-4.rst |
+| top setup and hold, extracted | no negative slack | func: setup -174.7 ps at SS, hold -115.3 ps at SS and -78.3 ps at FF; shift hold -231.3 ps at SS; 41 of 84 items miss; flat across both levels: setup -397.7 ps at SS, hold -231.3 ps (not met; first-pass route, no timing repair after the tree) | runs/signoff-1.rst (`make signoff`, commit 305829f) |
 | slice outline | 3:2 at 52% | 130.032 x 194.940 um, 51.9% planned, 55.4% routed | runs/slice-route-2.rst |
-| SLVT share | at most 32% of cells | 12.1% (routed slice) | `scripts/slvt_share` on the slice of runs/slice-route-3.rst |
+| SLVT share | at most 32% of cells | slice 12.1%, top 11.9%, top with its slices 12.1% | `scripts/slvt_share` in runs/signoff-1.rst |
 | scan chains | 16 per slice and 8 at top, lengths within 2% | slice: 16 of 495 to 496 flops, 286 lockup latches, shift passes on the final netlist; top: 8 of 1,845 to 1,846, and all 136 chains of the first-pass final netlists shift (3,700 shifts) | `make sim-scan-slice`, `make sim-scan-top`, runs/rsq_top_route-4.rst |
 | MBIST, March C- on every macro | passes on the final netlist | slice: passes, and two injected faults give their macro and address; top: the first-pass final netlists pass (80 macros in two-state, 3 in four-state), and an injected fault gives slice 5, macro 8, address 100 | `make sim-mbist-slice`, `make sim-mbist-top`, runs/rsq_top_route-4.rst |
 | mutants caught, slice | 85% of 30, 70% of 20 | 96.7% of 30, 80% of 20 | runs/slice-route-2.rst |
 | mutants caught, top | 85% of 30, 70% of 20 | 26 of 30, 17 of 20 | `signoff run --only bench,coverage,mutants` on commit 26506a1 |
 | coverage, lines and branches | 90% | slice 100% of lines, 98.4% of branches; top 98.5% of lines, 96.5% of branches | runs/slice-route-2.rst; top: `signoff run --only bench,coverage,mutants` on commit 26506a1 |
-| clock tree, skew at port registers | 5% or 30 ps | slice 57.2 ps at SS against 47.15 ps, 8 registers over (not met); top: see runs/rsq_top_route-3.rst (placement parasitics, an estimate) | runs/slice-route-3.rst, runs/rsq_top_route-3.rst |
-| clock-pin slew at TT | at most 60 ps | slice 47.3 ps at register pins by sign-off; 70.4 ps at an SRAM clock pin by `scripts/clock_measure` (not met) | runs/slice-route-2.rst |
-| static IR drop | 0.8% slice, 1.6% top | slice 1.23% on VDD, 1.24% on VSS (not met, an estimate); top 7.26% on VSS and 6.39% on VDD (not met, an estimate) | runs/slice-route-3.rst, runs/rsq_top_route-4.rst |
+| clock tree, skew at port registers | 5% or 30 ps | slice 57.2 ps at SS against 47.15 ps, 8 registers over (not met); top 28.7 ps at SS in func, but 208.9 ps in capture on the AXI registers (not met) | runs/slice-route-3.rst, runs/signoff-1.rst |
+| clock-pin slew at TT | at most 60 ps | slice 47.3 ps at register pins by sign-off, 84.7 ps at an SRAM clock pin by `scripts/clock_measure`; top 87.6 ps at a lane tap register, 65.7 ps on TCK pins (not met) | runs/slice-route-2.rst, runs/signoff-1.rst |
+| static IR drop | 0.8% slice, 1.6% top | slice 1.23% on VDD, 1.24% on VSS (not met, an estimate); top 7.26% on VSS and 6.39% on VDD (not met, an estimate) | runs/slice-route-3.rst, runs/signoff-1.rst |
 | slice power on the workload | estimate | 81.6 mW at SS | runs/slice-route-3.rst |
 | MBIST power against traffic | estimate | top 528.5 mW in all-slice MBIST against 623.7 mW at full traffic (ratio 0.847), TT, on the first-pass final netlists with parasitics | `make mbist-power`, runs/rsq_top_route-4.rst |
-| DRC and LVS | no class beyond a stock block's | slice: passes (21,028 markers in 15 stock classes, 56 of 280 windows); top: LVS 273 shorts from the first-pass route, DRC unfinished | runs/slice-route-2.rst, runs/rsq_top_route-4.rst |
+| DRC and LVS | no class beyond a stock block's | slice: passes (runs/slice-route-3.rst and the complete run); top: 276 DRC markers in 13 rules beyond the stock classes in 627 of 3,132 windows, LVS 273 shorts, from the first-pass route (not met) | runs/signoff-1.rst |
 
 ## Using the repository
 
