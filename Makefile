@@ -2,6 +2,11 @@
 
 BLOCK ?= rsq_slice
 THREADS ?= 8
+
+# Sign-off jobs. The slice's run goes on beside the top's flow, the top's
+# beside the own checks.
+SIGNOFF_SLICE_JOBS ?= 4
+SIGNOFF_TOP_JOBS ?= 10
 PYTHON ?= python3
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
@@ -69,9 +74,12 @@ grt: cts
 	$(stage) $(stamps)/grt $(results)/5_1_grt.odb $(results)/4_cts.odb $(common) -- \
 	  $(orfs) do-grt
 
+# The detailed route may run at a thread count of its own
+ROUTE_THREADS ?= $(THREADS)
+
 route: grt
 	$(stage) $(stamps)/route $(results)/5_route.odb $(results)/5_1_grt.odb $(common) -- \
-	  $(orfs) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	  $(orfs) NUM_CORES=$(ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 final: route
 	$(stage) $(stamps)/final $(results)/6_final.odb $(results)/5_route.odb $(common) -- \
@@ -100,28 +108,49 @@ clean-block:
 # the slice and then the top, and the project's own checks on the final
 # layouts. A failing step does not stop the rest, and the target fails at
 # the end if any did. Outside CI: it takes hours.
+#
+# Job graph. The slice is built to global route first. Its detailed route,
+# views and sign-off run then go on beside the top's flow, which starts on
+# the slice's views from global route. The top's ECO stage and everything
+# after it wait for the routed slice's views. The top's sign-off run reads
+# the slice's, so it goes last, beside the own checks.
 slice_final = build/rsq_slice/results/asap7/rsq_slice/base
 top_final = build/rsq_top/results/asap7/rsq_top/base
 own_checks = own-slice-floorplan own-reset-x sims sim-faults checks checks-faults
 
-.PHONY: signoff signoff-build signoff-run own-checks own-slice-floorplan own-reset-x
+.PHONY: signoff signoff-build signoff-slice signoff-run signoff-run-slice signoff-run-top own-checks \
+	own-slice-floorplan own-reset-x
 
 signoff:
-	$(MAKE) --no-print-directory signoff-build
-	$(MAKE) --no-print-directory -k signoff-run own-checks
+	status=0; \
+	$(MAKE) --no-print-directory slice-stage SLICE_VIEW_SOURCE=$(TOP_FLOW_VIEW_SOURCE) || status=1; \
+	$(MAKE) --no-print-directory -j2 -k signoff-slice top-route || status=1; \
+	$(MAKE) --no-print-directory top-gds || status=1; \
+	$(MAKE) --no-print-directory -j2 -k signoff-run-top own-checks || status=1; \
+	exit $$status
 
+# Both levels to GDS, without the checks
 signoff-build:
-	$(MAKE) --no-print-directory slice-gds
+	$(MAKE) --no-print-directory slice-stage SLICE_VIEW_SOURCE=$(TOP_FLOW_VIEW_SOURCE)
+	$(MAKE) --no-print-directory -j2 slice-gds top-route
 	$(MAKE) --no-print-directory slice-views
 	$(MAKE) --no-print-directory top-gds
 
-# The top's levels check reads the slice's whole run, so the slice goes first,
-# and the top runs even when the slice's verdict is FAIL
-signoff-run:
-	status=0; \
-	signoff run -j $(THREADS) --record signoff/rsq_slice.toml || status=1; \
-	signoff run -j $(THREADS) --record signoff/rsq_top.toml || status=1; \
-	exit $$status
+# The slice's branch of the graph, up to its own sign-off run
+signoff-slice:
+	$(MAKE) --no-print-directory slice-gds
+	$(MAKE) --no-print-directory slice-views
+	$(MAKE) --no-print-directory signoff-run-slice
+
+signoff-run: signoff-run-slice
+	$(MAKE) --no-print-directory signoff-run-top
+
+# The top runs even when the slice's verdict is FAIL
+signoff-run-slice:
+	signoff run -j $(SIGNOFF_SLICE_JOBS) --record signoff/rsq_slice.toml
+
+signoff-run-top:
+	signoff run -j $(SIGNOFF_TOP_JOBS) --record signoff/rsq_top.toml
 
 own-checks: $(own_checks)
 

@@ -62,14 +62,20 @@ The budgets are the project's own. They are external delays against the slice's
 ``clk`` pin, at the slice boundary, and both levels meet them separately. Flat
 timing across both levels checks that they add up.
 
-=========================================  ===============================================
-slice port                                 budget
-=========================================  ===============================================
-``in_*`` from the tap register             input 0.35 ns, minimum 0 for hold
-``in_credit``, ``csr_*``, ``bist_*`` out   output 0.45 ns
-``csr_*``, ``bist_*`` in                   input 0.45 ns
-``eg_*``                                   input and output 0.48 ns
-=========================================  ===============================================
+================================  ==============  ===============  ==============
+slice ports                       input max (ns)  output max (ns)  min, both (ns)
+================================  ==============  ===============  ==============
+``in_*`` (from the tap register)  0.35                             0
+``in_credit``                                     0.45             0
+``csr_*``, ``bist_*``             0.45            0.45             0
+``eg_*``                          0.48            0.48             0
+``scan_*``, ``test_mode``         0.35            0.45             0
+================================  ==============  ===============  ==============
+
+These are the figures that the slice's constraints apply and that its
+sign-off configuration holds them to. Every port is driven by a BUFx2 and
+loaded with 5 fF in the slice's own sign-off run. ``rst_n`` is timed from
+the clock source with no external delay, and its synchronizer releases it.
 
 The egress budget follows from the top's. The top's egress ports have 0.42 ns
 outside the chip-level pins, so a slice output that meets 0.48 ns reaches its

@@ -142,6 +142,14 @@ foreach bterm [$block getBTerms] {
       fail "port $name is on [$layer getName], above [dict get $limits top_layer]"
     }
     set edge [edge_of $box]
+    if {$block_name eq "rsq_slice"} {
+      set center [expr {([$box xMin] + [$box xMax]) / 2.0}]
+      set corner [expr {min($center - [$die xMin], [$die xMax] - $center) / double($dbu)}]
+      if {$corner < [setting SLICE_PIN_CORNER_KEEPOUT]} {
+        fail [format "port %s is %.2f um from a corner, inside the %s um keep-out" $name $corner \
+          [setting SLICE_PIN_CORNER_KEEPOUT]]
+      }
+    }
     set wanted ""
     dict for {side patterns} [dict get $target edges] {
       foreach pattern $patterns {

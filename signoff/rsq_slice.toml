@@ -23,14 +23,10 @@ sdc = ["sdc/rsq_slice/capture.sdc"]
 name = "mbist"
 sdc = ["sdc/rsq_slice/mbist.sdc"]
 
-# Port budgets of the slice, against the mean register clock
-[[timing.port]]
-name = ["*"]
-input_ns = [0.0, 0.35]
-output_ns = [0.0, 0.45]
-driver = "BUFx2_ASAP7_75t_L"
-load_ff = 5
-
+# Port budgets of the slice, against the mean register clock. The named
+# groups stand ahead of the "*" entry, so that each group is held to the
+# figure written here; "*" covers the cell inputs, in_credit, the test ports,
+# and the driver and load of every port.
 [[timing.port]]
 name = ["eg_*"]
 input_ns = [0.0, 0.48]
@@ -39,6 +35,14 @@ output_ns = [0.0, 0.48]
 [[timing.port]]
 name = ["csr_*", "bist_*"]
 input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["*"]
+input_ns = [0.0, 0.35]
+output_ns = [0.0, 0.45]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
 
 [[macro]]
 name = "fakeram_256x128"

@@ -20,6 +20,25 @@ if {$::env(VIEW_KIND) eq "lef"} {
   if {$cut != 1} {
     utl::error FLW 975 "abstract: expected one M7 obstruction, found $cut"
   }
+
+  # The bloated obstructions end where the slice's own shapes end, a few tens
+  # of nanometres further out once the slice is routed. Each one covers the
+  # whole outline instead, so the view written at global route, which the
+  # top is placed and routed with, is the same as the routed slice's.
+  set die [[ord::get_db_block] getDieArea]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set outline [format "RECT  0 0 %g %g ;" [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+  set start [string first "\n  OBS\n" $lef]
+  set end [string first "\n  END\n" $lef $start]
+  if {$start < 0 || $end < 0} {
+    utl::error FLW 978 "abstract: no obstruction section"
+  }
+  set obstructions [string range $lef $start $end]
+  set grown [regsub -all {RECT [^;\n]*;} $obstructions $outline obstructions]
+  if {$grown == 0} {
+    utl::error FLW 979 "abstract: no obstruction to grow"
+  }
+  set lef [string replace $lef $start $end $obstructions]
   set file [open $::env(VIEW_OUTPUT) w]
   puts -nonewline $file $lef
   close $file
@@ -49,3 +68,72 @@ if {$::env(VIEW_PROPAGATED)} {
 set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name rsq_slice_$::env(VIEW_CORNER) -cell_name rsq_slice $::env(VIEW_OUTPUT)
+
+# Pin limits. write_timing_model leaves them out, so the top's repair and its
+# sign-off would see no slew limit at the slice inputs and no load limit at
+# its outputs. Inputs get the kit's 320 ps, and each output the
+# max_capacitance of the cell that drives its port inside the slice.
+set output_limit {}
+foreach library $::env(VIEW_LIBS) {
+  set file [open $library rb]
+  if {[string match *.gz $library]} {
+    zlib push gunzip $file
+  }
+  set text [read $file]
+  close $file
+  set cell ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*cell\s*\(\s*"?([^")]+)"?\s*\)} $line -> name]} {
+      set cell $name
+    } elseif {$cell ne "" && [regexp {^\s*max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> limit]} {
+      if {![dict exists $output_limit $cell] || $limit < [dict get $output_limit $cell]} {
+        dict set output_limit $cell $limit
+      }
+    }
+  }
+}
+
+set port_limit {}
+set signal {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  dict set signal [$bterm getName] 1
+  if {[$bterm getIoType] ne "OUTPUT"} continue
+  set driver ""
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [[[$iterm getInst] getMaster] getName]
+    }
+  }
+  if {$driver eq "" || ![dict exists $output_limit $driver]} {
+    utl::error FLW 976 "abstract: no max_capacitance for the driver of [$bterm getName] ($driver)"
+  }
+  dict set port_limit [$bterm getName] [dict get $output_limit $driver]
+}
+
+set file [open $::env(VIEW_OUTPUT)]
+set lines [split [read $file] "\n"]
+close $file
+set limited 0
+set port ""
+set result {}
+foreach line $lines {
+  lappend result $line
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> name] && [dict exists $signal $name]} {
+    set port $name
+  } elseif {$port ne "" && [regexp {^(\s*)direction : (input|output);} $line -> indent direction]} {
+    if {$direction eq "input"} {
+      lappend result "${indent}max_transition : 320;"
+    } else {
+      lappend result "${indent}max_capacitance : [dict get $port_limit $port];"
+    }
+    incr limited
+    set port ""
+  }
+}
+if {$limited != [dict size $signal]} {
+  utl::error FLW 977 "abstract: limits on $limited pins of [dict size $signal] signal ports"
+}
+set file [open $::env(VIEW_OUTPUT) w]
+puts -nonewline $file [join $result "\n"]
+close $file

@@ -46,6 +46,10 @@ export PDN_TCL = flow/rsq_slice/pdn.tcl
 export CORE_UTILIZATION_TARGET = 0.52
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0
+
+# Signal pins keep this far from the slice's corners, for the turns out of
+# the top's channels into the spine
+export SLICE_PIN_CORNER_KEEPOUT = 6.0
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 

@@ -114,22 +114,28 @@ proc place_edge {wants y} {
   set pitch [expr {4 * 0.048}]
   set offset 0.012
   set slots [expr {int(([[$block getDieArea] xMax] / double($dbu) - 2 * $offset) / $pitch)}]
+
+  # The corners stay free of pins, so that the top's wires can turn out of
+  # its channels into the spine beside them
+  set keepout [expr {int(ceil($::env(SLICE_PIN_CORNER_KEEPOUT) / $pitch))}]
+  set first $keepout
+  set end [expr {$slots - $keepout}]
   set order [lsort -real -stride 2 -index 1 $wants]
   set count [expr {[llength $order] / 2}]
-  if {$count > $slots} {
-    utl::error FLW 921 "$count pins do not fit $slots slots"
+  if {$count > $end - $first} {
+    utl::error FLW 921 "$count pins do not fit [expr {$end - $first}] slots"
   }
 
   # Forward pass takes the slot nearest each want, backward pass pushes
   # any overflow at the far end back
   set taken {}
-  set last -1
+  set last [expr {$first - 1}]
   foreach {name want} $order {
     set slot [expr {max($last + 1, round(($want - $offset) / $pitch))}]
     lappend taken $slot
     set last $slot
   }
-  set next $slots
+  set next $end
   for {set index [expr {$count - 1}]} {$index >= 0} {incr index -1} {
     set slot [expr {min([lindex $taken $index], $next - 1)}]
     lset taken $index $slot

@@ -79,11 +79,19 @@ export TOP_MESH_WIDTH = 1.6
 export TOP_PORT_REGISTERS = ^u_distributor\.g_plane\[\d+\]\.u_plane\.(beat_|pin_credit)
 export TOP_PORT_REGION_REACH = 15.0
 
-# Placement. A low density spreads the plane FIFOs along the spine, away
-# from the congested west end. The top's own chains start at scan port 128,
-# behind the slices' 128 chains, and no chain may end on a synchronizer's
-# first stage.
-export PLACE_DENSITY = 0.45
+# Placement. At a density of 0.45 the plane FIFOs still filled the spine's
+# west end (x 20 to 130 um) to 50-67% of every 10 um bin once the tree and
+# hold buffers were in, while the spine east of x 150 um stayed under 10%,
+# and the detailed router's violations gathered there (runs/signoff-1.rst).
+# A lower density and two sites of padding in global placement spread them
+# further east, and one site of padding in detailed placement leaves the
+# router room to reach the pins of neighbouring cells.
+export PLACE_DENSITY = 0.35
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 2
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
+
+# The top's own chains start at scan port 128, behind the slices' 128
+# chains, and no chain may end on a synchronizer's first stage.
 export POST_GLOBAL_PLACE_TCL = flow/rsq_top/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = flow/rsq_top/region_members.tcl
 

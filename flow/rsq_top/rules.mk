@@ -7,7 +7,7 @@
 # start before the slice is routed. Only the placed slice has no tree.
 SLICE_VIEW_SOURCE ?= 6_final
 slice_results = build/rsq_slice/results/asap7/rsq_slice/base
-slice_views = build/rsq_slice/views$(if $(filter 6_final,$(SLICE_VIEW_SOURCE)),,_$(SLICE_VIEW_SOURCE))
+slice_views = $(call views_of,$(SLICE_VIEW_SOURCE))
 slice_view_spef = $(if $(filter 6_final,$(SLICE_VIEW_SOURCE)),$(slice_results)/6_final.spef)
 slice_view_inputs = $(slice_results)/$(SLICE_VIEW_SOURCE).odb $(slice_view_spef) flow/rsq_slice/abstract.tcl \
 	$(wildcard sdc/rsq_slice/*)
@@ -33,11 +33,15 @@ slice_view_stage = $(view_stage_$(SLICE_VIEW_SOURCE))
 # changes, and its results repeat exactly only at a fixed count
 SLICE_THREADS ?= 8
 
+# Its detailed route runs beside the top's placement and tree, which use
+# few threads, so it takes more than the other stages
+SLICE_ROUTE_THREADS ?= 10
+
 slice-stage:
 	$(MAKE) --no-print-directory BLOCK=rsq_slice THREADS=$(SLICE_THREADS) $(slice_view_stage)
 
 slice-gds:
-	$(MAKE) --no-print-directory BLOCK=rsq_slice THREADS=$(SLICE_THREADS) gds
+	$(MAKE) --no-print-directory BLOCK=rsq_slice THREADS=$(SLICE_THREADS) ROUTE_THREADS=$(SLICE_ROUTE_THREADS) gds
 
 slice-abstract: slice-stage
 	mkdir -p $(slice_views)/logs
@@ -60,12 +64,28 @@ rsq_top_reports = $(rsq_top_work)/reports/asap7/rsq_top/base
 rsq_top_logs = $(rsq_top_work)/logs/asap7/rsq_top/base
 rsq_top_stamps = $(rsq_top_work)/stamps
 rsq_top_rtl = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-rsq_top_views = $(slice_views)/rsq_slice.lef $(slice_views)/rsq_slice_SS.lib $(slice_views)/rsq_slice_FF.lib
+
+# The top's flow up to its detailed route is built on the slice's views from
+# global route, so that it can run beside the slice's detailed route. The
+# stages from the ECO on read the routed slice's views.
+TOP_FLOW_VIEW_SOURCE ?= 5_1_grt
+views_of = build/rsq_slice/views$(if $(filter 6_final,$(1)),,_$(1))
+top_flow_views = $(call views_of,$(TOP_FLOW_VIEW_SOURCE))
+final_views = $(call views_of,6_final)
+rsq_top_views = $(addprefix $(top_flow_views)/,rsq_slice.lef rsq_slice_SS.lib rsq_slice_FF.lib)
+
 # The top's stages pin their thread count like the slice's, so THREADS sets
 # only the sign-off and check jobs
 TOP_THREADS ?= 8
-rsq_top_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/rsq_top/config.mk \
-	WORK_HOME=$(rsq_top_work) NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS='$(dont_use)' SLICE_VIEWS=$(slice_views)
+rsq_top_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/rsq_top/config.mk \
+	WORK_HOME=$(rsq_top_work) NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS='$(dont_use)'
+rsq_top_orfs = $(rsq_top_make) SLICE_VIEWS=$(top_flow_views)
+rsq_top_orfs_final = $(rsq_top_make) SLICE_VIEWS=$(final_views)
+
+.PHONY: top-flow-views
+
+top-flow-views:
+	$(MAKE) --no-print-directory slice-views SLICE_VIEW_SOURCE=$(TOP_FLOW_VIEW_SOURCE)
 
 .PHONY: top-synth top-floorplan top-place top-route-trial top-image top-image-final top-early
 
@@ -86,7 +106,7 @@ rsq_top_floorplan_inputs = flow/common/scan_swap.tcl $(addprefix flow/rsq_top/,f
 # may change without a new layout
 rsq_top_flow_sdc = sdc/rsq_top/flow.sdc sdc/rsq_top/clocks.tcl sdc/rsq_top/ports.tcl
 
-top-floorplan: top-synth slice-views
+top-floorplan: top-synth top-flow-views
 	cp sdc/rsq_top/flow.sdc $(rsq_top_results)/1_2_yosys.sdc
 	$(stage) $(rsq_top_stamps)/floorplan $(rsq_top_results)/2_floorplan.odb \
 	  $(rsq_top_results)/1_2_yosys.v flow/rsq_top/config.mk $(rsq_top_flow_sdc) $(rsq_top_floorplan_inputs) -- \
@@ -162,16 +182,19 @@ top-route: top-grt
 	  $(rsq_top_orfs) NUM_CORES=$(TOP_ROUTE_THREADS) DETAILED_ROUTE_END_ITERATION=$(top_route_end_iteration) \
 	  $(top_antenna) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-top-final: top-route
+# From here on the routed slice's views stand in, and their abstract must be
+# the one that the top was placed and routed with
+top-final: top-route slice-views
+	cmp $(top_flow_views)/rsq_slice.lef $(final_views)/rsq_slice.lef
 	$(stage) $(rsq_top_stamps)/final $(rsq_top_results)/6_final.odb $(rsq_top_results)/5_route.odb \
-	  flow/rsq_top/config.mk flow/rsq_top/final_rc.tcl -- \
-	  $(rsq_top_orfs) do-finish
+	  flow/rsq_top/config.mk flow/rsq_top/final_rc.tcl $(addprefix $(final_views)/,rsq_slice_SS.lib rsq_slice_FF.lib) -- \
+	  $(rsq_top_orfs_final) do-finish
 
 # The slice's GDS goes into the top's by the flow's merge
 top-gds: top-final slice-gds
 	$(stage) $(rsq_top_stamps)/gds $(rsq_top_results)/6_final.gds $(rsq_top_results)/6_final.odb \
 	  $(slice_results)/6_final.gds -- \
-	  $(rsq_top_orfs) do-gds
+	  $(rsq_top_orfs_final) do-gds
 
 .PHONY: top-cts top-grt top-route top-final top-gds
 
@@ -180,7 +203,7 @@ top-gds: top-final slice-gds
 top-image: top-place
 	echo 'read_db $(rsq_top_results)/3_place.odb; write_def $(rsq_top_work)/image/3_place.def' > $(rsq_top_work)/write_def.tcl
 	mkdir -p $(rsq_top_work)/image
-	cp $(slice_views)/rsq_slice.lef $(rsq_top_work)/image/
+	cp $(top_flow_views)/rsq_slice.lef $(rsq_top_work)/image/
 	openroad -exit -no_splash $(rsq_top_work)/write_def.tcl
 	$(PYTHON_EXE) scripts/layout_image.py $(rsq_top_work)/image/3_place.def runs/rsq_top_place.png
 
@@ -188,7 +211,7 @@ top-image: top-place
 top-image-final: top-final
 	echo 'read_db $(rsq_top_results)/6_final.odb; write_def $(rsq_top_work)/image/6_final.def' > $(rsq_top_work)/write_def_final.tcl
 	mkdir -p $(rsq_top_work)/image
-	cp $(slice_views)/rsq_slice.lef $(rsq_top_work)/image/
+	cp $(final_views)/rsq_slice.lef $(rsq_top_work)/image/
 	openroad -exit -no_splash $(rsq_top_work)/write_def_final.tcl
 	$(PYTHON_EXE) scripts/layout_image.py $(rsq_top_work)/image/6_final.def runs/rsq_top_final.png
 

@@ -46,3 +46,8 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# signal pin moved into the corner keep-out of the spine edge
+set die_width [expr {[[$block getDieArea] xMax] / double($dbu)}]
+place_pin -pin_name {csr_rdata[31]} -layer M5 -location [list [expr {$die_width - 1.0}] 0.0] \
+  -pin_size {0.024 0.096} -force_to_die_boundary
