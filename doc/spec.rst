@@ -700,6 +700,18 @@ pairs whose pins face a logic column in each pair. The egress FIFO and output
 registers lie along the far edge, where the egress ports are. The south row uses
 the same block flipped about x.
 
+The signal pins sit on M5 on the two long edges, one pin in every fourth
+track (0.192 um), each near the unit that it serves. No pin may come within
+6.0 um of a corner. At the top, a global-routing cell that holds a slice pin
+straddles the slice's edge, and the router counts its horizontal tracks as
+blocked by the slice. The wires that leave a channel (11.664 um wide) turn
+into the spine in the cells on either side of its mouth, so each slice corner
+must leave those cells free over half the channel's width. With pins up to
+0.2 um from the corners, the top's global route was left with 64 tracks of
+overflow in 30 cells at the channel mouths (run rsq_top_route-4). The south
+edge carries 404 pins and the north edge 278, which need 78 and 53 um of the
+118 um that the keep-out leaves.
+
 Die
 ---
 
@@ -776,6 +788,62 @@ which makes the workload the heavier case. That script is not written yet, and
 no drop analysis has been run at either level. The 80 macros count 3.0 mW for
 each ``fakeram_256x128`` and 1.2 mW for each regfile, 19.2 mW per slice.
 
+
+Slice power grid
+----------------
+
+The slice's current is dominated by its macros. With the per-instance powers
+of the complete sign-off run (run signoff-1, 81.6 mW at SS on VDD at
+0.63 V), each regfile draws 7.05 mW (11.2 mA) on 234 to 281 um2, each
+``fakeram_256x128`` 6.0 mW (9.6 mA) on 1,404 um2, and the standard cells
+15.2 mW (24 mA) in all. The six regfiles along the spine edge thus carry
+67 mA at about 45 uA per um2, seven times the density of the payload macros
+and thirty times that of the cells, so the worst drop sits on a regfile.
+These powers rest on typical-only SRAM views and are estimates.
+
+The solver holds every M7 pin at the supply, so the slice's 0.8% (5.04 mV)
+is spent between M7 and the regfile's M4 pin stripes. A regfile's current
+enters M7 at the nearest straps, runs along M6 to the regfile, drops through
+the M5 straps over it and reaches the 18 M4 stripes of each net. The solver
+injects each stripe's share (0.62 mA) at the stripe's midpoint. We aim for
+0.65% (4.1 mV) so that a new placement keeps 0.9 mV of margin, and share it
+out as in the table. The figures are the drop that vanishes at the worst
+regfile when the layers of a row are made ideal, from own solver runs with
+sign-off's powers, layer resistances and sources on the routed slice of run
+slice-route-3 with the grid rebuilt. The rows overlap, so they add to more
+than the total.
+
+=============================  ==========  ========  ==========
+VDD drop at the worst regfile  old grid    budget    new grid
+=============================  ==========  ========  ==========
+M6 straps and M6-M7 vias       5.2 mV      1.2 mV    1.0 mV
+M5 straps and M5-M6 vias       1.0 mV      0.8 mV    0.8 mV
+M4 stripes and M4-M5 vias      3.3 mV      2.0 mV    2.0 mV
+total, solved                  7.72 mV     4.1 mV    3.01 mV
+=============================  ==========  ========  ==========
+
+The M6 row sets the grid. An M6 strap over a regfile carries a fifth of its
+current (2.2 mA, 0.26 mA per um of strap) from M7 straps a pitch p apart,
+and its midpoint drops i p\ :sup:`2` r / 8. With 0.288 um straps
+(1.32 ohm per um) and p = 10.8 um that is 5.0 mV, the whole budget. The M7
+pins therefore repeat every 5.4 um per net and the M6 straps are 0.576 um
+wide, which gives 0.6 mV, and each M6-M7 crossing holds 14 cuts instead of 6.
+The M4 row is mostly the stripe and vias next to the midpoint and falls
+only slowly with more straps. The M5 straps over the macros stand 0.54 um
+apart per net, which halves their resistance against a 1.08 um pitch and keeps
+the kit's square cuts (0.216 um straps at 1.08 um gave 2.88 mV but bar cuts). In the rows
+between two regfiles (about 6.7 um wide after the halos) the core M5 straps
+stand 2.7 um apart, so that a rail reaches a via stack within about 1.4 um,
+and the rails then drop 0.9 mV.
+
+In the same runs the new grid gives 3.01 mV (0.48%) on VDD and 2.68 mV
+(0.43%) on VSS, against 7.72 and 7.8 mV for the old grid, and the worst
+cell reads 2.03 mV. Global route of the placed slice of run slice-route-3
+with the new grid (without pin access) ends without overflow after five
+extra iterations, against three with the old grid, with M5 and M6 used to
+17.6% and 9.3% instead of 14.7% and 8.1%. The M7 pins keep their 10.8 um positions and gain one
+strap per net halfway between them, so the top's M8 straps find every old
+pin and twice as many in all.
 
 Size
 ====
