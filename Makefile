@@ -127,6 +127,7 @@ signoff:
 	$(MAKE) --no-print-directory -j2 -k signoff-slice top-route || status=1; \
 	$(MAKE) --no-print-directory top-gds || status=1; \
 	$(MAKE) --no-print-directory -j2 -k signoff-run-top own-checks || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 
 # Both levels to GDS, without the checks
@@ -223,3 +224,4 @@ top-netlist:
 include flow/rsq_top/rules.mk
 include flow/checks.mk
 include flow/sims.mk
+include flow/handoff.mk

@@ -5,62 +5,117 @@ Hron-RSQ integration notes
 Hron-RSQ is handed over as one top level, ``rsq_top``, with eight placed
 instances of one hardened slice, ``rsq_slice``. The chip sees only the top, but
 the slice views are delivered too, because the top is timed and checked with
-them. These notes cover what the chip team needs beyond the port and register
-lists of *Hron-RSQ ports and registers*.
+them. These notes cover what the chip team and the test program need beyond
+the port and register lists of *Hron-RSQ ports and registers*.
+
+Both levels have been routed to GDS and put through a whole sign-off run
+(run signoff-1). The slice is open in four checks and the top fails, with
+every miss and its analysis in that record, so the views below are of a
+first-pass layout and are not signed off.
 
 
-Hand-off views
-==============
+Clocks
+======
 
-The Makefile builds every view from a clean checkout. Nothing below is
-committed, and figures that rest on the abstract SRAM models are estimates.
-Until the slice is routed its views are written from the placed database, so
-their timing is an estimate too. No level has been routed yet.
+================  ==========  ===========================================================
+clock             period      source
+================  ==========  ===========================================================
+``clk``           0.943 ns    port ``clk``, the core domain and all eight slices
+``axi_clk``       1.886 ns    divider flop in the core domain, clocks the AXI slave
+``axi_clk_out``   1.886 ns    output port, ``axi_clk`` forwarded to the AXI master
+``tck``           20 ns       port ``tck``, asynchronous to the others
+================  ==========  ===========================================================
 
-=================  ====================================================================
-view               contents
-=================  ====================================================================
-GDS                top level with the eight slices placed, and the slice alone
-LEF                abstract of the slice (``write_abstract_lef``, occupied layers
-                   bloated) and of the top
-Liberty            timing model of the slice and of the top, one per corner (SS, FF)
-netlist            final Verilog netlist of each level, scan inserted
-SPEF               extracted parasitics of each level, per corner
-SDC                constraints per mode (func, shift, capture, mbist, tap)
-scan chains        chain description of each level, in the format below
-MBIST              macro map and test program, in the section below
-=================  ====================================================================
+``axi_clk`` is ``clk`` divided by two inside the top, so the AXI master must
+take its clock from ``axi_clk_out`` and no other source. The divider stops
+``axi_clk`` only while the core and AXI resets are both asserted, and it runs
+again within four ``clk`` cycles after either reset is released. In test mode
+(``test_mode`` = 1) a clock mux clocks the AXI domain from ``clk``, and
+``axi_clk_out`` then carries ``clk`` itself (0.943 ns in capture, 10 ns in
+shift). In shift ``tck`` runs at 10 ns as well.
 
+The top's clock tree reaches each slice's ``clk`` pin early by the slice's own
+insertion delay, so that slice registers and top registers see one mean clock
+arrival. For example, the routed slice's view used in run rsq_top_route-1
+carries 358.7 ps at SS, and the tree ends at the slice pins that much ahead of
+the top's own registers. The slice budgets below assume this.
 
-Slice views
-===========
-
-The slice's Liberty model is written with ``write_timing_model``, one corner per
-tool session, from the routed database with its SPEF and propagated clocks. The
-SDC used for it has no ``set_driving_cell``, so the arcs carry the slice's own
-delays and nothing that the top would count again. The model keeps the clock
-insertion delay of the slice (its ``min_clock_tree_path`` and
-``max_clock_tree_path``), and the source latency is set to zero before it is
-written.
-
-The slice registers ``bist_mode`` once and selects its macros from that
-register. Its mbist mode therefore holds the register's output by case
-analysis, together with the ``bist_mode`` port, and the slice acts on the port
-one cycle late. The top's own mbist mode holds ``bist_mode`` at every slice
-pin.
-
-The top's clock tree reaches each slice's ``clk`` pin early by that insertion
-delay, so that slice registers and top registers see one mean clock arrival. For
-example, with a slice insertion delay of 85 ps the tree ends at the slice pins
-85 ps ahead of the top's own register sinks. The slice budgets below assume this.
+In the first-pass layout the AXI registers are clocked 213 ps (SS) and 124 ps
+(FF) after the core's mean clock, from the divider's clock-to-output, the test
+clock mux and the AXI tree (run signoff-1). Their port budgets count from the
+forwarded clock, which moves with them, but the core-to-AXI paths miss hold.
+This is open.
 
 
-Slice port budgets
-==================
+Resets
+======
 
-The budgets are the project's own. They are external delays against the slice's
-``clk`` pin, at the slice boundary, and both levels meet them separately. Flat
-timing across both levels checks that they add up.
+Every reset is active low and asserted asynchronously. Each domain, and each
+slice for ``rst_n``, releases its reset through its own synchronizer on its
+own clock, and the synchronizer's output rises at the fourth clock edge after
+the input does. The minimum lengths come from *Hron-RSQ specification*,
+section "Minimum reset lengths".
+
+===============  ===========================  =====================================================
+reset            minimum low time             clears
+===============  ===========================  =====================================================
+``rst_n``        4 ``clk`` cycles (3.8 ns)    core domain: distributor, CSR master, BIST controller,
+                                              every slice
+``axi_aresetn``  4 ``axi_clk`` cycles         AXI domain, the register block's AXI slave
+                 (7.5 ns)
+``trst_n``       20 ns (one TCK period)       TAP controller, instruction register and MBIST_RUN,
+                                              with or without ``tck`` running
+===============  ===========================  =====================================================
+
+When ``rst_n`` and ``axi_aresetn`` are asserted together, each must meet its
+own minimum. After ``rst_n`` rises, every slice clears its 128 flow-state rows
+in 64 cycles before it returns credits, and the first plane credit can come 68
+cycles after the release. The plane senders must be reset with ``rst_n``
+(see Plane senders).
+
+``rst_n`` and ``axi_aresetn`` are timed from the ``clk`` source and
+``trst_n`` from the ``tck`` source, each bounded to one period of its clock
+with no hold check.
+
+
+Port budgets
+============
+
+The budgets are the project's own. They are external delays counted from the
+mean clock arrival at the registers that the ports meet, except where the
+table says otherwise, and every minimum is 0. Sign-off resolves that mean to a
+register clock pin at each corner.
+
+Top
+---
+
+==========================================  ================  ===============  ==================================
+top ports                                   input max         output max       counted from
+==========================================  ================  ===============  ==================================
+``pl*_valid``, ``pl*_sop``, ``pl*_hdr``,    0.61 ns                            ``clk``, mean register arrival
+``pl*_data``
+``pl*_credit``                                                0.61 ns          ``clk``, mean register arrival
+``eg*_ready``                               0.42 ns                            ``clk``, mean register arrival
+``eg*_valid``, ``eg*_sop``, ``eg*_hdr``,                      0.42 ns          ``clk``, mean register arrival
+``eg*_data``
+``s_axi_*``                                 50% of the        50% of the       ``axi_clk_out`` at its port
+                                            period            period
+``tms``, ``tdi``, ``tdo``                   40% of TCK        40% of TCK       ``tck``, mean register arrival
+``test_mode``, ``scan_en``, ``scan_in``,    0.10 ns           0.10 ns          ``clk``, mean register arrival
+``scan_out``, ``axi_clk_out``
+==========================================  ================  ===============  ==================================
+
+The AXI budget is 0.943 ns in the func, mbist and tap modes, 0.4715 ns in
+capture and 5 ns in shift. The TAP budget is 8 ns, and 4 ns in shift. TDO
+leaves on the falling edge of ``tck`` and is taken on the rising one. Every
+top input is driven by a BUFx4 and every output loaded with 10 fF.
+
+The plane budget leaves a third of the period at the pins, because the deskew
+blocks across the die register late. The egress budget leaves 0.42 ns outside
+the top for the MAC beside each egress edge.
+
+Slice
+-----
 
 ================================  ==============  ===============  ==============
 slice ports                       input max (ns)  output max (ns)  min, both (ns)
@@ -74,22 +129,22 @@ slice ports                       input max (ns)  output max (ns)  min, both (ns
 
 These are the figures that the slice's constraints apply and that its
 sign-off configuration holds them to. Every port is driven by a BUFx2 and
-loaded with 5 fF in the slice's own sign-off run. ``rst_n`` is timed from
-the clock source with no external delay, and its synchronizer releases it.
+loaded with 5 fF in the slice's own sign-off run. ``rst_n`` has no external
+delay and is bounded to one period without a hold check, and the slice's
+synchronizer releases it.
+Both levels meet their budgets separately, and flat timing across both
+levels (``make flat-timing``) checks that they add up.
 
-The egress budget follows from the top's. The top's egress ports have 0.42 ns
-outside the chip-level pins, so a slice output that meets 0.48 ns reaches its
-slice pin 60 ps before the top needs it at the top pin, which pays for the port
-buffer and the wire through the 12 um channel. ``eg_ready`` gets the same 60 ps
-on the way in.
+The egress budget follows from the top's. A slice output that meets 0.48 ns
+reaches its slice pin 60 ps before the top needs it at the top pin, which pays
+for the port buffer and the wire through the 12 um channel. ``eg_ready`` gets
+the same 60 ps on the way in.
 
 
 Plane senders
 =============
 
-Each plane is a credit link from a deskew block across the die. The plane inputs
-have 0.61 ns of input delay and ``plN_credit`` 0.61 ns of output delay, so the
-distributor registers both at the west edge. The sender must
+Each plane is a credit link from a deskew block across the die. The sender must
 
 * hold a credit for every cell that it starts, spend one at each sop beat and
   send beat 1 in the next cycle
@@ -112,18 +167,109 @@ Egress and AXI
 The egress MAC may hold ``egN_ready`` low for any time. It sees no cell while
 the core domain is in reset or the slice initializes.
 
-The AXI master is clocked by ``axi_clk_out`` and reset by ``axi_aresetn``. The
-AXI ports are timed against ``axi_clk_out`` with half of its period outside. A
+The AXI master is clocked by ``axi_clk_out`` and reset by ``axi_aresetn``. A
 register access answers SLVERR rather than hanging when the slice behind it is
 in reset or initializing.
 
 
-MBIST test program
-==================
+Power
+=====
+
+Both levels use one supply pair, VDD and VSS. The slice routes its signals on
+M2 to M6 and has its supply pins on M7, as straps 0.544 um wide across its
+whole height. The slice grid of *Hron-RSQ specification*, section "Slice power
+grid", repeats them every 5.4 um per net. The slice built so far (run
+slice-route-3) still has them every 10.8 um, and keeps those positions in the
+new grid.
+
+The top routes signals up to M7, but not over the slices, where an M7
+blockage keeps its wires and straps off the slices' supply pins. Its cells
+have M1 and M2 rails and M5 to M7 straps, and an M8 and M9 mesh covers the
+whole die, with straps 1.6 um wide that repeat every 10 um per net. The M8
+straps join the slices' M7 pins where they cross them.
+
+The mesh is fed from a bump array of 50 um pitch, centred on the die, with
+VDD and VSS alternating in both directions and 16 um pads. On the die of
+578.448 x 536.490 um that is 12 columns by 11 rows, 66 bumps of each net, and
+each pad lands on the two M9 straps of its own net beneath it. The package
+must put its bumps at these positions. The list of landing points that
+sign-off's drop analysis is fed at is generated from the top's floorplan
+(``make rsq-top-bumps-update``) and must be written again after any change of
+the die or the mesh.
+
+Static drop may reach 3% per rail, shared as 1.0% in the slice and 2.0% at
+the top. The first-pass layouts miss both shares (run signoff-1): the slice
+drops 1.23% and the top 7.26% at the workload's power, against limits of 0.8%
+and 1.6% that leave room for 1.25 times that power. These figures rest on the
+typical-only SRAM views and are estimates.
+
+
+Test access
+===========
+
+Modes
+-----
+
+=========  ==================================  ===================================================
+mode       pins                                use
+=========  ==================================  ===================================================
+func       ``test_mode`` 0, ``scan_en`` 0      traffic, AXI and TAP
+shift      ``test_mode`` 1, ``scan_en`` 1      chains shifted at 100 MHz on ``clk``, ``tck`` alike
+capture    ``test_mode`` 1, ``scan_en`` 0      at-speed capture on ``clk`` at 1.06 GHz
+mbist      as func, MBIST_RUN set by the TAP   March C- on all 80 macros at once
+tap        as func                             TAP access to the BIST select and status
+=========  ==================================  ===================================================
+
+``test_mode`` = 1 holds every asynchronous reset clear inactive, opens the
+clock gates (their SE pins are tied to ``test_mode``) and clocks the AXI
+domain from ``clk``.
+
+Scan chains
+-----------
+
+Every flop is a scan flop (SDFH). The top has 136 chains: ``scan_in[16s+c]``
+and ``scan_out[16s+c]`` are chain c of slice s, and bits 128 to 135 are the
+top's own eight chains. All chain ports are on the east edge of the top. The
+slice's 16 chains hold 495 or 496 flops (run signoff-1).
+
+A DLLx1 lockup latch stands wherever a chain passes from one clock or skew
+group to another. A slice chain changes group at each clock gate's branch, so
+the chain files of the first-pass layouts (runs slice-route-3 and
+rsq_top_route-4) hold 286 lockup latches in the slice and 3 at the top.
+Lockup latches do not invert.
+
+The flow writes the chain description of each level when it stitches the
+chains after global placement, as a text file with one line per chain element
+in shift order. A chain opens with its number and input port and closes with its
+output port. Each line between is a scan flop with its skew group (the clock
+gate in front of it, or its clock root), or a lockup latch. The layout of a
+slice chain, with instance names replaced by their kind::
+
+    chain 5 scan_in[5]
+      FLOP GATE
+      FLOP GATE
+      lockup scan_lockup_5_83
+      FIRST_SYNCHRONIZER_STAGE ROOT rtl_segment 2
+      FLOP ROOT
+      scan_out[5]
+
+Flops whose scan mux is in the RTL (the asynchronous stages of the reset
+synchronizers, and at the top the TAP controller and instruction register) form
+RTL segments. In the slice's file a segment stands as one line, its first flop
+followed by ``rtl_segment`` and its length. A chain that starts with a segment
+ends its opening line with ``rtl_segment`` and the count instead, and in the
+top's file the segment's flops then follow, each marked ``rtl``. Every SDFH flop
+inverts the bit that it passes on, because its only output is QN. A segment
+passes the bit through its stages unchanged and leaves from its last stage's
+QN, so it inverts once. The top's file lists the top's own chains, and chain c
+of slice s is found in the slice's file under the same chain number.
+
+MBIST through the TAP
+---------------------
 
 MBIST runs March C- on all 80 macros at once. It destroys the buffer contents,
-so it is run on an idle device between two core resets. TAP data registers shift
-bit 0 first.
+so it is run on an idle device between two core resets. TAP data registers
+shift bit 0 first.
 
 1. Stop the plane senders, assert ``rst_n`` for at least 4 cycles and wait at
    least 100 core cycles, for the synchronizers and the 64-cycle initialization.
@@ -162,40 +308,88 @@ macro  instance in the slice             contents
 Each wrapper holds its macro as ``u_macro``, and a slice is ``u_slice0`` to
 ``u_slice7`` in the top.
 
+The slice registers ``bist_mode`` once and selects its macros from that
+register, so it acts on the port one cycle late. The slice's own mbist mode
+holds the register's output by case analysis together with the port, and the
+top's mbist mode holds ``bist_mode`` at every slice pin.
 
-Scan
-====
 
-Scan runs with ``test_mode`` = 1, which holds every asynchronous reset inactive
-and clocks the AXI domain from ``clk``. Shift uses ``scan_en`` = 1 with ``clk``
-and ``tck`` at 100 MHz, and capture uses ``scan_en`` = 0 with ``clk`` at
-1.06 GHz. The top has 136 chains: ``scan_in[16s+c]`` and ``scan_out[16s+c]``
-are chain c of slice s, and bits 128 to 135 are the top's own eight chains. All
-chain ports are on the east edge of the top.
+Test program
+============
 
-The flow writes the chain description of each level when it stitches the
-chains after global placement, as a text file with one line per chain element
-in shift order. A chain opens with its number and input port and closes with its
-output port. Each line between is a scan flop with its skew group (the clock
-gate in front of it, or its clock root), or a lockup latch. The layout of a
-slice chain, with instance names replaced by their kind::
+The tester's chain descriptions (STIL) of both levels and the MBIST program
+(SVF) are built by make, and are not committed.
 
-    chain 5 scan_in[5]
-      FLOP GATE
-      FLOP GATE
-      lockup scan_lockup_5_83
-      FIRST_SYNCHRONIZER_STAGE ROOT rtl_segment 2
-      FLOP ROOT
-      scan_out[5]
 
-Flops whose scan mux is in the RTL (the asynchronous stages of the reset
-synchronizers, and at the top the TAP controller and instruction register) form
-RTL segments. In the slice's file a segment stands as one line, its first flop
-followed by ``rtl_segment`` and its length. A chain that starts with a segment
-ends its opening line with ``rtl_segment`` and the count instead, and in the
-top's file the segment's flops then follow, each marked ``rtl``. Every SDFH flop
-inverts the bit that it passes on, because its only output is QN. A segment
-passes the bit through its stages unchanged and leaves from its last stage's
-QN, so it inverts once. Lockup latches do not invert. The top's file lists the
-top's own chains, and chain c of slice s is found in the slice's file under the
-same chain number.
+Hand-off views
+==============
+
+``make handoff`` builds the views of each level from its final database into
+``build/handoff/rsq_slice`` and ``build/handoff/rsq_top``. Nothing there is
+committed. Each folder has a ``manifest.json`` that lists every file with its
+kind, its corner or mode, its size and its SHA-256, and names the git commit
+that it was built from and whether the tree had changes.
+
+============  ===================================  =============================================
+view          files                                good for
+============  ===================================  =============================================
+GDS           top with the eight slices merged,    tape-out merge, DRC and LVS
+              and the slice alone
+LEF           slice abstract                       placing the slice and routing around it
+Liberty       slice timing model at SS, TT, FF     timing the top with the slices as blocks
+netlist       final Verilog of each level, scan    LVS, equivalence, gate-level simulation,
+              inserted, physical cells left out    timing
+SPEF          each level at SS, TT and FF          timing and power with the netlists
+SDC           each level's modes (slice: func,     timing each mode
+              shift, capture, mbist; top: also
+              tap)
+scan chains   chain description of each level      the test program, in the format above
+============  ===================================  =============================================
+
+There is no abstract or timing model of the top. The chip is timed from the
+top's netlist and SPEF with the slice's Liberty views, or flat with both
+levels' netlists and SPEF.
+
+The slice abstract is written from the routed slice. Its signal pins sit on M5
+along its north and south edges and its supply pins on M7, and M1 to M6 are
+obstructed over the slice. M7 carries only the supply pins in the abstract,
+and the top's M8 straps reach them with vias.
+
+The slice's Liberty model is written with ``write_timing_model``, one corner per
+tool session, from the routed database with its SPEF and propagated clocks. The
+SDC used for it has no ``set_driving_cell``, so the arcs carry the slice's own
+delays and nothing that the top would count again. The model keeps the clock
+insertion delay of the slice (its ``min_clock_tree_path`` and
+``max_clock_tree_path``), and the source latency is set to zero before it is
+written. Each input carries a ``max_transition`` of 320 ps and each output
+the ``max_capacitance`` of the cell that drives it inside the slice. The
+views of the first-pass slice (run slice-route-3) were written before these
+limits were added and carry none, so the top's repair and sign-off saw no
+slew limit at the slice inputs (run signoff-1).
+
+The SPEF of each corner comes from one extraction with the flow's rules, since
+the ASAP7 kit's rules file holds a single RC corner, so the three files are
+the same. The build compares them with the flow's own ``6_final.spef`` and
+notes the result in the manifest. Sign-off extracts its own parasitics from
+the final database.
+
+Each SDC is the mode's file with the project's sourced files pasted in. Its
+port budgets use ``at_mean_arrival`` from the sign-off tool, which is not
+part of the hand-off. It resolves the mean clock arrival to a register clock
+pin at the corner timed, so a team without the tool names that pin itself.
+
+Estimates
+---------
+
+* The SRAMs are the kit's fakeram and fakeregfile macros, whose Liberty views
+  are typical only. Every timing figure on a path through a macro, every power
+  figure and every drop figure rests on them and is an estimate. The SRAMs
+  have no layout, and DRC and LVS read them as their LEF pins.
+* The slice's Liberty views are a model of the routed slice. Timed through
+  them, the top sees the slice's own input buffer only through the view's
+  tables. In run signoff-1 the flat timing found -397.7 ps where the top's
+  own sign-off found -174.7 ps, because the view read a 1.87 ns slew at
+  ``csr_wdata`` from the edge of its tables.
+* Figures from the project's own scripts (clock measurement, flat timing,
+  MBIST power, and the drop solver runs of the run records) are not the
+  sign-off's and are estimates.

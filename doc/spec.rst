@@ -689,8 +689,10 @@ scan-swapped netlist. With 5,413 um2 of cells, the macros and an estimate of
 the taps it set the die to 130.032 x 194.940 um (3:2) for 51.9% (run
 slice-place-1). The later placements kept that outline and placed at 51.6% to
 51.8% (runs slice-place-3 and slice-cts-trial). Routed, with the tree and hold
-buffers, the slice has 42,573 cells and 6,284.8 um2 of cell area at 55.4%
-(run slice-route-2). The outline is fixed at 130.032 x 194.940 um from RTL
+buffers, the slice had 42,573 cells and 6,284.8 um2 of cell area at 55.4%
+(run slice-route-2), and the slice rebuilt with the denser grid over its
+macros has 6,407.7 um2 at 55.9% (run signoff-1, on the layout of run
+slice-route-3). The outline is fixed at 130.032 x 194.940 um from RTL
 freeze on.
 
 Seen with the spine to the south, the input FIFO, arrival logic and the six
@@ -700,7 +702,7 @@ pairs whose pins face a logic column in each pair. The egress FIFO and output
 registers lie along the far edge, where the egress ports are. The south row uses
 the same block flipped about x.
 
-The signal pins sit on M5 on the two long edges, one pin in every fourth
+The signal pins sit on M5 on the north and south edges, one pin in every fourth
 track (0.192 um), each near the unit that it serves. No pin may come within
 6.0 um of a corner. At the top, a global-routing cell that holds a slice pin
 straddles the slice's edge, and the router counts its horizontal tracks as
@@ -739,27 +741,38 @@ total                                           1,583
 
 M4 and M6 run horizontally at pitches of 48 and 64 nm, 36.5 tracks per um
 together. M2 serves mostly the pins and local nets of the spine's own cells, so
-we do not count it, and the global router keeps 25% of each layer back, which
-leaves 27.3 tracks per um. The floorplan script counts the wires from the slice
+we do not count it. The floorplan script counts the wires from the slice
 abstract and the top's ports. It takes a lane as the slice's ``in_`` pins plus
-a 3-bit slice number (280 wires), so it counts 1,567 wires, and it rounds
-1,567 / 27.3 = 57.3 um up to the row grid, giving a spine of 57.51 um. The
-one-hot lanes as built carry 16 more wires, about 0.6 um of tracks, which the
-router's reserve covers. The trial global route of the top, which is to show
-the spine's congestion, has not been run yet.
+a 3-bit slice number (280 wires), so it counts 1,567 wires. The one-hot lanes
+as built carry 16 more.
+
+The first plan let the through wires take the 75% of the tracks that the
+global router does not keep back, 27.3 tracks per um, which gave
+1,567 / 27.3 = 57.3 um and a spine of 57.51 um on the row grid. The trial
+global routes showed that this is far too little, because the wires from the
+plane pins to the plane FIFOs and from the lanes to the slices' pins also run
+along the spine, and the slices leave them no horizontal layer. At 57.51 um
+the trial route overflowed by 119,082 tracks and at 86.1 um (50% of the
+tracks) by 76,746 (run rsq_top_place). With the M7 obstruction cut from the
+slice abstract, 50% still left 43,786 tracks and 35% left 25,098 (run
+rsq_top_route-2). The script therefore sizes the spine at 35% of its
+horizontal tracks, 1,567 / 12.8 = 122.7 um, or 122.85 um on the row grid.
+After the port buffers were moved into the port region, the trial route
+overflowed by 107 tracks, and the flow's global route left 64 tracks at the
+mouths of the first two slice channels (runs rsq_top_route-3 and
+rsq_top_route-4).
 
 The channels and bands are the widest that fit 12 um on the placement grid,
 11.664 um across the die (0.432 um grid of sites and M5 tracks) and 11.88 um up
 it (rows of 0.27 um). With the slice as built the die comes to
 
 * 5 x 11.664 + 4 x 130.032 = 578.45 um wide
-* 2 x 11.88 + 2 x 194.94 + 57.51 = 471.15 um high
+* 2 x 11.88 + 2 x 194.94 + 122.85 = 536.49 um high
 
-These figures follow from the floorplan script's rules. No top floorplan with
-this slice is recorded in the runs yet. The bump list that the flow keeps for
-the drop analysis was written from an earlier top floorplan of 542.16 x
-445.23 um, which fits a slice of the plan's outline (120.96 x 181.98 um), and
-must be written again from the next top floorplan.
+These figures follow from the floorplan script's rules, and the top
+floorplans of runs rsq_top_route-2 to rsq_top_route-4 have this die,
+578.448 x 536.490 um. The bump list that the flow keeps for the drop analysis
+was written again from it.
 
 Clocking
 --------
@@ -851,10 +864,13 @@ Size
 The estimate is 22,000 cells per slice and 15,000 for the top's own logic.
 Synthesis of the slice gave 35,828 cells (run slice-synthesis), and 35,815 with
 the registered ``bist_mode`` (run slice-place-3), about 163% of the estimate.
-The flops explain most of it. The input FIFO holds 2,137 and the pointer FIFO
-2,064 of the slice's 7,926. The four plane FIFOs alone are about 9,000 flops, so
-the top will land above its estimate too, and no top count is recorded in the
-runs yet. The counts are reported, not trimmed.
+The frozen RTL gives 35,681 (run signoff-1), and with the tree and hold
+buffers the routed slice had 42,573 cells (run slice-route-2). The flops
+explain most of it. The input FIFO holds 2,137 and the pointer FIFO 2,064 of
+the slice's 7,926. The top's own logic synthesizes to 35,668 cells (run
+signoff-1), 238% of its estimate, mostly because the four plane FIFOs alone are
+about 9,000 flops. Both counts are inside the bars of 66,000 and 45,000 cells,
+and they are reported, not trimmed.
 
 
 Protocol models

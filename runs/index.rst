@@ -1,13 +1,19 @@
 Runs
 ====
 
-Every run below is of the full-size slice, timed with the flow constraints at
-0.943 ns, 5% OCV and the 30 ps and 10 ps uncertainties. Setup figures are at
-the slow corner, hold figures are the worse of the two corners. Placement runs
-have ideal clocks and no hold repair. The DRC column counts the router's
-markers, where it finished or was stopped.
-Figures rest on the fakeram and fakeregfile Liberty views, which are typical
-only, and are estimates for paths that touch a macro.
+The table holds every run of both levels, each row linked to its record.
+Slice runs are timed with the flow constraints at 0.943 ns, 5% OCV and the
+30 ps and 10 ps uncertainties. The top's runs before its first sign-off are
+timed at SS and FF on placement parasitics, with the flow constraints or the
+func mode's as the cell says, and the sign-off rows are extracted. Setup
+figures are at the slow corner, hold figures are the worse of the two
+corners. Placement runs have ideal clocks and no hold repair. The DRC column
+counts the router's markers where it finished or was stopped, and the
+sign-off deck's where it ran. Overflow is that of global placement's
+routability estimate for the early slice runs and of a global route
+otherwise. Figures rest on the fakeram and fakeregfile Liberty views, which
+are typical only, and are estimates for paths that touch a macro. "Not
+recorded" means that the record does not give the figure.
 
 .. list-table::
    :header-rows: 1
@@ -17,9 +23,9 @@ only, and are estimates for paths that touch a macro.
      - WNS (ps)
      - TNS (ps)
      - Hold WNS (ps)
-     - GP overflow
+     - Overflow
      - DRC
-     - Cell area (um2) / utilization
+     - Size / utilization
    * - :doc:`slice-synthesis`
      - synthesis failed, then synthesis
      - n/a
@@ -33,17 +39,17 @@ only, and are estimates for paths that touch a macro.
      - -144.2
      - -53,864
      - -13.7
-     - not kept
+     - not recorded
      - not routed
-     - 5,578 / 51.9%
+     - 35,360 cells / 51.9%
    * - :doc:`slice-place-2`
      - detailed placement
      - -127.5
      - -29,961
      - -13.6
-     - not kept
+     - not recorded
      - not routed
-     - 5,558 / 51.8%
+     - 35,243 cells / 51.8%
    * - :doc:`slice-place-2` (rerun)
      - detailed placement
      - -47.0
@@ -51,68 +57,132 @@ only, and are estimates for paths that touch a macro.
      - -13.5
      - 1.8% of tiles
      - not routed
-     - 5,524 / 51.8%
+     - 35,765 cells synthesized / 51.8%
    * - :doc:`slice-place-3`
      - detailed placement
      - +17.5
      - 0
      - -13.5
-     - 1.9% of tiles
+     - not recorded
      - not routed
-     - 5,498 / 51.6%
+     - 35,815 cells synthesized / 51.6%
    * - :doc:`slice-cts-trial`
      - clock tree, failed in hold repair
      - +1.6
-     - 0
+     - not recorded
      - -53.4 after 8,470 buffers
-     - n/a
+     - not run
      - not routed
      - +6.8% in hold buffers
    * - :doc:`slice-cts-trial` (lockup chains)
      - detailed placement; clock tree in a copy, not repaired
      - +17.9
      - 0
-     - +0.8 placed, -52.0 after the tree
-     - 1.9% of tiles
+     - -52.0 after the tree
+     - not recorded
      - not routed
-     - 5,567 / 51.8%
+     - not recorded
    * - :doc:`slice-route-1`
      - detailed route, stopped in the third pass
-     - +2.7 at global route
-     - 0
+     - +2.7 at global route (-2.1 timed again)
+     - 0 (-20.2 timed again)
      - +5.0 at global route
-     - 0 at global route
+     - 0
      - 2,042 markers
-     - 13,575 / 55%
+     - 55% at global route
    * - :doc:`slice-route-2`
      - GDS and a whole sign-off run
      - +13.0 extracted
      - 0
      - -23.8 extracted
-     - 0 at global route
-     - 0 markers
-     - 6,285 and 7,210 of macros / 55.4%
+     - 0
+     - 0 markers, 0 violations
+     - 42,573 cells, 6,284.8 um2 / 55.4%
+   * - :doc:`slice-route-3`
+     - GDS and a whole sign-off run (FAIL, four checks open)
+     - +13.7 extracted
+     - 0
+     - -1.8 at FF, 5 endpoints
+     - 0
+     - 0 markers, deck passed
+     - not recorded
+   * - :doc:`rsq_top_place`
+     - placement and a trial global route, spine 57.5 um
+     - -133.8
+     - -436.8
+     - -0.7
+     - 119,082 tracks
+     - not routed
+     - 42,775 cells, die 578.4 x 471.2 um
+   * - :doc:`rsq_top_place` (wider spine)
+     - the same, spine 86.1 um, with setup repair
+     - +0.2
+     - 0
+     - 0.0
+     - 76,746 tracks
+     - not routed
+     - 46,100 cells, die 578.4 x 499.8 um
+   * - :doc:`rsq_top_route-1`
+     - global route, stopped with overflow
+     - -447 after the tree, flow constraints
+     - not recorded
+     - not recorded (13,098 hold buffers, margin not met)
+     - 195,796 tracks
+     - not routed
+     - not recorded
+   * - :doc:`rsq_top_route-2`
+     - clock tree, trial global route
+     - -271.4 after the tree, flow constraints
+     - not recorded
+     - -680.9 at SS
+     - 43,786 tracks, then 25,098 with the taller spine
+     - not routed
+     - die 578.448 x 536.490 um with the taller spine
+   * - :doc:`rsq_top_route-3`
+     - global-route stage, stopped in its incremental route
+     - -238.0 after the tree, func
+     - not recorded
+     - -182.3 at SS
+     - 34 tracks (trial 107)
+     - not routed
+     - not recorded
+   * - :doc:`rsq_top_route-4`
+     - GDS, detailed route stopped after its second iteration
+     - -239.9 at global route, func
+     - not recorded
+     - -182.3 at SS
+     - 64 tracks
+     - 6,081 violations
+     - not recorded
+   * - :doc:`signoff-1`, slice
+     - whole sign-off run (OPEN, four checks)
+     - +13.7 extracted
+     - 0
+     - -1.8 at FF
+     - 0
+     - passed
+     - 6,407.7 um2 of cells / 55.9%
+   * - :doc:`signoff-1`, top
+     - whole sign-off run (FAIL, 19 checks passed)
+     - -174.7 extracted, func
+     - not recorded
+     - -231.3 at SS, shift
+     - 64 tracks (the layout of rsq_top_route-4)
+     - 276 deck markers beyond the stock rules in 627 of 3,132 windows;
+       5,325 router markers
+     - 10,510.1 um2 of top cells in a die of 310,332 um2
 
-The picture shows the placed slice of the last run, spine edge at the bottom:
-macros in dark blue outline, logic cells grey with SLVT cells in orange, and
-the M7 supply straps in pink.
+The picture shows the slice as placed in the early runs, spine edge at the
+bottom: macros in dark blue outline, logic cells grey with SLVT cells in
+orange, and the M7 supply straps in pink.
 
 .. image:: rsq_slice_place.png
    :width: 45%
 
-The top level has its own records: :doc:`rsq_top_place`, with the placed
-top at -133.8 ps WNS at SS and later +0.2 ps, :doc:`rsq_top_route-1`, with
-its clock tree and a global route that ends in overflow, and
-:doc:`rsq_top_route-2`, with the slices opened to M7, a balanced clock tree
-and a trial route that still overflows, and :doc:`rsq_top_route-3`, on the
-routed slice's views, with the west port buffers moved into the port region
-(trial overflow 20,770 down to 107 tracks), the AXI clock mux's tree delay
-buffers taken out and the scan inputs excepted outside the shift mode, and
-:doc:`rsq_top_route-4`, whose global-route stage goes on past the 64 tracks
-of overflow at the slice-channel mouths, where the slice's pins reach its
-corners, and which starts the top's detailed route.
-
-:doc:`signoff-1` is the first complete ``make signoff``: the whole sign-off
-run of the slice (OPEN in four checks) and of the top (FAIL, 19 checks
-passed), and every own check on the final layouts, with the analysis of the
-top's timing and drop misses.
+The top's records follow its congestion and clock work from the first
+placement to the first routed layout. The spine grew from 57.5 um to
+122.85 um, the port buffers were moved into the port region, the tree was
+balanced after it was built, and the global route was taken on past the
+last tracks of overflow at the slice-channel mouths. :doc:`signoff-1` is
+the first complete ``make signoff``, with every own check on the final
+layouts and the analysis of the top's timing and drop misses.
