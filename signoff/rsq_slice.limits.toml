@@ -35,3 +35,8 @@ min = 271
 [[goal]]
 figure = "bench_latency_cycles"    # FIGURE latency_cycles: first beat in to first beat out, in-order cell
 max = 12
+
+[[goal]]
+figure = "die_area_um2"            # the 3:2 outline at 52% utilization of the frozen netlist, within 2%
+min = 24850
+max = 25350
