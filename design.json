@@ -4,6 +4,7 @@
     "rtl/rsq_pkg.sv",
     "rtl/common/rsq_clock_gate.sv",
     "rtl/common/rsq_clock_mux.sv",
+    "rtl/common/rsq_lockup_latch.sv",
     "rtl/common/rsq_reset_sync.sv",
     "rtl/common/rsq_rf_128x64.sv",
     "rtl/common/rsq_rf_64x64.sv",

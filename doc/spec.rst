@@ -646,7 +646,9 @@ Test
 Every flop is a scan flop (SDFH), swapped in after synthesis. The slice has 16
 chains and the top 8, with lengths within 2% of each other at each level, ordered
 by placement. A lockup latch (DLLx1) is inserted wherever a chain crosses a clock
-or skew group, and no chain ends on a synchronizer's first stage. All 136 chains
+or skew group, and no chain ends on a synchronizer's first stage. The top's RTL
+segment from ``scan_in[128]`` carries its own two lockup latches, where it passes
+from ``clk`` to ``axi_clk`` and from ``axi_clk`` to ``tck``. All 136 chains
 have their own ``scan_in`` and ``scan_out`` bit at the top's east edge. Clock
 gates are ICGx1 with SE tied to ``test_mode``, and the synchronizers' asynchronous
 stages are held inactive in ``test_mode``.

@@ -139,6 +139,11 @@ names = ["scan_lockup_*"]
 reason = "DLLx1 lockup latches that the top's scan stitcher puts where one of its chains passes from one clock root to another"
 
 [[allow]]
+what = "latch"
+names = ["u_core_reset_lockup*", "u_axi_reset_lockup*"]
+reason = "DLLx1 lockup latches of the RTL scan segment from scan_in[128], where it passes from clk to axi_clk and from axi_clk to tck; each is clocked by the clock it leaves and open while that clock is low"
+
+[[allow]]
 what = "constant_output"
 names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
 reason = "the register block answers OKAY or SLVERR only, never EXOKAY or DECERR, so bit 0 of each AXI response is always 0"

@@ -41,11 +41,13 @@ module rsq_egress
   logic                 second_valid;
   logic [BEAT_BITS-1:0] second_data;
 
+  logic out_valid;
+  logic out_sop;
   logic out_free;
   logic take_second;
   logic take_first;
 
-  assign out_free = !eg_valid || eg_ready;
+  assign out_free = !out_valid || eg_ready;
   assign take_second = out_free && second_valid;
   assign take_first = out_free && !second_valid && stored != '0;
   assign room = reserved < 2'(CELLS);
@@ -95,14 +97,21 @@ module rsq_egress
   end
 
   // output registers
+  // eg_valid and eg_sop drive only their pins, and the FIFO control reads the copies out_valid and
+  // out_sop. keep stops synthesis from merging each pair back into one flop.
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       eg_valid <= 1'b0;
       eg_sop <= 1'b0;
+      out_valid <= 1'b0;
+      out_sop <= 1'b0;
       second_valid <= 1'b0;
     end else if (out_free) begin
       eg_valid <= second_valid || stored != '0;
       eg_sop <= !second_valid;
+      out_valid <= second_valid || stored != '0;
+      out_sop <= !second_valid;
       second_valid <= take_first;
     end
   end
@@ -137,7 +146,7 @@ module rsq_egress
     if (!rst_n) begin
       count_sent <= 1'b0;
     end else begin
-      count_sent <= eg_valid && eg_ready && eg_sop;
+      count_sent <= out_valid && eg_ready && out_sop;
     end
   end
 

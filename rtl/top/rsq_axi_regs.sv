@@ -93,6 +93,9 @@ module rsq_axi_regs
   // transaction state
   state_t state;
 
+  // s_axi_awready and s_axi_wready always move together. keep holds them in two flops, so that
+  // each pin has a register of its own.
+  (* keep *)
   always_ff @(posedge axi_clk) begin
     if (!rst_n) begin
       state <= IDLE;

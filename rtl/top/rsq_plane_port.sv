@@ -237,6 +237,7 @@ module rsq_plane_port
   logic [COUNT_BITS:0]   pending_if_granted;
   logic [COUNT_BITS:0]   pending_if_idle;
   logic                  credit_issue;
+  logic                  credit_sent;
 
   assign credits_due = (COUNT_BITS+1)'(pending_credits)
                      + (COUNT_BITS+1)'(drop_open)
@@ -246,16 +247,21 @@ module rsq_plane_port
   assign pending_if_idle = (!credits_hold && credits_due != '0) ? credits_due - 1'b1 : credits_due;
   assign credit_issue = !credits_hold && (grant || credits_due != '0);
 
+  // pin_credit is a port register and drives the pin alone, while credit_sent is its copy for the
+  // sender's count. keep stops synthesis from merging the two flops back into one.
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending_credits <= '0;
       sender_credits <= '0;
+      credit_sent <= 1'b0;
       pin_credit <= 1'b0;
     end else begin
       pending_credits <= COUNT_BITS'(grant ? pending_if_granted : pending_if_idle);
       // The sender's count takes a credit while its pulse is on the pin. That is early enough for
       // a first beat sent in the same cycle and keeps the arbiter out of this adder.
-      sender_credits <= sender_credits + COUNT_BITS'(pin_credit) - COUNT_BITS'(take_first);
+      sender_credits <= sender_credits + COUNT_BITS'(credit_sent) - COUNT_BITS'(take_first);
+      credit_sent <= credit_issue;
       pin_credit <= credit_issue;
     end
   end

@@ -170,14 +170,33 @@ module rsq_top
 
   assign axi_clk_out = axi_clk;
 
+  // The segment passes from clk to axi_clk here and from axi_clk to tck below. Each crossing has
+  // a lockup latch on the clock it leaves, which holds the bit until that clock falls, so the next
+  // domain's later edge cannot take the new value in the same shift.
+  logic core_reset_lockup;
+
+  rsq_lockup_latch u_core_reset_lockup (
+    .clk (clk),
+    .d   (core_reset_scan),
+    .q   (core_reset_lockup)
+  );
+
   rsq_reset_sync u_axi_reset (
     .clk       (axi_clk),
     .rst_in_n  (axi_aresetn),
     .test_mode (test_mode),
     .scan_en   (scan_en),
-    .scan_in   (core_reset_scan),
+    .scan_in   (core_reset_lockup),
     .scan_out  (axi_reset_scan),
     .rst_out_n (axi_rst_n)
+  );
+
+  logic axi_reset_lockup;
+
+  rsq_lockup_latch u_axi_reset_lockup (
+    .clk (axi_clk),
+    .d   (axi_reset_scan),
+    .q   (axi_reset_lockup)
   );
 
   // The top chains are stitched by the flow. In RTL only the reset synchronizers and the TAP
@@ -306,7 +325,7 @@ module rsq_top
     .tdo            (tdo),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
-    .scan_in        (axi_reset_scan),
+    .scan_in        (axi_reset_lockup),
     .mbist_run      (mbist_run),
     .select_request (select_request),
     .select         (select),
