@@ -67,7 +67,8 @@ place: floorplan
 
 cts: place
 	$(stage) $(stamps)/cts $(results)/4_cts.odb \
-	  $(results)/3_place.odb $(common) flow/$(BLOCK)/clock.tcl flow/common/post_cts.tcl -- \
+	  $(results)/3_place.odb $(common) $(constraints) $(wildcard flow/$(BLOCK)/*clock*.tcl flow/$(BLOCK)/*gates*.tcl \
+	  flow/$(BLOCK)/post_cts.tcl) flow/common/post_cts.tcl -- \
 	  $(orfs) do-cts
 
 grt: cts

@@ -62,7 +62,7 @@ export SCAN_CHAINS = 16
 # Clock tree and timing repair
 export PRE_CTS_TCL = flow/rsq_slice/clock.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
-export POST_CTS_TCL = flow/common/post_cts.tcl
+export POST_CTS_TCL = flow/rsq_slice/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export BLOCK_SDC = sdc/rsq_slice/flow.sdc
 # A 15 ps hold margin put 7,400 endpoints (mostly scan hops) under repair and

@@ -11,3 +11,8 @@ source sdc/rsq_slice/ports.tcl
 # constraint, and slew to 260 ps against the sign-off limit of 320 ps.
 set_input_delay {*}$core -min -30 [get_ports {scan_in[*]}]
 set_max_transition 260 [current_design]
+
+# The first complete sign-off run (runs/signoff-1.rst) still found hold from
+# in_data into the input FIFO 1.8 ps short at FF, under the flow's 5 ps repair
+# margin. The cell inputs are therefore repaired 20 ps beyond sign-off too.
+set_input_delay {*}$core -min -20 $cell_inputs
