@@ -1,4 +1,5 @@
-# Leaf balancing of the top's clk tree, after the tree is built
+# Leaf balancing of the top's clk tree and the AXI clock source, after the
+# tree is built
 #
 # The tree builder spreads the top's registers over 230 ps. Its branch points
 # fall over the slices, where no buffer can stand, and the buffers that
@@ -6,21 +7,29 @@
 # leaves come out up to 80 ps early. The port registers must stay within 5%
 # of the period of the mean register clock. A late leaf is moved onto the
 # input net of a nearby leaf that is close to the mean, and an early leaf
-# gets delay buffers in front of its input. Parasitics are the placement
-# estimate, so the result is checked again after routing.
+# gets delay buffers in front of its input. The divider that makes the AXI
+# clock then takes its clock from the tree's root, early enough that the AXI
+# registers come out at the core's mean, and the test mux's clk leg is
+# matched to it. Parasitics are the placement estimate, so the result is
+# checked again after routing.
+
+# The flow sources this file inside a procedure, and the procedures below
+# share these variables with it
+global balance_block balance_dbu balance_skip divider_clock axi_spacing axi_branch split
 
 set balance_block [ord::get_db_block]
 set balance_dbu [$balance_block getDbUnitsPerMicron]
-set balance_clock [get_clocks clk]
 set balance_buffer BUFx4_ASAP7_75t_L
 set balance_reach 30.0
 set balance_window 20e-12
+set balance_skip {}
 
 proc balance_leaves {} {
   set leaves [dict create]
   sta::worst_slack_cmd max
   foreach pin [all_registers -clock_pins] {
     if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
+    if {[get_full_name [$pin instance]] in $::balance_skip} continue
     set vertex [lindex [$pin vertices] 0]
     set edge [::clock_arrival::active_edge $vertex]
     if {$edge eq ""} continue
@@ -70,6 +79,45 @@ proc balance_center {name} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+proc balance_microns {x y} {
+  return [list [expr {$x / double($::balance_dbu)}] [expr {$y / double($::balance_dbu)}]]
+}
+
+# Latency at the slow corner of a rise at a pin, midway between early and
+# late, whether a clock or data arrives there
+proc balance_arrival {pin} {
+  set times {}
+  foreach side {min max} {
+    set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ slow \S+ clk } [$path tag]]} {
+        lappend times [$path arrival]
+      }
+    }
+    $paths finish
+  }
+  if {![llength $times]} {
+    return ""
+  }
+  return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
+}
+
+proc balance_mean {pins} {
+  sta::worst_slack_cmd max
+  set all {}
+  foreach pin $pins {
+    set time [balance_arrival $pin]
+    if {$time ne ""} {
+      lappend all $time
+    }
+  }
+  if {![llength $all]} {
+    utl::error FLW 995 "no clk arrival at [get_full_name [lindex $pins 0]] and the other [expr {[llength $pins] - 1}] pins"
+  }
+  return [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+}
+
 # Slice clock pins. The tree reaches them over long wires, with up to 170 ps
 # of slew, so each gets a buffer of its own beside the pin.
 foreach inst [$balance_block getInsts] {
@@ -78,24 +126,135 @@ foreach inst [$balance_block getInsts] {
   lassign [$pin getAvgXY] found x y
   set name clock_pin_[$inst getName]
   insert_buffer -load_pins [get_pins [$inst getName]/clk] -buffer_cell BUFx12_ASAP7_75t_L \
-    -buffer_name $name -net_name ${name}_net \
-    -location [list [expr {$x / double($balance_dbu)}] [expr {$y / double($balance_dbu)}]]
+    -buffer_name $name -net_name ${name}_net -location [balance_microns $x $y]
 }
 
 source /opt/signoff/sdc.tcl
 
-# AXI clock mux. The tree builder puts a chain of its delay buffers (430 ps
-# at FF) on the mux's clk leg (B1), so that in the scan modes, and in this
-# flow where test_mode is free, the AXI registers are clocked long after
-# the core's, and hold repair works against that. The chain goes, and the
-# leg gets delay buffers until the AXI registers' mean latency through it
-# matches their latency through the divider leg (A1).
+# AXI registers and divider
+set axi_pins [all_registers -clock axi_clk -clock_pins]
 set balance_mux [$balance_block findInst u_axi_clock_mux/u_mux]
-if {$balance_mux eq "NULL"} {
-  utl::error FLW 994 "no AXI clock mux u_axi_clock_mux/u_mux"
+if {$balance_mux eq "NULL" || ![llength $axi_pins]} {
+  utl::error FLW 994 "no AXI clock mux u_axi_clock_mux/u_mux or no register on axi_clk"
 }
-# The chain is taken out in the database, since remove_buffers strips every
-# buffer in the design when its list comes out empty.
+set divider [[[$balance_mux findITerm A1] getNet] getFirstOutput]
+while {$divider ne "NULL" && ![[[$divider getInst] getMaster] isSequential]} {
+  set divider [[[[$divider getInst] findITerm A] getNet] getFirstOutput]
+}
+if {$divider eq "NULL"} {
+  utl::error FLW 989 "no divider register ahead of u_axi_clock_mux/u_mux/A1"
+}
+set divider [$divider getInst]
+foreach pin [all_registers -clock_pins] {
+  if {[sta::sta_to_db_inst [$pin instance]] eq $divider} {
+    set divider_clock $pin
+  }
+}
+lappend balance_skip [get_full_name [$divider_clock instance]]
+
+# With both corners loaded, OpenSTA takes a generated clock's source latency
+# from the fast corner early and the slow corner late, at both corners, so
+# the divided clock is measured here as the data arrival from the divider.
+# The tree constraints read after this step time the AXI registers on clk.
+delete_generated_clock [get_clocks axi_clk_out]
+delete_generated_clock [get_clocks axi_clk]
+set_case_analysis 0 [get_ports test_mode]
+
+# Clock pin slew. A leaf that reaches a register with more slew than the
+# target (placement estimate at SS, below the 60 ps limit by the 5 to 10%
+# that routing adds) is split by place into two groups, and the far group
+# gets a copy of the leaf's buffer on the same input net. The lane taps' ungated registers
+# share leaves across taps, and the TCK leaves reach across the TAP.
+set slew_target 50e-12
+
+proc balance_slew {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  return [expr {max([$vertex slew rise max], [$vertex slew fall max])}]
+}
+
+proc balance_split {driver loads} {
+  set places {}
+  foreach pin $loads {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    lappend places [list $pin $x $y]
+  }
+  set xs [lmap place $places { lindex $place 1 }]
+  set ys [lmap place $places { lindex $place 2 }]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set places [lsort -integer -index $axis $places]
+
+  # Cut at the widest gap
+  set cut 1
+  set widest -1
+  for {set i 1} {$i < [llength $places]} {incr i} {
+    set gap [expr {[lindex $places $i $axis] - [lindex $places [expr {$i - 1}] $axis]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $i
+    }
+  }
+  set groups [list [lrange $places 0 [expr {$cut - 1}]] [lrange $places $cut end]]
+  set centers [lmap group $groups {
+    list [expr {[tcl::mathop::+ {*}[lmap place $group { lindex $place 1 }]] / [llength $group]}] \
+      [expr {[tcl::mathop::+ {*}[lmap place $group { lindex $place 2 }]] / [llength $group]}]
+  }]
+
+  set inst [sta::sta_to_db_inst [$driver instance]]
+  lassign [$inst getLocation] x y
+  set distances [lmap center $centers { expr {abs([lindex $center 0] - $x) + abs([lindex $center 1] - $y)} }]
+  set far [expr {[lindex $distances 1] >= [lindex $distances 0] ? 1 : 0}]
+  set input [[$inst findITerm A] getNet]
+  set name clock_split_[incr ::split]
+  set moved [lmap place [lindex $groups $far] { lindex $place 0 }]
+  insert_buffer -load_pins $moved -buffer_cell [[$inst getMaster] getName] -buffer_name $name -net_name ${name}_net \
+    -location [balance_microns {*}[lindex $centers $far]]
+  set copy [[[[sta::sta_to_db_pin [lindex $moved 0]] getNet] getFirstOutput] getInst]
+  set copy [$copy findITerm A]
+  $copy disconnect
+  $copy connect $input
+  lassign [lindex $centers [expr {1 - $far}]] x y
+  $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
+}
+
+set split 0
+set sinks [dict create]
+foreach pin [all_registers -clock_pins] {
+  dict set sinks $pin 1
+}
+for {set round 0} {$round < 3} {incr round} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set crowded {}
+  foreach net [sta::find_all_clk_nets] {
+    set driver ""
+    set loads {}
+    set worst 0
+    foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+      if {[get_property $pin direction] eq "output"} {
+        set driver $pin
+        continue
+      }
+      lappend loads $pin
+      if {[dict exists $sinks $pin]} {
+        set worst [expr {max($worst, [balance_slew $pin])}]
+      }
+    }
+    if {$driver eq "" || [llength $loads] < 2 || $worst <= $slew_target} continue
+    if {![string match BUF* [get_property [$driver instance] ref_name]]} continue
+    if {[lsearch -exact [lmap pin $loads { [[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock }] 1] >= 0} continue
+    lappend crowded [list $driver $loads]
+  }
+  if {![llength $crowded]} break
+  foreach entry $crowded {
+    balance_split {*}$entry
+  }
+}
+utl::info FLW 988 "Clock slew: $split leaf buffers copied for a slew of at most [expr {$slew_target * 1e12}] ps at SS"
+
+# AXI clock mux. The tree builder puts a chain of its delay buffers (430 ps
+# at FF) on the mux's clk leg (B1), which the leg built further down
+# replaces. The chain is taken out in the database, since remove_buffers
+# strips every buffer in the design when its list comes out empty.
 set chain {}
 set chain_nets {}
 set net [[$balance_mux findITerm B1] getNet]
@@ -106,53 +265,13 @@ while {[set driver [$net getFirstOutput]] ne "NULL"} {
   lappend chain_nets $net
   set net [[$inst findITerm A] getNet]
 }
-if {[llength $chain]} {
-  set leg [$balance_mux findITerm B1]
-  $leg disconnect
-  $leg connect $net
-  foreach inst $chain {
-    odb::dbInst_destroy $inst
-  }
-  foreach chain_net $chain_nets {
-    odb::dbNet_destroy $chain_net
-  }
+[$balance_mux findITerm B1] disconnect
+foreach inst $chain {
+  odb::dbInst_destroy $inst
 }
-
-proc balance_axi_latency {select} {
-  set_case_analysis $select [get_ports test_mode]
-  estimate_parasitics -placement
-  sta::worst_slack_cmd max
-  set all {}
-  foreach pin [all_registers -clock axi_clk -clock_pins] {
-    set vertex [lindex [$pin vertices] 0]
-    set edge [::clock_arrival::active_edge $vertex]
-    if {$edge eq ""} continue
-    dict for {clock corners} [::clock_arrival::at_vertex $vertex $edge] {
-      if {[dict exists $corners slow]} {
-        lappend all [dict get $corners slow]
-      }
-    }
-  }
-  unset_case_analysis [get_ports test_mode]
-  if {![llength $all]} {
-    utl::error FLW 995 "no AXI register clock latency with test_mode at $select"
-  }
-  return [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+foreach chain_net $chain_nets {
+  odb::dbNet_destroy $chain_net
 }
-
-lassign [[$balance_mux findITerm B1] getAvgXY] found mux_x mux_y
-set leg_buffers 0
-for {set round 0} {$round < 40} {incr round} {
-  set divided [balance_axi_latency 0]
-  set scan [balance_axi_latency 1]
-  if {$scan >= $divided - $balance_window} break
-  set name clock_axi_leg_[incr leg_buffers]
-  insert_buffer -load_pins [get_pins u_axi_clock_mux/u_mux/B1] -buffer_cell $balance_buffer \
-    -buffer_name $name -net_name ${name}_net \
-    -location [list [expr {$mux_x / double($balance_dbu)}] [expr {$mux_y / double($balance_dbu)}]]
-}
-utl::info FLW 996 [format "AXI clock mux: %d tree delay buffers removed from the clk leg, %d added, AXI register latency %.1f ps divided and %.1f ps on clk at SS" \
-  [llength $chain] $leg_buffers [expr {$divided * 1e12}] [expr {$scan * 1e12}]]
 
 estimate_parasitics -placement
 set leaves [balance_leaves]
@@ -200,12 +319,122 @@ for {set round 0} {$round < 10} {incr round} {
     set name clock_balance_[incr inserted]
     lassign [balance_center $leaf] x y
     insert_buffer -load_pins [get_pins $leaf/A] -buffer_cell $balance_buffer -buffer_name $name -net_name ${name}_net \
-      -location [list [expr {$x / double($balance_dbu)}] [expr {$y / double($balance_dbu)}]]
+      -location [balance_microns $x $y]
     incr added
   }
   if {!$added} break
 }
 utl::info FLW 992 "Clock balance: $inserted delay buffers in front of early leaves"
+
+# AXI clock source. The divider's clock-to-output, the mux and the AXI tree
+# come to about 270 ps at SS, so the divider takes its clock from a net on
+# its own path from the clk port, picked by latency so that the AXI
+# registers reach the core's mean, over a branch of BUFx12 about every
+# 70 um. The branch's delay is known only once it is built, so the pick is
+# made again until it settles.
+set axi_spacing 70.0
+set axi_branch {}
+
+proc axi_tap {net} {
+  set clock [sta::sta_to_db_pin $::divider_clock]
+  $clock disconnect
+  foreach inst $::axi_branch {
+    set output [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+  set ::axi_branch {}
+  $clock connect $net
+  estimate_parasitics -placement
+
+  lassign [[[$net getFirstOutput] getInst] getLocation] tap_x tap_y
+  lassign [[$clock getInst] getLocation] x y
+  set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($::balance_dbu)}]
+  set count [expr {max(1, int(ceil($distance / $::axi_spacing)))}]
+  set load $::divider_clock
+  for {set k 0} {$k < $count} {incr k} {
+    set name clock_axi_branch_$k
+    insert_buffer -load_pins $load -buffer_cell BUFx12_ASAP7_75t_L -buffer_name $name -net_name ${name}_net \
+      -location [balance_microns [expr {$x + ($tap_x - $x) * $k / $count}] [expr {$y + ($tap_y - $y) * $k / $count}]]
+    set inst [[[[sta::sta_to_db_pin $load] getNet] getFirstOutput] getInst]
+    lappend ::axi_branch $inst
+    set load [get_pins [$inst getName]/A]
+  }
+}
+
+proc core_mean {} {
+  set leaves [balance_leaves]
+  set all {}
+  dict for {leaf values} $leaves { lappend all {*}$values }
+  return [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+}
+
+# Nets on the divider's path from the port, through buffers only
+set candidates {}
+set net [[sta::sta_to_db_pin $divider_clock] getNet]
+while {[set driver [$net getFirstOutput]] ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+  set candidates [linsert $candidates 0 [list $net [balance_arrival [get_pins [[$driver getInst] getName]/Y]]]]
+  set net [[[$driver getInst] findITerm A] getNet]
+}
+
+estimate_parasitics -placement
+set core [core_mean]
+set divided [balance_mean $axi_pins]
+set offset [expr {$divided - [balance_arrival $divider_clock]}]
+set branch_delay 0
+set errors [dict create]
+set choice ""
+for {set round 0} {$round < 6} {incr round} {
+  set want [expr {$core - $offset - $branch_delay}]
+  set best ""
+  foreach candidate $candidates {
+    lassign $candidate net latency
+    if {$best eq "" || abs($latency - $want) < abs([lindex $best 1] - $want)} {
+      set best $candidate
+    }
+  }
+  if {[lindex $best 0] eq $choice || [dict exists $errors [lindex $best 0]]} break
+  set choice [lindex $best 0]
+  axi_tap $choice
+  estimate_parasitics -placement
+  set core [core_mean]
+  set divided [balance_mean $axi_pins]
+  set clock_latency [balance_arrival $divider_clock]
+  set branch_delay [expr {$clock_latency - [lindex $best 1]}]
+  set offset [expr {$divided - $clock_latency}]
+  dict set errors $choice [expr {abs($divided - $core)}]
+}
+set closest [lindex [lsort -real -stride 2 -index 1 $errors] 0]
+if {$closest ne $choice} {
+  set choice $closest
+  axi_tap $choice
+  estimate_parasitics -placement
+  set core [core_mean]
+  set divided [balance_mean $axi_pins]
+}
+set tap_latency [lindex [lsearch -inline -index 0 $candidates $choice] 1]
+utl::info FLW 987 [format "AXI clock: divider on net %s (%.1f ps at SS) over %d buffers, AXI registers at %.1f ps against the core's mean of %.1f ps" \
+  [$choice getName] [expr {$tap_latency * 1e12}] [llength $axi_branch] [expr {$divided * 1e12}] [expr {$core * 1e12}]]
+
+# Test mux clk leg. It shares the branch with the divider and gets delay
+# buffers at the mux for the divider's clock-to-output, until the AXI
+# registers on clk come no earlier than on the divided clock less 10 ps.
+[$balance_mux findITerm B1] connect [[sta::sta_to_db_pin $divider_clock] getNet]
+lassign [[$balance_mux findITerm B1] getAvgXY] found mux_x mux_y
+set leg_buffers 0
+for {set round 0} {$round < 20} {incr round} {
+  estimate_parasitics -placement
+  set_case_analysis 1 [get_ports test_mode]
+  set scan [balance_mean $axi_pins]
+  set_case_analysis 0 [get_ports test_mode]
+  set divided [balance_mean $axi_pins]
+  if {$scan >= $divided - $balance_window / 2} break
+  set name clock_axi_leg_[incr leg_buffers]
+  insert_buffer -load_pins [get_pins u_axi_clock_mux/u_mux/B1] -buffer_cell $balance_buffer \
+    -buffer_name $name -net_name ${name}_net -location [balance_microns $mux_x $mux_y]
+}
+utl::info FLW 996 [format "AXI clock mux: %d tree delay buffers removed from the clk leg, %d added, AXI registers at %.1f ps divided and %.1f ps on clk at SS" \
+  [llength $chain] $leg_buffers [expr {$divided * 1e12}] [expr {$scan * 1e12}]]
 
 estimate_parasitics -placement
 set leaves [balance_leaves]
@@ -217,3 +446,4 @@ dict for {leaf values} $leaves {
 foreach entry [lrange [lsort -real -decreasing -index 0 $late] 0 4] {
   utl::info FLW 993 [format "Clock balance: late leaf %s at %.1f ps" [lindex $entry 1] [expr {[lindex $entry 0] * 1e12}]]
 }
+unset_case_analysis [get_ports test_mode]

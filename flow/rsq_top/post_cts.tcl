@@ -3,9 +3,9 @@
 set_propagated_clock [all_clocks]
 source flow/rsq_top/clock_balance.tcl
 
-# Port budgets count from the mean register clock. The tree constraints time
-# the AXI registers on clk, so the divided clock goes first.
-delete_generated_clock [get_clocks axi_clk]
+# Port budgets count from the mean register clock. The balancing step has
+# taken out the divided clock, and the tree constraints time the AXI
+# registers on clk.
 set ::clock_tree_built 1
 read_sdc $::env(BLOCK_SDC)
 

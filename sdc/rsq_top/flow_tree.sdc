@@ -5,7 +5,7 @@
 # FF after the tree), and hold repair would then buffer misses that sign-off,
 # one corner at a time, does not have. The AXI registers are therefore timed
 # here on clk through the test clock mux, as in the scan modes. The tree
-# balancing step has matched the mux's clk leg to its divided leg at SS.
+# balancing step has brought both legs of the mux to the core's mean at SS.
 set clock_period 943
 set tck_period 20000
 set axi_divided 0
