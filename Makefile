@@ -32,12 +32,12 @@ stage = scripts/stage
 common = flow/$(BLOCK)/config.mk
 constraints = $(wildcard sdc/$(BLOCK)/*)
 
-.PHONY: help synth floorplan place cts grt route final gds check-floorplan check-design image \
+.PHONY: help synth floorplan place cts grt route eco final gds check-floorplan check-design image \
 	ci ci-function ci-mutants ci-flow ci-early model top-netlist clean-block
 
 help:
 	@echo "make place [BLOCK=rsq_slice]   synthesis, floorplan and placement of one block"
-	@echo "make cts | grt | route | final | gds   later stages of the same block"
+	@echo "make cts | grt | route | eco | final | gds   later stages of the same block"
 	@echo "make check-floorplan            hold the placed block to the floorplan and scan targets"
 	@echo "make check-design               the flow's constraint, macro and supply checks on the placed block"
 	@echo "make image                      picture of the placed block in runs/"
@@ -82,9 +82,9 @@ route: grt
 	$(stage) $(stamps)/route $(results)/5_route.odb $(results)/5_1_grt.odb $(common) -- \
 	  $(orfs) NUM_CORES=$(ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-final: route
-	$(stage) $(stamps)/final $(results)/6_final.odb $(results)/5_route.odb $(common) -- \
-	  $(orfs) do-finish
+final: eco
+	$(stage) $(stamps)/final $(results)/6_final.odb $(results)/6_1_fill.odb $(common) -- \
+	  $(orfs) do-6_1_fill.sdc do-6_final.sdc do-6_report elapsed
 
 gds: final
 	$(stage) $(stamps)/gds $(results)/6_final.gds $(results)/6_final.odb $(common) -- \
@@ -222,6 +222,7 @@ top-netlist:
 	  SYNTH_CANONICALIZE_TCL=flow/common/synth_hierarchy.tcl ADDITIONAL_LIBS='$(sram_libs)' \
 	  DONT_USE_CELLS='$(dont_use)' do-yosys-canonicalize do-yosys
 
+include flow/rsq_slice/eco.mk
 include flow/rsq_top/rules.mk
 include flow/checks.mk
 include flow/sims.mk

@@ -135,60 +135,48 @@ top-cts: top-place
 	  flow/rsq_top/clock_balance.tcl $(rsq_top_flow_sdc) sdc/rsq_top/flow_tree.sdc -- \
 	  $(rsq_top_orfs) BLOCK_SDC=sdc/rsq_top/flow_tree.sdc do-cts
 
-# After 30 congestion iterations the global route left 34 tracks of overflow,
-# one or two in a cell, at the mouths of the first two slice channels at the
-# spine (runs/rsq_top_route-3.rst). The first route goes on past them with
-# fewer iterations, but the stage's incremental route after slew repair
-# still stops on them (GRT-0232).
-# The step before the route (pre_grt.tcl) passes the same flag to the
-# incremental routes, and says why the overflow left is the router's model of
-# the slice's corner pins. It also leaves the stage's timing repair out on
-# this pass, and says why.
-top_grt_args = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
-
-# Antenna repair is left out of both routing stages. After a route that ends
-# with overflow, the global-route stage's repair_antennas found no violation
-# (ANT-0002, 0 nets) and yet left the design without global routes, so the
-# next estimate_parasitics stopped the stage (EST-0005); a test on the tree's
-# database gave the same after the first route and two incremental ones with
-# -allow_congestion, each of which estimated cleanly (runs/rsq_top_route-4.rst).
-# The repair after detailed routing works through the same global router on a
-# database whose guides overflow, so it is left out too rather than risk the
-# routed result; check_antennas still reports after detailed routing, and
-# sign-off's antenna check decides.
-top_antenna = SKIP_ANTENNA_REPAIR=1 SKIP_ANTENNA_REPAIR_POST_DRT=1
-
+# The global route must end without overflow, and the stage stops if it
+# does not. The 64 tracks that the first pass left at the slice-channel
+# mouths came from slice pins at the slice's corners, which the slice's pin
+# keep-out now clears (runs/rsq_top_route-4.rst). Antenna repair runs in both
+# routing stages again: its earlier failure followed a route that ended with
+# overflow.
+top_grt_args = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 
 top-grt: top-cts
 	$(stage) $(rsq_top_stamps)/grt $(rsq_top_results)/5_1_grt.odb $(rsq_top_results)/4_cts.odb \
-	  flow/rsq_top/config.mk flow/rsq_top/pre_grt.tcl -- \
-	  $(rsq_top_orfs) GLOBAL_ROUTE_ARGS='$(top_grt_args)' PRE_GLOBAL_ROUTE_TCL=flow/rsq_top/pre_grt.tcl \
-	  $(top_antenna) do-grt
+	  flow/rsq_top/config.mk flow/rsq_top/pre_grt.tcl $(rsq_top_flow_sdc) sdc/rsq_top/flow_tree.sdc -- \
+	  $(rsq_top_orfs) GLOBAL_ROUTE_ARGS='$(top_grt_args)' PRE_GLOBAL_ROUTE_TCL=flow/rsq_top/pre_grt.tcl do-grt
 
-# Detailed route, first pass: the router's first two iterations only
-# (-droute_end_iter 1 runs its 0th and its 1st), at 12 threads. At 8 threads its first iteration took 54 min 36 s and left 30,494
-# violations, and its second had reached 20% (23,056) after 16 min 32 s, so
-# the full route would not have finished within the working session; the
-# slice's full route took 3 h 45 min (runs/rsq_top_route-4.rst). The first
-# pass needs a routed database for the whole sign-off run, however dirty, and
-# the misses go to the pending list. The router's result depends on the
-# thread count, which is pinned here.
+# Detailed route to the router's own end, at 12 threads: the router's result
+# depends on the thread count, which is pinned here
 TOP_ROUTE_THREADS = 12
-top_route_end_iteration = 1
 
 top-route: top-grt
 	$(stage) $(rsq_top_stamps)/route $(rsq_top_results)/5_route.odb $(rsq_top_results)/5_1_grt.odb \
 	  flow/rsq_top/config.mk -- \
-	  $(rsq_top_orfs) NUM_CORES=$(TOP_ROUTE_THREADS) DETAILED_ROUTE_END_ITERATION=$(top_route_end_iteration) \
-	  $(top_antenna) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	  $(rsq_top_orfs) NUM_CORES=$(TOP_ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # From here on the routed slice's views stand in, and their abstract must be
 # the one that the top was placed and routed with
-top-final: top-route slice-views
+#
+# ECO stage on the routed top (eco.tcl): the last slew, capacitance, setup
+# and hold repairs with extracted parasitics, and a reroute of the nets they
+# touch. It writes the database that the stock final report reads
+# (6_1_fill.odb, which the fill step would otherwise copy from 5_route.odb),
+# so the final stage runs the report steps without that copy.
+top-eco: top-route slice-views
 	cmp $(top_flow_views)/rsq_slice.lef $(final_views)/rsq_slice.lef
-	$(stage) $(rsq_top_stamps)/final $(rsq_top_results)/6_final.odb $(rsq_top_results)/5_route.odb \
+	$(stage) $(rsq_top_stamps)/eco $(rsq_top_results)/6_1_fill.odb $(rsq_top_results)/5_route.odb \
+	  $(rsq_top_results)/5_route.sdc $(rsq_top_reports)/5_route_drc.rpt flow/rsq_top/config.mk \
+	  flow/rsq_top/eco.tcl flow/common/eco.tcl $(rsq_top_flow_sdc) sdc/rsq_top/flow_tree.sdc \
+	  $(addprefix $(final_views)/,rsq_slice_SS.lib rsq_slice_FF.lib) -- \
+	  $(rsq_top_orfs_final) NUM_CORES=$(TOP_ROUTE_THREADS) BLOCK_SDC=sdc/rsq_top/flow_tree.sdc run RUN_SCRIPT=flow/rsq_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+
+top-final: top-eco
+	$(stage) $(rsq_top_stamps)/final $(rsq_top_results)/6_final.odb $(rsq_top_results)/6_1_fill.odb \
 	  flow/rsq_top/config.mk flow/rsq_top/final_rc.tcl $(addprefix $(final_views)/,rsq_slice_SS.lib rsq_slice_FF.lib) -- \
-	  $(rsq_top_orfs_final) do-finish
+	  $(rsq_top_orfs_final) do-6_1_fill.sdc do-6_final.sdc do-6_report elapsed
 
 # The slice's GDS goes into the top's by the flow's merge
 top-gds: top-final slice-gds
@@ -196,7 +184,7 @@ top-gds: top-final slice-gds
 	  $(slice_results)/6_final.gds -- \
 	  $(rsq_top_orfs_final) do-gds
 
-.PHONY: top-cts top-grt top-route top-final top-gds
+.PHONY: top-cts top-grt top-route top-eco top-final top-gds
 
 # The picture script reads the kit's LEFs, and KLayout takes the slice's
 # abstract from the DEF's folder

@@ -27,3 +27,9 @@ set_false_path -hold -from [get_clocks tck] -to [get_clocks axi_clk]
 # the TCK domain would otherwise take the one-period bound above from an input
 # delay at the mean register clock, which no placement can meet.
 set_false_path -from [get_ports {test_mode scan_en}] -to [get_clocks tck]
+
+# The slice's timing views carry no slew limit on their input pins, so the
+# limit is set on the design here, at the sign-off data limit. The flow's
+# repair then buffers the long nets into the slices too, such as the CSR
+# write data, which reached u_slice0 with 1.87 ns of slew.
+set_max_transition 320 [current_design]

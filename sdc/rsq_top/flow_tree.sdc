@@ -21,3 +21,7 @@ set_multicycle_path 9 -hold -end -from $test_inputs
 # Every sign-off mode holds test_mode and scan_en constant, and here they are
 # free only so that the flow repairs the scan shift paths
 set_false_path -from [get_ports {test_mode scan_en}] -to [get_clocks tck]
+
+# The slice's timing views carry no slew limit on their inputs, so the
+# design gets the sign-off data limit, as in the flow's first constraints
+set_max_transition 320 [current_design]
