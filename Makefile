@@ -117,7 +117,8 @@ clean-block:
 # the slice's, so it goes last, beside the own checks.
 slice_final = build/rsq_slice/results/asap7/rsq_slice/base
 top_final = build/rsq_top/results/asap7/rsq_top/base
-own_checks = own-slice-floorplan own-reset-x sims sim-faults checks checks-faults
+own_checks = own-slice-floorplan own-reset-x sims sim-faults checks checks-faults test-program sim-svf \
+	sim-stil-shift sim-test-faults
 
 .PHONY: signoff signoff-build signoff-slice signoff-run signoff-run-slice signoff-run-top own-checks \
 	own-slice-floorplan own-reset-x
@@ -226,4 +227,5 @@ include flow/rsq_slice/eco.mk
 include flow/rsq_top/rules.mk
 include flow/checks.mk
 include flow/sims.mk
+include flow/test.mk
 include flow/handoff.mk

@@ -317,8 +317,123 @@ top's mbist mode holds ``bist_mode`` at every slice pin.
 Test program
 ============
 
-The tester's chain descriptions (STIL) of both levels and the MBIST program
-(SVF) are built by make, and are not committed.
+The test program gets three files, which ``make test-program`` writes into
+``build/test/`` from the final netlists and the TAP's RTL. None of them is
+committed. Their generators are, and each file says which script wrote it.
+
+=========================  =================================================================
+file                       contents
+=========================  =================================================================
+``rsq_top.stil``           the chip's 136 chains, a chain test and the shift and capture
+                           timing (IEEE 1450), written by ``scripts/write_stil``
+``rsq_slice.stil``         the same for the slice alone, 16 chains
+``rsq_top_mbist.svf``      the MBIST test program of the section above, as SVF, written by
+                           ``scripts/write_svf``
+=========================  =================================================================
+
+Chain description
+-----------------
+
+``scripts/write_stil`` flattens the netlists with Yosys and traces every chain
+from its ``scan_out`` bit back to its ``scan_in`` bit with ``test_mode`` and
+``scan_en`` high, through whichever input of each cell steers its output. The
+chain count is the width of ``scan_in``, and nothing else about the chains is
+assumed, so a restitched netlist gives a new description without a change to
+the script. Each chain's clock is traced the same way from the clock pin of
+every cell to a port, through buffers, inverters, the test clock mux and the
+clock gates, which gives the port and the edge.
+
+In the chip's file every slice's 16 chains form a ``ScanStructures`` block
+named after the slice instance (``u_slice0`` to ``u_slice7``), and the top's own
+eight chains form the block ``rsq_top``. Each ``ScanChain`` gives its length,
+ports, ``ScanMasterClock`` and ``ScanInversion``, and lists its flops from
+``scan_in`` to ``scan_out`` in ``ScanCells``. A ``!`` between two cells means
+that the bit inverts between them, which is the case behind almost every SDFH
+flop because its only output is QN. A cell's value is the bit at its scan
+input, so a test program finds the value at ``scan_out`` for cell k by counting
+the ``!`` after it, and the whole chain's polarity is ``ScanInversion``.
+Lockup latches take no shift cycle and are not ScanCells. Annotations in each
+chain give them by name, with the cell that they follow and the clock phase
+in which they are transparent, and give the runs of cells on one clock and
+edge. For example, top chain 128 begins with the TAP's reset flops on ``tck``
+and ends on ``clk``.
+
+Chain test data are in shift order. The first character of a load goes into
+``scan_in`` first and ends in the last cell. The first character of an unload
+is the last cell as seen on ``scan_out`` before the first shift clock. Shorter
+chains are padded with 0 at the start of a load and with X at the end of an
+unload, so every chain has data of the longest chain's length.
+
+====================  ============================================================================
+setting               value
+====================  ============================================================================
+``test_setup``        ``test_mode`` 1, resets (``rst_n``, ``axi_aresetn``, ``trst_n``) inactive
+                      at 1, ``scan_en`` 0, every other input 0
+``load_unload``       ``scan_en`` 1, then one shift per data character with ``clk`` and ``tck``
+                      pulsed together
+shift timing          10 ns period (100 MHz), inputs at 0 ns, outputs strobed at 1 ns, clocks high
+                      from 2.5 to 7.5 ns
+``capture_clk``       ``scan_en`` 0, one ``clk`` pulse of the 943 ps capture table
+``capture_tck``       ``scan_en`` 0, one ``tck`` pulse of the 20 ns table
+====================  ============================================================================
+
+The ``chain_test`` pattern loads pseudo-random data into every chain and
+unloads it while loading zeros, which checks every cell once.
+
+MBIST program
+-------------
+
+``scripts/write_svf`` reads the instruction codes, the data register lengths
+and the IDCODE from the TAP's RTL and the slice count from the package. The SVF
+runs at 50 MHz with no header or trailer bits. It resets the TAP, checks
+IDCODE, sets MBIST_RUN, reads slice 0 macro 0 once while the march runs (done
+must be 0), waits 200 TCK cycles, then selects and reads each of the 80 macros
+in turn with 8 TCK cycles between MBIST_SEL and the MBIST_STATUS capture, and
+clears MBIST_RUN. Every status read expects 0x600 (valid 1, done 1, fail 0,
+fail_addr 0) under the mask 0x7FF. SVF cannot loop, so a capture that reads
+valid = 0 fails, where the program of the section above would capture again.
+Each read is preceded by a comment naming its slice, macro and instance.
+
+The core reset is not a TAP signal, so the tester applies it before the SVF
+starts and again after it ends, as in steps 1 and 7 above.
+
+Simulations
+-----------
+
+Both files are played into the final netlists by a tester model
+(``tests/sim/vector_player_tb.sv``) that applies one vector per tester cycle
+and compares the outputs at the strobe. ``scripts/sim_stil_shift`` expands the
+STIL pattern through its macro and procedures into vectors, and
+``scripts/sim_svf`` follows the TAP controller through the SVF, with the core
+clock running freely at 1.06 GHz. A read that differs from the file is printed
+with its comment, decoded into valid, done, fail and fail_addr.
+
+=========================  ============================================================
+make target                checks
+=========================  ============================================================
+``sim-svf``                the SVF on the nine netlists, clean, and with a bit of slice
+                           5 macro 8 stuck at address 100, which must fail that read
+                           alone with fail_addr 100
+``sim-stil-shift``         the chip's chain test on all 136 chains (Verilator, or Icarus
+                           with ``TEST_SIMULATOR=icarus``), and the slice's on its 16
+                           (Icarus)
+``sim-test-faults``        a slice chain cut in a copy of the netlist, which
+                           ``write_stil`` and the chain test must both report, an SVF
+                           with a wrong IDCODE and one with an unknown statement
+=========================  ============================================================
+
+Verilator simulates two states, so an unknown on ``tdo`` or ``scan_out`` in
+these runs reads as 0 or 1. The four-state runs of ``sim-mbist-top`` and
+``sim-scan-top`` cover that. The chain test checks shift only, and neither
+capture procedure is simulated.
+
+Top chain 128 passes from ``clk`` (``u_axi_reset/u_second``, its cell 3) to
+``tck`` (the TAP's first reset flop, cell 4) without a lockup latch. With both
+clocks pulsed at once, as in the shift table, whether the ``tck`` flop takes the
+old or the new bit rests on the hold from ``clk`` to ``tck`` in silicon and on
+event order in a zero-delay simulation. Verilator shifts the chain in 1,845
+cycles, one short of its 1,846 cells, and the Icarus run of ``sim-scan-top``
+in 1,846. A lockup latch at that crossing removes the dependence.
 
 
 Hand-off views
