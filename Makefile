@@ -129,6 +129,7 @@ signoff:
 	$(MAKE) --no-print-directory -j2 -k signoff-slice top-route || status=1; \
 	$(MAKE) --no-print-directory top-gds || status=1; \
 	$(MAKE) --no-print-directory -j2 -k signoff-run-top own-checks || status=1; \
+	$(MAKE) --no-print-directory -k spread-drop spread-drop-faults || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 

@@ -784,23 +784,38 @@ slice's insertion delay, so that slice registers and top registers share one mea
 arrival. The AXI domain and ``axi_clk_out`` are fed by the divider flop, and the
 AXI ports are timed against the forwarded clock.
 
+The AXI registers must also be clocked at the core's mean arrival. The
+divider's clock-to-output, the test clock mux and the AXI tree behind it take
+more than a quarter of the core's insertion delay, so the divider cannot sit
+on an ordinary leaf. It takes its clock from the path that leads from the
+``clk`` port to its own leaf, at the net whose latency leaves just enough
+time for the divider, the mux and the AXI tree, and a branch of BUFx12
+buffers carries it across the spine to the divider. The balancing step after
+the tree picks that net from measured latencies and builds the branch again
+until the AXI registers lie within half a root delay buffer of the core mean.
+The mux's clk leg, which clocks the AXI domain in shift and capture, starts
+from the same branch and has a few delay buffers at the mux in place of the
+divider's clock-to-output, so the AXI registers meet the core mean in every
+mode. Because the divider itself is clocked early, the hop from its scan
+output and the paths from the AXI registers back into the core need hold
+buffers, which the flow's hold repair inserts.
+
 Power
 -----
 
 Slices route signals on M2 to M6 and carry their power pins on M7. The top routes
 signals up to M7. M8 and M9 form a mesh over the whole die, fed from a bump array
 of 50 um pitch with VDD and VSS alternating. The array is centred on the die
-and holds as many 16 um pads as fit on it, 12 by 10 on the die above (11 by 9
-in the earlier bump list).
+and holds as many 16 um pads as fit on it, 12 by 11 on the die above.
 
 Static IR drop may reach 3% per rail at 1.25 times the heavier of full plane
 traffic and all-slice MBIST. The drops of the two levels add, so the budget is
 shared out as 1.0% in the slice and 2.0% at the top, where the current of the
 whole die flows through the mesh. The analysis runs at the workload's power, so
 the limits are the shares divided by 1.25, 0.8% for the slice and 1.6% for the
-top. A project script is to check that MBIST power is below the workload's,
-which makes the workload the heavier case. That script is not written yet, and
-no drop analysis has been run at either level. The 80 macros count 3.0 mW for
+top. MBIST power is below the workload's (``scripts/mbist_power``: 528.5 mW
+in all-slice MBIST against 623.7 mW at full traffic, TT, run rsq_top_route-4,
+an estimate), which makes the workload the heavier case. The 80 macros count 3.0 mW for
 each ``fakeram_256x128`` and 1.2 mW for each regfile, 19.2 mW per slice.
 
 
@@ -859,6 +874,102 @@ extra iterations, against three with the old grid, with M5 and M6 used to
 17.6% and 9.3% instead of 14.7% and 8.1%. The M7 pins keep their 10.8 um positions and gain one
 strap per net halfway between them, so the top's M8 straps find every old
 pin and twice as many in all.
+
+Top power grid
+--------------
+
+The top's grid has two parts. The cell grid over the bands, channels and
+spine repeats the slice's straps: M1 and M2 rails, M5 and M6 straps every
+5.4 um per net and M7 straps every 10.8 um. The M8 and M9 mesh covers the
+whole die under the bump array. Its M8 straps cross the slices' M7 supply
+pins and drop vias onto them, which is the slices' only connection to the
+top. Each net's M8 and M9 straps lie a quarter of the mesh pitch to one side
+of its bump centres, so every pad lands on straps of its own net.
+
+At the power of the complete sign-off run (run signoff-1, 694.9 mW at SS and
+0.63 V) each net carries 1.103 A. Each slice draws 129.5 mA (81.6 mW), and
+the top's own cells 67 mA (42.3 mW) in all, about 0.6 mA per 1,000 um2 of
+the area outside the slices. The 12 by 11 array holds 66 pads of each net,
+16.7 mA per pad on average. The slices draw most of it, though. A slice
+covers 25,350 um2, which is about five pads of each net, so a pad over a slice
+feeds about 25.5 mA. The top's 1.6% (10.08 mV) is shared out as follows:
+
+===============================================  =========
+part                                             budget
+===============================================  =========
+M9 and M8 mesh, pad to the M8 strap              6.0 mV
+M8 straps to the slice's M7 pins, V7 cuts        1.5 mV
+M7 to M5 straps and via stacks, outside slices   1.5 mV
+M1 and M2 rails between via stacks               1.0 mV
+total                                            10.0 mV
+===============================================  =========
+
+The mesh takes the largest share. Each net owns one strap per mesh pitch p
+on each layer, so a mesh of straps w wide is a sheet of 0.401 p / w ohm per
+square in either direction. A pad feeds its area of 5,000 um2 per net (a
+circle of radius 39.9 um) through a contact about 8 um across, which drops
+about I R\ :sub:`s` (ln(39.9 / 8) - 0.5) / 2 pi, or 0.18 I R\ :sub:`s`. For
+6.0 mV at 25.5 mA the sheet may not exceed 1.34 ohm per square. M8 straps are
+at most 2.0 um wide and need 1.0 um of space beside them, so p / 2 must be at
+least 3.0 um, and p must divide the bump pitch of 50 um. That gives p = 6.25 um
+with 2.0 um straps on both layers, 1.25 ohm per square and an estimated
+5.6 mV. The first mesh, 1.6 um straps at 10 um, was 2.5 ohm per square and
+about 11 mV by the same estimate.
+
+A slice pin strip (0.544 um of M7, 0.74 ohm per um) carries a twelfth of its
+slice's current, 10.8 mA, and meets an M8 strap of its net every 6.25 um. With
+the current drawn along the strip, each span between two straps drops about
+0.2 mV. The solver, however, puts a hardened block's current at the middle of
+each of its pin shapes. The whole 10.8 mA then enters one point of the strip,
+d = 1.1 um (south row, VDD) or 2.0 um (north row, VDD) from the nearest via
+of its net, and the strip alone drops I r d (p - d) / p, 7.1 or 10.9 mV. No
+mesh that fits the bump array puts a strap of both nets over the middles of
+both rows of slices, so the top is also checked with each slice's current spread along its pins
+(``scripts/spread_drop``), which cuts every pin into pieces of about 2.7 um
+and gives each piece an equal share.
+
+A rail between two via stacks drops i r L\ :sup:`2` / 8. At three times the
+mean current density (0.54 uA per um of rail) and 27.9 ohm per um for M1 and
+M2 together, 1.0 mV allows 23 um between stacks, or 11.5 um from a stack to
+a rail's free end. The cell grid's M5 straps give a stack every 5.4 um per
+net. Beside a slice, though, pdngen cuts an M5 strap back from any slice pin
+within the slice grid's halo. With that halo equal to the rows' halo (1.0 um)
+the cut strap ended just above the last rail, and rails along the slices' pin
+edges went up to 59.4 um without a stack. The slice grid's halo is therefore
+0.1 um smaller than the rows' in y, and every rail reaches its straps.
+
+Own solver runs (``scripts/spread_drop``) on a copy of the first-pass final
+database of run rsq_top_route-4, with the grid rebuilt by the flow's grid
+script, sign-off's instance powers of run signoff-1, the slice's 81.6 mW, the
+kit's layer resistances and the feed points written by ``scripts/bumps.tcl``,
+gave the figures below. The slice abstract is that of run slice-route-3, with
+12 M7 pins per net. The powers rest on typical-only SRAM views, so all these
+figures are estimates.
+
+==========================================  ==============  ==============
+worst drop, VDD / VSS (mV)                  first grid      new grid
+==========================================  ==============  ==============
+whole-slice current, at the slice pins      40.3 / --       19.71 / 19.68
+whole-slice current, at standard cells      -- / 45.7       9.26 / 10.29
+spread current, at the slice pins           12.12 / 12.50   5.63 / 5.31
+spread current, at standard cells           23.17 / 47.81   5.81 / 6.89
+==========================================  ==============  ==============
+
+The first grid's whole-slice figures are sign-off's of run signoff-1, which
+reports only the worst point of each net. Its worst VSS cell (396.5, 207.9 um)
+is also the worst in the spread run of the first grid. With spread current the
+new grid stays 4.3 mV (VDD) and 3.2 mV (VSS) below the limit, and no rail
+beside a slice goes more than 5.4 um without a via stack, against 59.4 um
+before. Under the
+solver's model the slice pins stay at about 19.7 mV, almost all of it in the
+strips and mesh around the pins' middles, and the top's ir check is expected to
+fail there.
+
+Global route of the placed first-pass top (the stored ``3_place.odb``, 10
+congestion iterations, no repair, before the tree's buffer moves of run
+rsq_top_route-3) leaves 22,280 tracks of overflow with the new grid against
+22,316 with the first. The routing resource falls by 0.08% (13,089 tracks),
+most of it on M7 beside the new M7-M8 vias.
 
 Size
 ====

@@ -5,9 +5,9 @@ checks_slice = build/rsq_slice/results/asap7/rsq_slice/base
 checks_top = build/rsq_top/results/asap7/rsq_top/base
 checks_out = build/checks
 
-.PHONY: checks flat-timing clock-measure slvt-share channel-widths scan-in-paths \
+.PHONY: checks flat-timing clock-measure slvt-share channel-widths scan-in-paths spread-drop \
 	checks-faults flat-timing-faults clock-measure-faults slvt-share-faults channel-widths-faults \
-	scan-in-paths-faults
+	scan-in-paths-faults spread-drop-faults
 
 checks: flat-timing clock-measure slvt-share channel-widths scan-in-paths
 
@@ -40,6 +40,17 @@ channel-widths:
 scan-in-paths:
 	scripts/scan_in_paths --out $(checks_out)/scan-in-paths/scan_in_paths.txt \
 	  $(checks_top)/6_final.v $(checks_slice)/6_final.v
+
+# The top's drop with each slice's current along its pins, at the powers and
+# slice power of the sign-off runs and the top's drop limit. It reads the
+# whole runs' outputs, so it runs after them.
+spread_power = build/signoff/rsq_top/power/instances.tsv
+spread_slice_mw = $(shell python3 -c 'import json; print(json.load(open("build/signoff/rsq_slice/report.json"))["figures"]["power_mw"])')
+spread_limit = $(shell python3 -c 'import tomllib; print(tomllib.load(open("signoff/rsq_top.limits.toml", "rb"))["limits"]["ir_drop_pct"])')
+
+spread-drop:
+	scripts/spread_drop --out $(checks_out)/spread-drop --threads 3 $(checks_top)/6_final.odb \
+	  $(spread_power) flow/rsq_top/bumps.toml $(spread_slice_mw) $(spread_limit)
 
 # Planted faults. Each script must fail and print every line of its
 # expected file.
@@ -87,6 +98,14 @@ channel-widths-faults:
 	! scripts/channel_widths $(checks_top)/6_final.odb tests/cases/channel_widths_faults.tcl \
 	  > $(checks_out)/faults/channel_widths.log 2>&1
 	$(call checks_expect,$(checks_out)/faults/channel_widths.log,channel_widths,tests/cases/channel_widths_faults.expected)
+
+# VSS straps cut away under a bump
+spread-drop-faults:
+	mkdir -p $(checks_out)/faults
+	! scripts/spread_drop --out $(checks_out)/faults/spread-drop $(checks_top)/6_final.odb \
+	  $(spread_power) flow/rsq_top/bumps.toml $(spread_slice_mw) $(spread_limit) \
+	  tests/cases/spread_drop_faults.tcl > $(checks_out)/faults/spread_drop.log 2>&1
+	$(call checks_expect,$(checks_out)/faults/spread_drop.log,spread_drop,tests/cases/spread_drop_faults.expected)
 
 # The clean pair of small netlists passes first. Then a scan input on a
 # functional D pin, a scan enable through a gate, a synchronizer mux that

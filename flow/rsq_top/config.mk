@@ -67,11 +67,14 @@ export TOP_PIN_TRACK_STEP = 2
 # 25,098 (runs/rsq_top_route-2.rst).
 export TOP_SPINE_TRACK_USE = 0.35
 
-# Power: bump array and the M8/M9 mesh under it
+# Power: bump array and the M8/M9 mesh under it. M8 straps are at most
+# 2.0 um wide and need 1.0 um beside them, and the pitch must divide the bump
+# pitch, so 6.25 um is the densest mesh (specification, Top power grid).
+# scripts/bumps.tcl writes flow/rsq_top/bumps.toml again after any change here.
 export TOP_BUMP_PITCH = 50.0
 export TOP_BUMP_PAD = 16.0
-export TOP_MESH_PITCH = 10.0
-export TOP_MESH_WIDTH = 1.6
+export TOP_MESH_PITCH = 6.25
+export TOP_MESH_WIDTH = 2.0
 
 # The plane pin and credit registers, with their port buffers about 510 um2,
 # form the region of the west band and the spine's west end beside their

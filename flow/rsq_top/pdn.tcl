@@ -52,7 +52,12 @@ foreach inst $::geometry(slices) {
   set box [$inst getBBox]
   odb::dbObstruction_create $block $m7 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
+
+# The slice grid's halo stays 0.1 um inside the rows' halo in y. At the rows'
+# own halo pdngen cuts the M5 straps back from the slice's edge pins to just
+# above the last rail, and that rail is then fed only from its ends.
+set halo_x $::env(MACRO_ROWS_HALO_X)
+set halo_y [expr {$::env(MACRO_ROWS_HALO_Y) - 0.1}]
 define_pdn_grid -name slice -macro -cells $::env(TOP_SLICE_MASTER) -orient {R0 MX} \
-  -voltage_domains CORE -halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) \
-  $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
+  -voltage_domains CORE -halo [list $halo_x $halo_y $halo_x $halo_y]
 add_pdn_connect -grid slice -layers {M7 M8}
