@@ -242,8 +242,16 @@ The flow writes the chain description of each level when it stitches the
 chains after global placement, as a text file with one line per chain element
 in shift order. A chain opens with its number and input port and closes with its
 output port. Each line between is a scan flop with its skew group (the clock
-gate in front of it, or its clock root), or a lockup latch. The layout of a
-slice chain, with instance names replaced by their kind::
+gate in front of it, or its clock root), or a lockup latch. Wherever a chain
+passes from one skew group to another on the same clock edge, the flow puts a
+DLLx1 latch between, clocked from the group that the chain leaves and
+transparent while that clock is low. A hop from the TAP's TDO flop, on the
+falling edge of ``tck``, to a flop on a rising edge has half a cycle of margin
+and takes no latch, and the chain through it shifts in one cycle fewer than it
+has registers. The last element of every chain drives its ``scan_out`` port
+through a buffer that drives nothing else (``scan_out_buffer_N`` where the flow
+adds it). The layout of a slice chain, with instance names replaced by their
+kind::
 
     chain 5 scan_in[5]
       FLOP GATE
@@ -258,7 +266,9 @@ synchronizers, and at the top the TAP controller and instruction register) form
 RTL segments. In the slice's file a segment stands as one line, its first flop
 followed by ``rtl_segment`` and its length. A chain that starts with a segment
 ends its opening line with ``rtl_segment`` and the count instead, and in the
-top's file the segment's flops then follow, each marked ``rtl``. Every SDFH flop
+top's file the segment's flops then follow, each marked ``rtl``, with the
+lockup latches that the RTL puts between its clock domains as ``lockup`` lines
+marked ``rtl`` too. Every SDFH flop
 inverts the bit that it passes on, because its only output is QN. A segment
 passes the bit through its stages unchanged and leaves from its last stage's
 QN, so it inverts once. The top's file lists the top's own chains, and chain c

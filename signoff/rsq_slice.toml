@@ -71,4 +71,4 @@ reason = "core reset pin, asserted asynchronously and released through the slice
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "DLLx1 lockup latches where a scan chain passes from one clock gate's branch to another's"
+reason = "DLLx1 lockup latches that the scan stitcher puts wherever a chain passes from one clock gate's branch or clock to another on the same edge, each clocked by the group it leaves and open while that clock is low"

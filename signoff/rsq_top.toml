@@ -136,7 +136,7 @@ reason = "scan data into the slices' chains; outside shift scan_en is held at 0,
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "DLLx1 lockup latches that the top's scan stitcher puts where one of its chains passes from one clock root to another"
+reason = "DLLx1 lockup latches that the scan stitcher puts wherever one of the top's chains passes from one clock gate's branch or clock to another on the same edge, each clocked by the group it leaves and open while that clock is low"
 
 [[allow]]
 what = "latch"

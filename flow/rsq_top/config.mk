@@ -95,7 +95,7 @@ export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 
 # The top's own chains start at scan port 128, behind the slices' 128
 # chains, and no chain may end on a synchronizer's first stage.
-export POST_GLOBAL_PLACE_TCL = flow/rsq_top/post_global_place.tcl
+export POST_GLOBAL_PLACE_TCL = flow/common/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = flow/rsq_top/region_members.tcl
 
 # Repair buffers on long nets can land over a slice, and the legalizer then

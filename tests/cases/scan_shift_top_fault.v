@@ -1,5 +1,6 @@
 // Fault case for scripts/sim_scan_shift with --block-report: the top wires the two chains of u_block1 crosswise,
-// so top chain 2 runs through block chain 1 and top chain 3 through block chain 0
+// so top chain 2 runs through block chain 1 and top chain 3 through block chain 0. The top's own chain enters the
+// branch of u_gate with no lockup latch and leaves it through a latch that is transparent high.
 module scan_shift_top_fault (clk, test_mode, scan_en, d, scan_in, scan_out);
   input clk;
   input test_mode;
@@ -10,6 +11,10 @@ module scan_shift_top_fault (clk, test_mode, scan_en, d, scan_in, scan_out);
 
   wire own_a;
   wire own_b;
+  wire own_c;
+  wire own_d;
+  wire own_e;
+  wire gated_clk;
 
   scan_shift_block u_block0 (.clk(clk), .test_mode(test_mode), .scan_en(scan_en), .d(d),
                              .scan_in(scan_in[1:0]), .scan_out(scan_out[1:0]));
@@ -19,7 +24,11 @@ module scan_shift_top_fault (clk, test_mode, scan_en, d, scan_in, scan_out);
   // the top's own chain
   SDFHx1_ASAP7_75t_L own_first (.CLK(clk), .D(d), .SE(scan_en), .SI(scan_in[4]), .QN(own_a));
   SDFHx1_ASAP7_75t_L own_second (.CLK(clk), .D(d), .SE(scan_en), .SI(own_a), .QN(own_b));
-  BUFx2_ASAP7_75t_L own_out (.A(own_b), .Y(scan_out[4]));
+  ICGx1_ASAP7_75t_L u_gate (.CLK(clk), .ENA(d), .SE(test_mode), .GCLK(gated_clk));
+  SDFHx1_ASAP7_75t_L own_third (.CLK(gated_clk), .D(d), .SE(scan_en), .SI(own_b), .QN(own_c));
+  DHLx1_ASAP7_75t_L own_lockup (.CLK(gated_clk), .D(own_c), .Q(own_d));
+  SDFHx1_ASAP7_75t_L own_fourth (.CLK(clk), .D(d), .SE(scan_en), .SI(own_d), .QN(own_e));
+  BUFx2_ASAP7_75t_L own_out (.A(own_e), .Y(scan_out[4]));
 
 endmodule
 
