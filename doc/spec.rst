@@ -800,6 +800,21 @@ mode. Because the divider itself is clocked early, the hop from its scan
 output and the paths from the AXI registers back into the core need hold
 buffers, which the flow's hold repair inserts.
 
+Inside the slice, every register on a port path must see the clock within 5% of
+the period (47.15 ps) of the mean register arrival, at every corner, and every
+clock pin must switch within 60 ps. The tree builder meets neither on its own.
+It hangs up to four SRAM clock pins of 25 fF each on one leaf buffer, and it
+balances the clock gates' subtrees from its own wire model, which can leave a
+lone flop one buffer short or a far cluster of flops on a long wire. Before the
+tree is built, a clock gate whose registers spread over more than 30 um gets a
+copy of itself beside each far group, so that each group's subtree is local
+(17 of 286 gates split into 52 copies in a trial on the placed slice). After
+the tree is built, the flow buffers every clock wire longer than 60 um, gives
+each SRAM clock pin that is slower than 35 ps a buffer of its own beside the
+pin, and puts a buffer in front of every port register whose clock comes more
+than 30 ps before the mean. These margins are taken on the placement estimate
+at the slow corner, which misses part of the routed wire delay.
+
 Power
 -----
 
