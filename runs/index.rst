@@ -171,6 +171,14 @@ recorded" means that the record does not give the figure.
      - 276 deck markers beyond the stock rules in 627 of 3,132 windows;
        5,325 router markers
      - 10,510.1 um2 of top cells in a die of 310,332 um2
+   * - :doc:`closure-trials`, top placement
+     - detailed placement on the routed slice's views, density 0.35 with padding
+     - +1.1 ideal clocks
+     - 0
+     - not repaired
+     - not routed
+     - not routed
+     - 9,700 um2 of top cells, 48,107 cells
 
 The picture shows the slice as placed in the early runs, spine edge at the
 bottom: macros in dark blue outline, logic cells grey with SLVT cells in
@@ -186,3 +194,5 @@ balanced after it was built, and the global route was taken on past the
 last tracks of overflow at the slice-channel mouths. :doc:`signoff-1` is
 the first complete ``make signoff``, with every own check on the final
 layouts and the analysis of the top's timing and drop misses.
+:doc:`closure-trials` takes those misses apart on copies of the first-pass
+databases, and gives the figures behind the fixes of the next build.
