@@ -93,6 +93,11 @@ export PLACE_DENSITY = 0.35
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 2
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 
+# The placement optimizer after legalization ignores the padding: in a trial
+# it left two repair buffers in the west band against their neighbours, and
+# the placement check stopped the stage (DPL-0033)
+export ENABLE_DPO = 0
+
 # The top's own chains start at scan port 128, behind the slices' 128
 # chains, and no chain may end on a synchronizer's first stage.
 export POST_GLOBAL_PLACE_TCL = flow/common/post_global_place.tcl
