@@ -355,18 +355,30 @@ clock gates, which gives the port and the edge.
 
 In the chip's file every slice's 16 chains form a ``ScanStructures`` block
 named after the slice instance (``u_slice0`` to ``u_slice7``), and the top's own
-eight chains form the block ``rsq_top``. Each ``ScanChain`` gives its length,
-ports, ``ScanMasterClock`` and ``ScanInversion``, and lists its flops from
-``scan_in`` to ``scan_out`` in ``ScanCells``. A ``!`` between two cells means
-that the bit inverts between them, which is the case behind almost every SDFH
-flop because its only output is QN. A cell's value is the bit at its scan
-input, so a test program finds the value at ``scan_out`` for cell k by counting
-the ``!`` after it, and the whole chain's polarity is ``ScanInversion``.
-Lockup latches take no shift cycle and are not ScanCells. Annotations in each
-chain give them by name, with the cell that they follow and the clock phase
-in which they are transparent, and give the runs of cells on one clock and
-edge. For example, top chain 128 begins with the TAP's reset flops on ``tck``
-and ends on ``clk``.
+eight chains form the block ``rsq_top``. Each ``ScanChain`` gives its length
+in shift cycles (``ScanLength``), ports, ``ScanMasterClock`` and
+``ScanInversion``, and lists every flop from ``scan_in`` to ``scan_out`` in
+``ScanCells``. A ``!`` between two cells means that the bit inverts between
+them, which is the case behind almost every SDFH flop because its only output
+is QN. A cell's value is the bit at its scan input, so a test program finds the
+value at ``scan_out`` for cell k by counting the ``!`` after it, and the whole
+chain's polarity is ``ScanInversion``. Lockup latches take no shift cycle and
+are not ScanCells. Annotations in each chain give them by name, with the cell
+that they follow and the clock phase in which they are transparent, and give
+the runs of cells on one clock and edge.
+
+The shift cycles are counted from the clock edge of each cell, since every
+shift clock pulses once a cycle. A flop on the falling edge that follows one on
+the rising edge takes its bit in the same cycle, as a lockup latch would, so it
+has no character of its own in the scan data. It stays in ``ScanCells`` with
+the annotation ``shares the bit of the cell before``. A load gives both flops
+that bit. After a capture, the unload shows the falling-edge flop's value in
+that place, and the value captured by the flop before it is lost, because the
+first shift clock overwrites that flop before its falling edge. Top chain 128
+is the case in this chip. It runs from the core and AXI reset synchronizers on
+``clk`` through the TAP's reset flops on ``tck`` and the TDO flop on the
+falling edge of ``tck`` to the rest of its cells on ``clk``, so it has 1,846
+cells and shifts in 1,845 cycles.
 
 Chain test data are in shift order. The first character of a load goes into
 ``scan_in`` first and ends in the last cell. The first character of an unload

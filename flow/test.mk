@@ -40,10 +40,11 @@ sim-stil-shift-slice: $(stil_slice)
 	scripts/sim_stil_shift --stil $(stil_slice) --netlist $(TEST_SLICE_NETLIST) --top rsq_slice \
 	  --work $(TEST_WORK)/stil_shift_slice
 
-# Verilator by default, on the build that the SVF runs use. Top chain 128 passes from clk
-# (u_axi_reset/u_second) to tck (the TAP's first reset flop) without a lockup latch, so with both clocks
-# pulsed at once its length rests on zero-delay event order. Verilator shifts it one cycle short, and the
-# four-state Icarus shift bench shifts it in full (TEST_SIMULATOR=icarus here, about 1.5 h).
+# Verilator by default, on the build that the SVF runs use. In netlists stitched without the RTL lockup
+# latches, top chain 128 passes from clk (u_axi_reset/u_second) to tck (the TAP's first reset flop) with no
+# latch, so with both clocks pulsed at once its length rests on zero-delay event order. Verilator shifts
+# such a chain one cycle short, and the four-state Icarus bench shifts it in full (TEST_SIMULATOR=icarus
+# here, about 1.5 h).
 TEST_SIMULATOR ?= verilator
 
 sim-stil-shift-top: $(stil_top)
@@ -53,8 +54,12 @@ sim-stil-shift-top: $(stil_top)
 	  --work $(TEST_WORK)/stil_shift_top --minutes 180
 
 # Planted faults: a slice chain cut in a copy of the netlist, which the tracer and the chain test must both
-# report, an SVF that expects the wrong IDCODE and one with a statement that the player does not know
+# report, an SVF that expects the wrong IDCODE and one with a statement that the player does not know.
+# The small chains of tests/cases/stil_edges.v pass a falling-edge cell between rising-edge cells. Their
+# chain test must pass, and must fail once the falling cell of chain 0 is put on the rising edge and once
+# chain 0's ScanLength disagrees with its data.
 test_faults = $(TEST_WORK)/faults
+stil_edges = tests/cases/stil_edges.v
 
 sim-test-faults: $(stil_slice)
 	mkdir -p $(test_faults)
@@ -64,6 +69,19 @@ sim-test-faults: $(stil_slice)
 	  --work $(test_faults)/stil_cut > $(test_faults)/test_faults.log 2>&1
 	! scripts/sim_stil_shift --stil $(stil_slice) --netlist $(test_faults)/rsq_slice_cut.v --top rsq_slice \
 	  --work $(test_faults)/stil_shift_cut >> $(test_faults)/test_faults.log 2>&1
+	scripts/write_stil --netlist $(stil_edges) --top stil_edges --out $(test_faults)/edges.stil --loads 8 \
+	  --work $(test_faults)/stil_edges >> $(test_faults)/test_faults.log 2>&1
+	scripts/sim_stil_shift --stil $(test_faults)/edges.stil --netlist $(stil_edges) --top stil_edges \
+	  --work $(test_faults)/stil_shift_edges >> $(test_faults)/test_faults.log 2>&1
+	sed 's/c0_tdo (.CLK(tck_inverted)/c0_tdo (.CLK(tck)/' $(stil_edges) > $(test_faults)/edges_rise.v
+	! cmp -s $(stil_edges) $(test_faults)/edges_rise.v
+	! scripts/sim_stil_shift --stil $(test_faults)/edges.stil --netlist $(test_faults)/edges_rise.v \
+	  --top stil_edges --work $(test_faults)/stil_shift_edges_rise >> $(test_faults)/test_faults.log 2>&1
+	sed '/ScanChain "chain0"/,/ScanLength/s/ScanLength 3;/ScanLength 4;/' $(test_faults)/edges.stil \
+	  > $(test_faults)/edges_length.stil
+	! cmp -s $(test_faults)/edges.stil $(test_faults)/edges_length.stil
+	! scripts/sim_stil_shift --stil $(test_faults)/edges_length.stil --netlist $(stil_edges) --top stil_edges \
+	  --work $(test_faults)/stil_shift_edges_length >> $(test_faults)/test_faults.log 2>&1
 	for svf in tests/cases/svf_idcode_fault.svf tests/cases/svf_unknown.svf; do \
 	  ! scripts/sim_svf --svf $$svf --top-netlist $(TEST_TOP_NETLIST) --slice-netlist $(TEST_SLICE_NETLIST) \
 	    --build $(test_player_top) --threads $(TEST_THREADS) --work $(test_faults)/svf \
