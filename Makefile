@@ -62,7 +62,7 @@ floorplan: synth
 place: floorplan
 	$(stage) $(stamps)/place $(results)/3_place.odb \
 	  $(results)/2_floorplan.odb $(common) $(wildcard flow/common/*place*.tcl flow/common/scan_stitch.tcl \
-	  flow/common/check_design.tcl) -- \
+	  flow/common/check_design.tcl flow/$(BLOCK)/*place*.tcl flow/$(BLOCK)/clone_gates.tcl) -- \
 	  $(orfs) do-place
 
 cts: place

@@ -272,3 +272,112 @@ Gate-level checks
        edge and 6,586 unknown control outputs.
      - fixed; passes on the synthesized netlists; not yet run on the final
        netlists. No bench run forces the stretched-clock case.
+
+Review of the closure changes
+=============================
+
+The changes made during closure were reviewed in the same way: the slice's
+pin keep-out, clock-gate copies and tree fixes, the top's early tap for the
+AXI clock, the RTL port registers and lockup latches, and both power grids.
+Where a case needed figures, we ran the project's own shift simulation and
+timer sessions that read existing databases without changing them. The
+top's figures come from the balancing trial of the closure trials (run
+closure-trials, top clock tree) with placement parasitics and typical-only
+SRAM views, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 7 22 25 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - state
+   * - C1
+     - The chains are stitched after global placement, and the gate copies
+       are made later, at the start of the slice's clock tree step. A chain
+       that ran inside one gate's branch now passes from copy to copy, and
+       each copy is a skew group of its own, so these crossings have no
+       latch. A latch whose launching register went to another copy stays
+       on the copy it was given. On the slice database after the clock tree
+       step of the current flow (not yet a recorded run),
+       ``scripts/sim_scan_shift`` reports 156 crossings without a good
+       lockup latch. In 139 there is none, for example
+       ``u_arrival/update_row[16]`` on copy 3 of ``u_update_gate`` to
+       ``update_age_elapsed[13]`` on copy 1, and 17 latches are clocked from
+       a copy other than the launching one. With the copies' clocks skewed,
+       the simulation gives 3,057 wrong outputs. The same check passes on
+       the placed database.
+     - medium
+     - Make the copies before the chains are stitched (``clone_gates.tcl``
+       at the end of global placement, ahead of ``scan_stitch.tcl``), so
+       that the stitcher orders each copy's registers together and puts a
+       latch wherever two copies meet.
+     - ``make sim-scan-slice`` on the slice's final netlist. The run above
+       read the database after the clock tree step through ``--odb``.
+     - open
+   * - C2
+     - The divider is clocked from the early tap, about 200 ps before the
+       core's mean at SS. The stitcher traces its clock through buffers to
+       the ``clk`` port and counts it in the core's group, so the hop from
+       its scan output to ``u_csr_master/csr_wdata[7]`` gets no latch. On
+       the trial database that hop misses hold by 253.8 ps at SS and
+       185.7 ps at FF in func and capture, and by 253.8 ps at SS in shift.
+       Hold repair has to put about 300 ps of buffers (SS) on this one hop.
+     - low
+     - Give the divider a group of its own in the stitcher, followed by a
+       DLLx1 that the balancing step moves onto the branch together with the
+       divider's clock pin. The latch holds the bit for half a period, which
+       covers the tap's offset at 100 MHz and at 1.06 GHz.
+     - top sign-off hold in every mode at SS and FF. The shift simulation
+       does not see this hop, because it skews only the gates' branches.
+     - open
+   * - C3
+     - The integration notes give ``axi_clk_out`` an output budget counted
+       from the core's mean register arrival, with a minimum of 0. With the
+       early tap, the forwarded edge reaches the port before that mean, at
+       927.8 ps against 935.3 ps at SS and 596.5 ps against 627.6 ps at FF
+       on the trial database. With the 10 ps hold uncertainty, the minimum
+       is missed by 17.5 ps and 41.1 ps. The SDC's bound on the port times
+       nothing, because the timer finds no path to ``axi_clk_out`` in func,
+       so neither the flow nor sign-off can see it. Before the tap the edge
+       left about 250 ps later.
+     - low
+     - Take ``axi_clk_out`` out of that row and out of the port
+       constraints, with the reason that the AXI master is clocked by it
+       alone and no outside register compares it with ``clk``. Otherwise,
+       state the window that the edge now has and measure it in an own
+       check.
+     - none yet
+     - open
+   * - C4
+     - The flow leaves every path from and to ``axi_clk_out`` out of its
+       repairs after the tree, at global route and in the ECO stage, because
+       a session with both corners mixes their latencies. Sign-off is left
+       to judge them, but no step of the flow will ever fix them. On the
+       trial database 34 AXI input endpoints miss hold at FF in func. The
+       worst is ``s_axi_wdata[11]`` to ``u_axi_regs/core_wdata[11]``
+       (-4.6 ps), an input buffer and one AO21 against the AXI tree's
+       65.7 ps behind the mux. Sign-off of the first pass found 24 AXI inputs
+       2.1 ps short at FF (run signoff-1).
+     - medium
+     - Repair hold on the forwarded clock's paths in a second session with
+       the fast corner alone, after the two-corner repair, both after the
+       tree and in the ECO stage.
+     - top sign-off hold in func, mbist and tap at FF
+     - open
+   * - C5
+     - The top grid's rail rule takes 0.18 uA per um of rail as the mean
+       current. The top's cells draw about 0.6 uA per um2 outside the
+       slices, and each rail feeds two half rows (0.54 um of height), so
+       the mean is 0.32 uA per um, or 0.97 uA per um at three times the
+       mean. 1.0 mV then allows 17.2 um between via stacks and 8.6 um to a
+       free end, not 23 and 11.5 um. A rail end 11 um past its last stack
+       passes the stated rule but drops 1.6 mV. The grid as built leaves
+       no rail more than 5.4 um from a stack (0.4 mV), so no rail fails now.
+     - low
+     - Correct the figures in the derivation of the top power grid.
+     - ``scripts/spread_drop`` at the standard cells on the top
+     - open

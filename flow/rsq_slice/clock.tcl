@@ -3,5 +3,3 @@
 # The platform estimates clock wires at 51 ohm/um, but the tree runs on M5
 # (19 ohm/um), so the builder would otherwise buffer it for a slower wire.
 set_wire_rc -clock -layer M5
-
-source flow/rsq_slice/clone_gates.tcl

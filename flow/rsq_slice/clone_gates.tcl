@@ -7,6 +7,9 @@
 # therefore give every group of a gate's registers that lies more than
 # clone_radius from the others a copy of the gate at the group's centroid.
 # The copy shares CLK, ENA and SE with the gate, so it is the same function.
+# The copies are made after global placement and ahead of the scan stitcher,
+# which then sees each copy's registers as a skew group of their own, and
+# detailed placement legalizes them with the rest.
 #
 # The radius is 30 um. In the placed slice 269 of the 286 gates keep their
 # registers within 25 um of the registers' centroid, while the input FIFO,
@@ -143,5 +146,3 @@ foreach gate $gates {
   incr gate_count
 }
 puts "clone_gates: [llength $gates] clock gates, $gate_count split over $clone_radius um, $clone_count copies"
-
-detailed_placement

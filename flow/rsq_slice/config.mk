@@ -55,7 +55,7 @@ export MAX_ROUTING_LAYER = M6
 
 # Placement
 export PLACE_DENSITY = 0.62
-export POST_GLOBAL_PLACE_TCL = flow/common/post_global_place.tcl
+export POST_GLOBAL_PLACE_TCL = flow/rsq_slice/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = flow/common/post_detail_place.tcl
 export SCAN_CHAINS = 16
 
