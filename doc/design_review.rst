@@ -380,4 +380,4 @@ SRAM views, so they are estimates.
      - low
      - Correct the figures in the derivation of the top power grid.
      - ``scripts/spread_drop`` at the standard cells on the top
-     - open
+     - fixed in the specification's derivation; the built grid already met it

@@ -943,10 +943,11 @@ both rows of slices, so the top is also checked with each slice's current spread
 (``scripts/spread_drop``), which cuts every pin into pieces of about 2.7 um
 and gives each piece an equal share.
 
-A rail between two via stacks drops i r L\ :sup:`2` / 8. At three times the
-mean current density (0.54 uA per um of rail) and 27.9 ohm per um for M1 and
-M2 together, 1.0 mV allows 23 um between stacks, or 11.5 um from a stack to
-a rail's free end. The cell grid's M5 straps give a stack every 5.4 um per
+A rail between two via stacks drops i r L\ :sup:`2` / 8. The top's cells draw
+about 0.6 uA per um2, and each rail feeds two half rows (0.54 um), so a rail
+carries 0.32 uA per um on average. At three times that (0.97 uA per um) and
+27.9 ohm per um for M1 and M2 together, 1.0 mV allows 17.2 um between stacks,
+or 8.6 um from a stack to a rail's free end. The cell grid's M5 straps give a stack every 5.4 um per
 net. Beside a slice, though, pdngen cuts an M5 strap back from any slice pin
 within the slice grid's halo. With that halo equal to the rows' halo (1.0 um)
 the cut strap ended just above the last rail, and rails along the slices' pin
