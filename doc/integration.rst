@@ -40,11 +40,14 @@ arrival. For example, the routed slice's view used in run rsq_top_route-1
 carries 358.7 ps at SS, and the tree ends at the slice pins that much ahead of
 the top's own registers. The slice budgets below assume this.
 
-In the first-pass layout the AXI registers are clocked 213 ps (SS) and 124 ps
-(FF) after the core's mean clock, from the divider's clock-to-output, the test
-clock mux and the AXI tree (run signoff-1). Their port budgets count from the
-forwarded clock, which moves with them, but the core-to-AXI paths miss hold.
-This is open.
+The divider takes its clock from an early tap of the clk tree, so that the
+AXI registers are clocked at the core's mean arrival in every mode (see the
+specification's clocking section). In the first-pass layout, where the
+divider hung on an ordinary leaf, they were clocked 213 ps (SS) and 124 ps
+(FF) after the core's mean, and the core-to-AXI paths missed hold (run
+signoff-1). A balancing trial with the early tap put them 6.1 ps before the
+mean at SS (runs closure-trials). The AXI port budgets count from the
+forwarded clock, which moves with them.
 
 
 Resets
@@ -185,7 +188,7 @@ new grid.
 The top routes signals up to M7, but not over the slices, where an M7
 blockage keeps its wires and straps off the slices' supply pins. Its cells
 have M1 and M2 rails and M5 to M7 straps, and an M8 and M9 mesh covers the
-whole die, with straps 1.6 um wide that repeat every 10 um per net. The M8
+whole die, with straps 2.0 um wide that repeat every 6.25 um per net. The M8
 straps join the slices' M7 pins where they cross them.
 
 The mesh is fed from a bump array of 50 um pitch, centred on the die, with
@@ -233,9 +236,15 @@ top's own eight chains. All chain ports are on the east edge of the top. The
 slice's 16 chains hold 495 or 496 flops (run signoff-1).
 
 A DLLx1 lockup latch stands wherever a chain passes from one clock or skew
-group to another. A slice chain changes group at each clock gate's branch, so
-the chain files of the first-pass layouts (runs slice-route-3 and
-rsq_top_route-4) hold 286 lockup latches in the slice and 3 at the top.
+group to another on the same clock edge. A slice chain changes group at each
+clock gate's branch and at each copy of a gate. The top's RTL puts two
+latches in its segment from ``scan_in[128]``, where it passes from ``clk`` to
+the AXI domain and on to ``tck``, and the stitcher adds its own at the top's
+gate branches, 52 at the top in all on the placed trial database. A flop on
+the falling edge between rising-edge flops, such as the TAP's TDO flop, needs
+no latch and takes no shift cycle of its own. The first-pass layouts (runs
+slice-route-3 and rsq_top_route-4) held 286 latches in the slice and 3 at
+the top.
 Lockup latches do not invert.
 
 The flow writes the chain description of each level when it stitches the
