@@ -317,7 +317,10 @@ SRAM views, so they are estimates.
        latch wherever two copies meet.
      - ``make sim-scan-slice`` on the slice's final netlist. The run above
        read the database after the clock tree step through ``--odb``.
-     - open
+     - fixed in the flow: the copies are made after global placement,
+       ahead of the stitcher; on the rebuilt placed slice (48 copies) the
+       shift simulation finds 334 crossings, all latched, and passes; not
+       yet run on the final netlist
    * - C2
      - The divider is clocked from the early tap, about 200 ps before the
        core's mean at SS. The stitcher traces its clock through buffers to
