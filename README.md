@@ -8,27 +8,28 @@ ten SRAMs. The top level (`rsq_top`) holds the distributor that steers the
 planes' 256-bit beats to the slices, an AXI4-Lite register block, an
 IEEE 1149.1 TAP and the MBIST controller. It is built in ASAP7 at 1.06 GHz.
 
-**Status: not signed off.** Both levels have been built to GDS and put
-through a complete `make signoff`, with the whole `signoff run` of the slice
-and then of the top and the project's own checks (runs/signoff-1.rst, commit
-305829f). The slice is OPEN in four checks: static drop 1.23% against 0.8%,
-hold -1.8 ps at FF on 5 endpoints, port-register skew 57.2 ps against
-47.15 ps, and five scan_out ports without a buffer (runs/slice-route-3.rst).
-The top's first-pass layout (runs/rsq_top_route-4.rst), whose detailed route
-stops after the router's second iteration, FAILs: 19 checks pass, among them
-bench, coverage, mutants, gate-level simulation, equivalence, crossings and
-power. Setup misses by 174.7 ps at SS and hold by 231.3 ps (shift, SS), the
-static drop is 7.26% against 1.6%, DRC finds 276 markers in rules that stock
-blocks do not break (in the 627 windows that the deck ran on), LVS 273
-shorts, and the TAP port budgets and two unused exceptions failed the
-constraint checks (since fixed in the constraints). The causes found so far,
-the AXI domain clocked 213 ps late, unrepeated CSR nets into the slices whose
-inputs carry no slew limit, and supply rails beside the slices without via
-stacks, are in the same record. Every miss stands in signoff/pending with
-its figure.
+**Status: not signed off.** The first complete `make signoff`
+(runs/signoff-1.rst, commit 305829f) left the slice OPEN in four checks and
+the top FAILing in eleven. Each miss was taken apart on copies of those
+databases (runs/closure-trials.rst), and the fixes are in the flow: a slice
+grid and a top mesh designed to per-layer drop budgets, slice pins kept 6 um
+from the corners, clock-gate copies and tree fixes for the slice's port
+registers and SRAM clock pins, the AXI clock taken from an early tap of the
+core tree, one scan stitcher for both levels with lockup latches at every
+skew-group crossing and a buffer on every scan_out, port registers that
+drive only their pins, slew limits in the slice's views and the top's
+constraints, timing repair at global route, an ECO stage at both levels, a
+top placement that spreads the plane FIFOs, and a detailed route that runs to
+the router's own end. `make signoff` now runs the slice's route and sign-off
+beside the top's flow. Both levels are being rebuilt with these fixes: no
+whole sign-off run has been made on them yet, so the figures in the table
+below are still those of the first complete run unless a row says
+otherwise. Every miss stands in signoff/pending with its figure.
 
 **RTL freeze.** The RTL has been frozen since the slice's first routed run
-(slice-route-2). The final slice of runs/slice-route-3.rst has 44,283
+(slice-route-2), except for one change with reasons from sign-off findings
+(commit a3fb3b1): dedicated output port registers and two lockup latches in
+the top's RTL scan segment. The final slice of runs/slice-route-3.rst has 44,283
 standard cells (tap and fill cells aside) and 6,407.7 um2 of cell area
 beside 7,209.7 um2 of macros, at 55.9% of its outline, which is fixed at
 130.032 x 194.940 um (sign-off figure cell_area_um2 and `scripts/check_floorplan`
@@ -49,7 +50,7 @@ measured the figure yet.
 | first beat in to first beat out, in-order cell | at most 12 cycles | 10 cycles | same run |
 | four planes at full rate, all slices | at least 1085 Gb/s | 1085 Gb/s | top bench `+test=workload +seed=1`, RTL (commit 2048666) |
 | slice size | about 22,000 cells (bar 66,000) | 35,681 cells synthesized, 42,573 placed and routed | runs/slice-route-2.rst |
-| top's own size | about 15,000 cells (bar 45,000) | 35,674 cells, 27,103 without buffers | top synthesis, runs/rsq_top_place.rst |
+| top's own size | about 15,000 cells (bar 45,000) | 35,722 cells, 27,147 without buffers, inverters and ties | top synthesis of commit a3fb3b1 (`scripts/cell_count.py`) |
 | slice setup and hold, every mode, SS and FF, extracted | no negative slack | setup +13.7 ps; hold -1.8 ps at FF on 5 endpoints (not met) | runs/slice-route-3.rst |
 | top setup and hold, extracted | no negative slack | func: setup -174.7 ps at SS, hold -115.3 ps at SS and -78.3 ps at FF; shift hold -231.3 ps at SS; 41 of 84 items miss; flat across both levels: setup -397.7 ps at SS, hold -231.3 ps (not met; first-pass route, no timing repair after the tree) | runs/signoff-1.rst (`make signoff`, commit 305829f) |
 | slice outline | 3:2 at 52% | 130.032 x 194.940 um, 51.9% planned, 55.4% routed | runs/slice-route-2.rst |
@@ -57,7 +58,7 @@ measured the figure yet.
 | scan chains | 16 per slice and 8 at top, lengths within 2% | slice: 16 of 495 to 496 flops, 286 lockup latches, shift passes on the final netlist; top: 8 of 1,845 to 1,846, and all 136 chains of the first-pass final netlists shift (3,700 shifts) | `make sim-scan-slice`, `make sim-scan-top`, runs/rsq_top_route-4.rst |
 | MBIST, March C- on every macro | passes on the final netlist | slice: passes, and two injected faults give their macro and address; top: the first-pass final netlists pass (80 macros in two-state, 3 in four-state), and an injected fault gives slice 5, macro 8, address 100 | `make sim-mbist-slice`, `make sim-mbist-top`, runs/rsq_top_route-4.rst |
 | mutants caught, slice | 85% of 30, 70% of 20 | 96.7% of 30, 80% of 20 | runs/slice-route-2.rst |
-| mutants caught, top | 85% of 30, 70% of 20 | 26 of 30, 17 of 20 | `signoff run --only bench,coverage,mutants` on commit 26506a1 |
+| mutants caught, top | 85% of 30, 70% of 20 | 26 of 30, 17 of 20 | `signoff run --only mutants` on commit a3fb3b1 |
 | coverage, lines and branches | 90% | slice 100% of lines, 98.4% of branches; top 98.5% of lines, 96.5% of branches | runs/slice-route-2.rst; top: `signoff run --only bench,coverage,mutants` on commit 26506a1 |
 | clock tree, skew at port registers | 5% or 30 ps | slice 57.2 ps at SS against 47.15 ps, 8 registers over (not met); top 28.7 ps at SS in func, but 208.9 ps in capture on the AXI registers (not met) | runs/slice-route-3.rst, runs/signoff-1.rst |
 | clock-pin slew at TT | at most 60 ps | slice 47.3 ps at register pins by sign-off, 84.7 ps at an SRAM clock pin by `scripts/clock_measure`; top 87.6 ps at a lane tap register, 65.7 ps on TCK pins (not met) | runs/slice-route-2.rst, runs/signoff-1.rst |
@@ -81,14 +82,19 @@ Sign-off, outside CI because it takes hours:
 
     make signoff
 
-It builds the slice to GDS, writes the slice's abstract and its SS, TT and FF
-timing views from the routed slice (each corner in a session of its own),
-builds the top to GDS with those views, runs `signoff run` whole on the slice
-and then on the top, and then the project's own checks on the final layouts.
-The flow stages run at pinned thread counts (`SLICE_THREADS` and `TOP_THREADS`,
-8 by default, and 12 for the top's detailed route), because the router's
-result depends on the count and a stage is redone when its command changes.
-`THREADS` sets only the sign-off and check jobs.
+It builds the slice to global route, and then runs two branches side by
+side: the slice's detailed route, ECO stage and GDS, its views (abstract and
+SS, TT and FF timing, each corner in a session of its own) and its whole
+`signoff run`, and the top's flow to its detailed route on the slice's views
+from global route, which carry the same abstract. The top's ECO stage and
+everything after it read the routed slice's views. The top's whole
+`signoff run` then runs beside the project's own checks, and `make handoff`
+writes the hand-off views last. Flow stages run at pinned thread counts
+(`SLICE_THREADS` and `TOP_THREADS` 8, the slice's detailed route 10 and the
+top's 12), because the router's result depends on the count and a stage is
+redone when its command changes. `THREADS`, `SIGNOFF_SLICE_JOBS` and
+`SIGNOFF_TOP_JOBS` set only the check jobs. `scripts/stage_times` lists the
+wall time and peak memory of each flow step from a level's logs.
 
 | own check | command | what it judges |
 |---|---|---|
@@ -102,8 +108,10 @@ result depends on the count and a stage is redone when its command changes.
 | SLVT share | `make slvt-share` | at most 32% of cells |
 | channels | `make channel-widths` | every channel at most 12 um, slice outline and utilization |
 | scan inputs | `make scan-in-paths` | every scan_in reaches only scan data pins, and every such flop's scan enable comes from scan_en, the proof behind the top's scan_in false path outside shift |
+| top drop, current along the slice pins | `make spread-drop` | the top's static drop with each slice's current spread along its M7 pins, after the whole runs |
+| test program | `make test-program sim-svf sim-stil-shift` | the STIL chain description and the SVF MBIST sequence, played through the ports of the final netlists |
 
-`make checks-faults` and `make sim-faults` run each of these on a planted bad
+`make checks-faults`, `make sim-faults`, `make spread-drop-faults` and `make sim-test-faults` run each of these on a planted bad
 input that it must fail. The static IR drop is the sign-off command's own
 check, at the traffic workload's power against the specification's shares
 divided by 1.25. Static drop grows in proportion to the current, so that is
@@ -117,6 +125,7 @@ Other targets:
 | `make gds BLOCK=rsq_slice` | the slice through every stage to GDS |
 | `make slice-views` | the slice's abstract and timing views |
 | `make top-gds` | the top through every stage to GDS |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF per corner and SDC per mode of both levels, with a manifest, in build/handoff/ |
 | `make check-floorplan` | holds the placed slice to the floorplan and scan targets |
 | `make model` | the Murphi models of the protocol and the update pipeline (outside CI, about 10 minutes) |
 
