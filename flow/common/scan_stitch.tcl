@@ -308,9 +308,17 @@ proc ends_on_sync_first {ordered patterns} {
   return 0
 }
 
+# The latch stands beside the register that launches its bit, on that
+# register's clock leaf. Beside the capturing register instead, the launching
+# clock reached it over up to 109 um of wire at the top (83 ps of slew on one
+# TCK latch).
 proc add_lockup {block chain index data clock x y} {
   set latch [odb::dbInst_create $block [[ord::get_db] findMaster DLLx1_ASAP7_75t_L] "scan_lockup_${chain}_$index"]
   set latch_out [odb::dbNet_create $block "scan_lockup_${chain}_${index}_q"]
+  set launch [$data getFirstOutput]
+  if {$launch ne "NULL" && [[$launch getInst] isPlaced]} {
+    lassign [[$launch getInst] getLocation] x y
+  }
   [$latch findITerm D] connect $data
   [$latch findITerm CLK] connect $clock
   [$latch findITerm Q] connect $latch_out
