@@ -171,6 +171,22 @@ recorded" means that the record does not give the figure.
      - 276 deck markers beyond the stock rules in 627 of 3,132 windows;
        5,325 router markers
      - 10,510.1 um2 of top cells in a die of 310,332 um2
+   * - :doc:`closure-build-1`, slice
+     - global route; detailed route running
+     - 0.00 at global route
+     - 0
+     - +5.0 flow margin at global route
+     - 0
+     - not finished
+     - 35,701 cells synthesized
+   * - :doc:`closure-build-1`, top
+     - global route, stopped on overflow
+     - -15.5 after the tree
+     - not recorded
+     - +5.0 flow margin after the tree
+     - 37,623 tracks after five iterations
+     - not routed
+     - 9,558 um2 of top cells, 47,116 cells placed
    * - :doc:`closure-trials`, top placement
      - detailed placement on the routed slice's views, density 0.35 with padding
      - +1.1 ideal clocks
@@ -195,4 +211,5 @@ last tracks of overflow at the slice-channel mouths. :doc:`signoff-1` is
 the first complete ``make signoff``, with every own check on the final
 layouts and the analysis of the top's timing and drop misses.
 :doc:`closure-trials` takes those misses apart on copies of the first-pass
-databases, and gives the figures behind the fixes of the next build.
+databases, and gives the figures behind the fixes of the next build,
+:doc:`closure-build-1`.
