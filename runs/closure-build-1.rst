@@ -4,8 +4,9 @@ First build with the closure fixes
 Both levels were built again with the fixes of :doc:`closure-trials`, in the
 job graph that ``make signoff`` now uses: the slice to global route, then
 the slice's detailed route beside the top's flow on the slice's views from
-global route. Two findings stopped a branch on the way and were fixed in the
-flow before it was restarted, so this record covers three starts. No branch
+global route. Three findings stopped a branch on the way and were fixed in the
+flow before it was restarted, so this record covers two starts of the slice
+and four of the top. No branch
 reached a whole sign-off run in this build.
 
 Slice
@@ -86,10 +87,17 @@ below the spine::
 
 2,949 cells stood in the six channels between slices: 1,701 repair
 buffers, 996 distributor cells, 137 of the CSR master and 81 of the BIST
-controller. The route was stopped, and the channels between slices now
-carry hard placement blockages (commit 6c01e35, in
-``flow/rsq_top/macro_place.tcl``). The third start of the top runs from its
-floorplan with the blockages and the new stitcher.
+controller. The route was stopped, and the channels between slices got hard placement
+blockages (commit 6c01e35, in ``flow/rsq_top/macro_place.tcl``). The third
+start of the top stopped three minutes into global placement, in the
+placer's timing repair::
+
+   [CRITICAL RSZ-2008] buffering pin input1225/Y: wire step options empty
+
+The rebuffering finds no place for a buffer along a wire that crosses a
+hard blockage. The blockages are soft now (the global placer keeps out of
+them, the resizer may still use them), and the fourth start runs from the
+floorplan.
 
 Not run
 -------
