@@ -98,6 +98,13 @@ export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 # the placement check stopped the stage (DPL-0033)
 export ENABLE_DPO = 0
 
+# With soft or hard blockages over the channels between slices, the global
+# placer's timing-driven repair stops in its rebuffering (RSZ-2008, no place
+# for a buffer along a wire across them). The placement is therefore not
+# timing driven, and the repair after it (3_4) and after the tree close the
+# timing.
+export GPL_TIMING_DRIVEN = 0
+
 # The top's own chains start at scan port 128, behind the slices' 128
 # chains, and no chain may end on a synchronizer's first stage.
 export POST_GLOBAL_PLACE_TCL = flow/common/post_global_place.tcl
