@@ -4,9 +4,9 @@ First build with the closure fixes
 Both levels were built again with the fixes of :doc:`closure-trials`, in the
 job graph that ``make signoff`` now uses: the slice to global route, then
 the slice's detailed route beside the top's flow on the slice's views from
-global route. Three findings stopped a branch on the way and were fixed in the
+global route. Four findings stopped a branch on the way and were fixed in the
 flow before it was restarted, so this record covers two starts of the slice
-and four of the top. No branch
+and five of the top. No branch
 reached a whole sign-off run in this build.
 
 Slice
@@ -95,9 +95,12 @@ placer's timing repair::
    [CRITICAL RSZ-2008] buffering pin input1225/Y: wire step options empty
 
 The rebuffering finds no place for a buffer along a wire that crosses a
-hard blockage. The blockages are soft now (the global placer keeps out of
-them, the resizer may still use them), and the fourth start runs from the
-floorplan.
+blockage. With soft blockages the fourth start stopped at the same
+buffer, with the same 5,408 buffers inserted before it, so the global
+placement is no longer timing driven (commit 8a9e378, in
+``flow/rsq_top/config.mk``), and the repair after placement and after the
+tree close the timing. The fifth start runs from the floorplan with soft
+blockages.
 
 Not run
 -------
