@@ -98,11 +98,12 @@ export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 # the placement check stopped the stage (DPL-0033)
 export ENABLE_DPO = 0
 
-# With soft or hard blockages over the channels between slices, the global
-# placer's timing-driven repair stops in its rebuffering (RSZ-2008, no place
-# for a buffer along a wire across them). The placement is therefore not
-# timing driven, and the repair after it (3_4) and after the tree close the
-# timing.
+# The global placer's timing-driven repair adds buffers that belong to no
+# placement group, and at this low density the placer then spread them into
+# the channels between slices: 2,949 cells in all, whose wires overflowed
+# the global route at the channel mouths. Without it every cell that the
+# placer moves is a member of the spine or port region, and the repair
+# after placement (3_4) and after the tree closes the timing.
 export GPL_TIMING_DRIVEN = 0
 
 # The top's own chains start at scan port 128, behind the slices' 128

@@ -91,23 +91,3 @@ foreach {side x0 y0 x1 y1} [list spine $boundary $spine_y0 $spine_x1 $spine_y1 w
 if {[dict get $members spine] == 0 || [dict get $members west] == 0} {
   utl::error FLW 965 "region rules matched [dict get $members spine] spine cells and [dict get $members west] port registers"
 }
-
-# Channels between slices
-# No cell in a channel between two slices serves anything there, and cells
-# that placement and repair put in them pull wires through the channel
-# mouths, where the slices leave the global router no horizontal room. On the
-# first build with the spreading placement, 2,949 cells sat in these
-# channels and the global route had 37,623 tracks of overflow around their
-# mouths after five congestion iterations. The channels get soft blockages,
-# which keep the global placer out. Hard ones stopped the placer's timing
-# repair (RSZ-2008: no place for a buffer along a wire that crosses them).
-set channel_count 0
-foreach {bottom boxes} $rows {
-  set boxes [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $boxes]
-  foreach left [lrange $boxes 0 end-1] right [lrange $boxes 1 end] {
-    set blockage [odb::dbBlockage_create $block [$left xMax] [$left yMin] [$right xMin] [$left yMax]]
-    $blockage setSoft
-    incr channel_count
-  }
-}
-utl::info FLW 968 "Soft placement blockages over $channel_count channels between slices"
