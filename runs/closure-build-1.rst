@@ -4,9 +4,9 @@ First build with the closure fixes
 Both levels were built again with the fixes of :doc:`closure-trials`, in the
 job graph that ``make signoff`` now uses: the slice to global route, then
 the slice's detailed route beside the top's flow on the slice's views from
-global route. Four findings stopped a branch on the way and were fixed in the
+global route. Five findings stopped a branch on the way and were fixed in the
 flow before it was restarted, so this record covers two starts of the slice
-and five of the top. No branch
+and six of the top. No branch
 reached a whole sign-off run in this build.
 
 Slice
@@ -99,8 +99,21 @@ blockage. With soft blockages the fourth start stopped at the same
 buffer, with the same 5,408 buffers inserted before it, so the global
 placement is no longer timing driven (commit 8a9e378, in
 ``flow/rsq_top/config.mk``), and the repair after placement and after the
-tree close the timing. The fifth start runs from the floorplan with soft
-blockages.
+tree close the timing. The fifth start, with soft blockages and without
+timing drive, stopped when the global placer diverged::
+
+   [ERROR GPL-0305] RePlAce diverged during gradient descent calculation
+
+In the second start the cells in the channels had no placement group: the
+placer's timing repair had made them (1,701 buffers and 1,001 cells under
+``u_distributor``, all groupless), and at the low density the placer spread
+them where no region holds them. The sixth start has no blockages and no
+timing drive, so every cell that the global placer moves is a member of the
+spine or port region. After detailed placement no cell stands in the
+channels between slices, and no 10 um bin of the spine is over 35%.
+Placement ends at -403.2 ps (TNS -6,804 ps). Its worst paths run from the
+slices' ``scan_out`` pins to the top's, which the flow constraints time at
+the core clock (sign-off's shift mode runs at 10 ns). The sixth start went on to the tree.
 
 Not run
 -------
