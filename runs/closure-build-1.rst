@@ -113,7 +113,13 @@ spine or port region. After detailed placement no cell stands in the
 channels between slices, and no 10 um bin of the spine is over 35%.
 Placement ends at -403.2 ps (TNS -6,804 ps). Its worst paths run from the
 slices' ``scan_out`` pins to the top's, which the flow constraints time at
-the core clock (sign-off's shift mode runs at 10 ns). The sixth start went on to the tree.
+the core clock (sign-off's shift mode runs at 10 ns). The sixth start went on to the tree, where the
+AXI registers came out at 762.1 ps against the core's mean of 763.6 ps
+(SS) and hold repair added 9,642 buffers and stopped at -7.2 ps on plane
+inputs. Its global route held 691 tracks of overflow in 531 cells after
+five congestion iterations, against 37,623 in the second start, all in the
+spine's west part (x 80 to 160 um) where the plane FIFOs sit, and was still
+in its congestion iterations when this record was written.
 
 Not run
 -------
