@@ -118,8 +118,10 @@ AXI registers came out at 762.1 ps against the core's mean of 763.6 ps
 (SS) and hold repair added 9,642 buffers and stopped at -7.2 ps on plane
 inputs. Its global route held 691 tracks of overflow in 531 cells after
 five congestion iterations, against 37,623 in the second start, all in the
-spine's west part (x 80 to 160 um) where the plane FIFOs sit, and was still
-in its congestion iterations when this record was written.
+spine's west part (x 80 to 160 um) where the plane FIFOs sit, and 433 in
+386 cells after ten. It was still in its congestion iterations when this
+record was written, and the slice's detailed route had 2,450 violations
+after its second iteration (1,871 in the previous build).
 
 Not run
 -------
