@@ -353,8 +353,11 @@ SRAM views, so they are estimates.
        alone and no outside register compares it with ``clk``. Otherwise,
        state the window that the edge now has and measure it in an own
        check.
-     - none yet
-     - open
+     - none: the port carries no data for a check to time
+     - fixed in the constraints and the integration notes: the port's
+       budget against ``clk`` is gone from ``sdc/rsq_top/ports.tcl`` and
+       from the port table, with the reason, and the notes state where the
+       edge leaves (first option)
    * - C4
      - The flow leaves every path from and to ``axi_clk_out`` out of its
        repairs after the tree, at global route and in the ECO stage, because
@@ -370,7 +373,10 @@ SRAM views, so they are estimates.
        the fast corner alone, after the two-corner repair, both after the
        tree and in the ECO stage.
      - top sign-off hold in func, mbist and tap at FF
-     - open
+     - fixed in the flow: the top's ECO stage runs a second session with
+       the fast corner alone (``ECO_ONE_CORNER``), which repairs hold on
+       every path, the forwarded clock's among them; the repairs after the
+       tree and at global route still leave these paths out; not yet run
    * - C5
      - The top grid's rail rule takes 0.18 uA per um of rail as the mean
        current. The top's cells draw about 0.6 uA per um2 outside the

@@ -105,8 +105,15 @@ top ports                                   input max         output max       c
                                             period            period
 ``tms``, ``tdi``, ``tdo``                   40% of TCK        40% of TCK       ``tck``, mean register arrival
 ``test_mode``, ``scan_en``, ``scan_in``,    0.10 ns           0.10 ns          ``clk``, mean register arrival
-``scan_out``, ``axi_clk_out``
+``scan_out``
 ==========================================  ================  ===============  ==================================
+
+``axi_clk_out`` has no budget against ``clk``. It carries the forwarded
+clock, and the AXI master, which it alone clocks, sees the AXI ports against
+its edge. Its edge leaves the port near the core's mean register arrival but
+not after it: in the balancing trial on the first-pass database, 7.5 ps
+before it at SS and 31.1 ps at FF (an estimate). Nothing outside the top may
+compare ``axi_clk_out`` with ``clk``.
 
 The AXI budget is 0.943 ns in the func, mbist and tap modes, 0.4715 ns in
 capture and 5 ns in shift. The TAP budget is 8 ns, and 4 ns in shift. TDO

@@ -1,8 +1,21 @@
 # ECO stage of a routed block: last repairs, then a reroute of the touched nets.
 # The level's own script sets eco_forwarded_clocks and sources this one.
+#
+# ECO_SOURCE and ECO_OUTPUT name the databases read and written (5_route and
+# 6_1_fill by default). With ECO_ONE_CORNER = 1 the session holds the one
+# corner that CORNERS names, and times the forwarded clocks' paths as
+# sign-off does, one corner at a time: a level with a forwarded clock runs
+# that session after the two-corner one, at the fast corner, for hold.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+
+set eco_source [expr {[env_var_exists_and_non_empty ECO_SOURCE] ? $::env(ECO_SOURCE) : "5_route"}]
+set eco_output [expr {[env_var_exists_and_non_empty ECO_OUTPUT] ? $::env(ECO_OUTPUT) : "6_1_fill"}]
+set eco_one_corner [expr {[env_var_exists_and_non_empty ECO_ONE_CORNER] && $::env(ECO_ONE_CORNER)}]
+if {$eco_one_corner && [llength $::env(CORNERS)] != 1} {
+  error "eco: ECO_ONE_CORNER needs one corner in CORNERS, not '$::env(CORNERS)'"
+}
+load_design $eco_source.odb 5_route.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
@@ -15,9 +28,10 @@ set units [$block getDbUnitsPerMicron]
 estimate_parasitics -placement
 define_process_corner -ext_model_index 0 X
 log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
-log_cmd write_spef $::env(RESULTS_DIR)/5_4_eco_routed.spef
+set eco_spef $::env(RESULTS_DIR)/${eco_source}_eco_routed.spef
+log_cmd write_spef $eco_spef
 foreach corner $::env(CORNERS) {
-  log_cmd read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_routed.spef
+  log_cmd read_spef -corner $corner $eco_spef
 }
 
 # Constraints after the parasitics, so that the port budgets take the
@@ -29,9 +43,9 @@ set_propagated_clock [all_clocks]
 # With both corners loaded, a forwarded clock takes one corner's latency
 # into the other's paths, so port budgets that count from it read misses of
 # several hundred picoseconds that sign-off, one corner a session, does not
-# have. Its paths are left out of this session's repairs, and sign-off
-# judges them.
-set forwarded [get_clocks -quiet $::eco_forwarded_clocks]
+# have. Its paths are left out of this session's repairs, and the level's
+# one-corner session repairs them.
+set forwarded [expr {$eco_one_corner ? {} : [get_clocks -quiet $::eco_forwarded_clocks]}]
 if {[llength $forwarded]} {
   set_false_path -from $forwarded
   set_false_path -to $forwarded
@@ -224,4 +238,4 @@ log_cmd filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_db $::env(RESULTS_DIR)/$eco_output.odb

@@ -82,6 +82,12 @@ export TOP_MESH_WIDTH = 2.0
 export TOP_PORT_REGISTERS = ^u_distributor\.g_plane\[\d+\]\.u_plane\.(beat_|pin_credit)
 export TOP_PORT_REGION_REACH = 15.0
 
+# Each plane's FIFO and lane logic takes a column of the spine's full height
+# east of the port region, sized from its cell area to this utilization, so
+# that its nets run across the spine on vertical layers (macro_place.tcl)
+export TOP_PLANE_CELLS = ^u_distributor\.g_plane\[(\d+)\]\.u_plane\.
+export TOP_PLANE_UTILIZATION = 0.25
+
 # Placement. At a density of 0.45 the plane FIFOs still filled the spine's
 # west end (x 20 to 130 um) to 50-67% of every 10 um bin once the tree and
 # hold buffers were in, while the spine east of x 150 um stayed under 10%,

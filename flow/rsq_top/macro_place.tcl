@@ -21,9 +21,10 @@ foreach inst $::geometry(slices) {
 source flow/rsq_top/channels.tcl
 
 # Regions. The plane pin and credit registers belong to the west band and
-# the west end of the spine, where their pins are, and every other standard
-# cell to the rest of the spine, so the channels keep only the buffers that
-# the flow adds later. The port region stays within the spine's height: a
+# the west end of the spine, where their pins are, each plane's other cells
+# to a column of the spine next to it, and every other standard cell to the
+# rest of the spine, so the channels keep only the buffers that the flow
+# adds later. The port region stays within the spine's height: a
 # band that reached past it into the slice rows forced the registers into a
 # column 10 um wide, and the trial global route overflowed there.
 # Names are matched with hierarchy separators as dots and escapes removed.
@@ -38,8 +39,6 @@ lassign $::geometry(spine_box) spine_x0 spine_y0 spine_x1 spine_y1
 lassign $::geometry(core) core_x0 core_y0 core_x1 core_y1
 set reach [expr {round($::env(TOP_PORT_REGION_REACH) * $dbu) / $::geometry(x_grid) * $::geometry(x_grid)}]
 set boundary [expr {$spine_x0 + $reach}]
-set west [make_region west $core_x0 $spine_y0 $boundary $spine_y1]
-set spine [make_region spine $boundary $spine_y0 $spine_x1 $spine_y1]
 
 # The kit's flops have only QN, so a registered output reaches its pin
 # through an inverter, often behind a synthesis buffer. Those cells go with
@@ -71,23 +70,66 @@ foreach inst [$block getInsts] {
   }
 }
 
-set members [dict create spine 0 west 0]
-set area [dict create spine 0.0 west 0.0]
+# Each cell's region: the port cells the west band, each plane's other
+# cells a column of its own at the spine's west end, and the rest the spine
+# east of the columns. Placed as horizontal bands, one above the other, the
+# four planes' FIFO nets ran along the spine, and the global route
+# overflowed by 433 tracks in one column of the spine at x 100 to 120 um
+# (runs/closure-build-1.rst). In a column the full height of the spine,
+# most of a plane's nets run across the spine, on the vertical layers that
+# the slices leave free.
+set side_of [dict create]
+set area [dict create west 0.0 spine 0.0]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     continue
   }
-  set side [expr {[dict exists $port_cells $inst] ? "west" : "spine"}]
-  [set $side] addInst $inst
+  if {[dict exists $port_cells $inst]} {
+    set side west
+  } elseif {[regexp $::env(TOP_PLANE_CELLS) [string map {/ . \\ {}} [$inst getName]] -> plane]} {
+    set side plane$plane
+  } else {
+    set side spine
+  }
+  dict set side_of $inst $side
+  dict set area $side [expr {([dict exists $area $side] ? [dict get $area $side] : 0.0) \
+    + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+
+# Column widths from each plane's cell area at TOP_PLANE_UTILIZATION
+set planes [lsort -dictionary [lsearch -all -inline [dict keys $area] plane*]]
+if {[llength $planes] == 0} {
+  utl::error FLW 966 "no cell matched TOP_PLANE_CELLS"
+}
+set height_um [expr {double($spine_y1 - $spine_y0) / $dbu}]
+set x $boundary
+set boxes [list west [list $core_x0 $spine_y0 $boundary $spine_y1]]
+foreach plane $planes {
+  set width [expr {[dict get $area $plane] / $height_um / $::env(TOP_PLANE_UTILIZATION)}]
+  set width [expr {int(ceil($width * $dbu / $::geometry(x_grid))) * $::geometry(x_grid)}]
+  lappend boxes $plane [list $x $spine_y0 [expr {$x + $width}] $spine_y1]
+  set x [expr {$x + $width}]
+}
+lappend boxes spine [list $x $spine_y0 $spine_x1 $spine_y1]
+
+set group_of [dict create]
+foreach {side box} $boxes {
+  dict set group_of $side [make_region $side {*}$box]
+}
+set members [dict create]
+dict for {inst side} $side_of {
+  [dict get $group_of $side] addInst $inst
   dict incr members $side
-  dict set area $side [expr {[dict get $area $side] + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
-foreach {side x0 y0 x1 y1} [list spine $boundary $spine_y0 $spine_x1 $spine_y1 west $core_x0 $spine_y0 $boundary $spine_y1] {
+foreach {side box} $boxes {
+  lassign $box x0 y0 x1 y1
   set box_area [expr {double($x1 - $x0) * ($y1 - $y0) / $dbu / $dbu}]
-  utl::info FLW 964 [format "%s region: %d cells, %.0f um2 of %.0f um2 (%.1f%%)" $side [dict get $members $side] \
+  set count [expr {[dict exists $members $side] ? [dict get $members $side] : 0}]
+  if {$count == 0} {
+    utl::error FLW 965 "region $side has no cell"
+  }
+  utl::info FLW 964 [format "%s region: x %.1f to %.1f um, %d cells, %.0f um2 of %.0f um2 (%.1f%%)" $side \
+    [expr {$x0 / double($dbu)}] [expr {$x1 / double($dbu)}] $count \
     [dict get $area $side] $box_area [expr {100 * [dict get $area $side] / $box_area}]]
-}
-if {[dict get $members spine] == 0 || [dict get $members west] == 0} {
-  utl::error FLW 965 "region rules matched [dict get $members spine] spine cells and [dict get $members west] port registers"
 }

@@ -162,16 +162,28 @@ top-route: top-grt
 #
 # ECO stage on the routed top (eco.tcl): the last slew, capacitance, setup
 # and hold repairs with extracted parasitics, and a reroute of the nets they
-# touch. It writes the database that the stock final report reads
-# (6_1_fill.odb, which the fill step would otherwise copy from 5_route.odb),
-# so the final stage runs the report steps without that copy.
+# touch, in two sessions. The first has both corners and leaves out the
+# forwarded clock's paths, whose latency would mix the corners (review
+# finding C4); the second has the fast corner alone and repairs hold on
+# every path, those of the AXI ports among them. It writes the database that
+# the stock final report reads (6_1_fill.odb, which the fill step would
+# otherwise copy from 5_route.odb), so the final stage runs the report steps
+# without that copy.
+top_eco_inputs = $(rsq_top_results)/5_route.sdc $(rsq_top_reports)/5_route_drc.rpt flow/rsq_top/config.mk \
+	  flow/rsq_top/eco.tcl flow/common/eco.tcl $(rsq_top_flow_sdc) sdc/rsq_top/flow_tree.sdc \
+	  $(addprefix $(final_views)/,rsq_slice_SS.lib rsq_slice_FF.lib)
+
 top-eco: top-route slice-views
 	cmp $(top_flow_views)/rsq_slice.lef $(final_views)/rsq_slice.lef
-	$(stage) $(rsq_top_stamps)/eco $(rsq_top_results)/6_1_fill.odb $(rsq_top_results)/5_route.odb \
-	  $(rsq_top_results)/5_route.sdc $(rsq_top_reports)/5_route_drc.rpt flow/rsq_top/config.mk \
-	  flow/rsq_top/eco.tcl flow/common/eco.tcl $(rsq_top_flow_sdc) sdc/rsq_top/flow_tree.sdc \
-	  $(addprefix $(final_views)/,rsq_slice_SS.lib rsq_slice_FF.lib) -- \
-	  $(rsq_top_orfs_final) NUM_CORES=$(TOP_ROUTE_THREADS) BLOCK_SDC=sdc/rsq_top/flow_tree.sdc run RUN_SCRIPT=flow/rsq_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(stage) $(rsq_top_stamps)/eco $(rsq_top_results)/5_4_eco.odb $(rsq_top_results)/5_route.odb \
+	  $(top_eco_inputs) -- \
+	  $(rsq_top_orfs_final) NUM_CORES=$(TOP_ROUTE_THREADS) BLOCK_SDC=sdc/rsq_top/flow_tree.sdc \
+	  ECO_OUTPUT=5_4_eco run RUN_SCRIPT=flow/rsq_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(stage) $(rsq_top_stamps)/eco_fast $(rsq_top_results)/6_1_fill.odb $(rsq_top_results)/5_4_eco.odb \
+	  $(top_eco_inputs) -- \
+	  $(rsq_top_orfs_final) NUM_CORES=$(TOP_ROUTE_THREADS) BLOCK_SDC=sdc/rsq_top/flow_tree.sdc \
+	  CORNERS=fast ECO_ONE_CORNER=1 ECO_SOURCE=5_4_eco \
+	  run RUN_SCRIPT=flow/rsq_top/eco.tcl RUN_LOG_NAME_STEM=5_5_eco_fast
 
 top-final: top-eco
 	$(stage) $(rsq_top_stamps)/final $(rsq_top_results)/6_final.odb $(rsq_top_results)/6_1_fill.odb \

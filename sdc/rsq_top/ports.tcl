@@ -39,10 +39,10 @@ set_input_delay {*}$tap -min 0 [get_ports {tms tdi}]
 set_output_delay {*}$tap -max [expr {0.4 * $tck_period}] [get_ports tdo]
 set_output_delay {*}$tap -min 0 [get_ports tdo]
 
-# Forwarded AXI clock. Its edge is timed as data from the divider, so that
-# the port is bounded like the other east-edge outputs.
-set_output_delay {*}$core -max 100 [get_ports axi_clk_out]
-set_output_delay {*}$core -min 0 [get_ports axi_clk_out]
+# Forwarded AXI clock. The port carries the generated clock axi_clk_out and
+# no data, so the timer finds no path to it, and a budget counted from clk
+# would time nothing. It has none: the AXI master is clocked by axi_clk_out
+# alone, and the AXI ports are timed against it (review finding C3).
 
 # Test control and scan chains at the east edge
 set test_inputs [get_ports {test_mode scan_en scan_in[*]}]
