@@ -375,8 +375,8 @@ SRAM views, so they are estimates.
      - top sign-off hold in func, mbist and tap at FF
      - fixed in the flow: the top's ECO stage runs a second session with
        the fast corner alone (``ECO_ONE_CORNER``), which repairs hold on
-       every path, the forwarded clock's among them; the repairs after the
-       tree and at global route still leave these paths out; not yet run
+       the forwarded clock's paths; the repairs after the tree and at
+       global route still leave these paths out; not yet run
    * - C5
      - The top grid's rail rule takes 0.18 uA per um of rail as the mean
        current. The top's cells draw about 0.6 uA per um2 outside the

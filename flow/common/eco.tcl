@@ -5,7 +5,8 @@
 # 6_1_fill by default). With ECO_ONE_CORNER = 1 the session holds the one
 # corner that CORNERS names, and times the forwarded clocks' paths as
 # sign-off does, one corner at a time: a level with a forwarded clock runs
-# that session after the two-corner one, at the fast corner, for hold.
+# that session after the two-corner one, at the fast corner, for hold on
+# those paths.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 
@@ -45,10 +46,29 @@ set_propagated_clock [all_clocks]
 # several hundred picoseconds that sign-off, one corner a session, does not
 # have. Its paths are left out of this session's repairs, and the level's
 # one-corner session repairs them.
-set forwarded [expr {$eco_one_corner ? {} : [get_clocks -quiet $::eco_forwarded_clocks]}]
-if {[llength $forwarded]} {
-  set_false_path -from $forwarded
-  set_false_path -to $forwarded
+#
+# The one-corner session repairs hold on the forwarded clocks' paths alone.
+# Every other path has been repaired at both corners, and a hold buffer
+# that this session added to one of them could break setup at the corner
+# that it does not hold: the plane inputs' window between fast-corner hold
+# and slow-corner setup is about 30 ps wide at SS (closure build 2).
+set forwarded {}
+set others {}
+if {$eco_one_corner} {
+  foreach clock [all_clocks] {
+    if {[get_name $clock] ni $::eco_forwarded_clocks} {
+      lappend others $clock
+    }
+  }
+  if {[llength $others]} {
+    set_false_path -hold -from $others -to $others
+  }
+} else {
+  set forwarded [get_clocks -quiet $::eco_forwarded_clocks]
+  if {[llength $forwarded]} {
+    set_false_path -from $forwarded
+    set_false_path -to $forwarded
+  }
 }
 
 proc report_figures {label} {
@@ -111,12 +131,13 @@ foreach bterm [$block getBTerms] {
     -buffer_name $name -net_name ${name}_net
 }
 
-# Slew and capacitance
-log_cmd repair_design -slew_margin 5 -cap_margin 5 -verbose
-
-# Hold, then setup
+# Slew and capacitance, then hold and setup; the one-corner session repairs
+# hold only
+if {!$eco_one_corner} {
+  log_cmd repair_design -slew_margin 5 -cap_margin 5 -verbose
+}
 log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 50 -verbose
-if {[sta::worst_slack_cmd max] < 0} {
+if {!$eco_one_corner && [sta::worst_slack_cmd max] < 0} {
   log_cmd repair_timing -setup -skip_buffer_removal -verbose
 }
 
@@ -124,6 +145,9 @@ report_figures repaired
 if {[llength $forwarded]} {
   unset_path_exceptions -from $forwarded
   unset_path_exceptions -to $forwarded
+}
+if {[llength $others]} {
+  unset_path_exceptions -hold -from $others -to $others
 }
 
 # Legalize the new and resized cells only

@@ -165,7 +165,7 @@ top-route: top-grt
 # touch, in two sessions. The first has both corners and leaves out the
 # forwarded clock's paths, whose latency would mix the corners (review
 # finding C4); the second has the fast corner alone and repairs hold on
-# every path, those of the AXI ports among them. It writes the database that
+# the forwarded clock's paths, those of the AXI ports. It writes the database that
 # the stock final report reads (6_1_fill.odb, which the fill step would
 # otherwise copy from 5_route.odb), so the final stage runs the report steps
 # without that copy.
