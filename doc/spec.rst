@@ -725,8 +725,9 @@ and east bands, which hold only port registers and buffers. The plane inputs
 enter on the west edge, the egress of the north row on the north edge and of the
 south row on the south edge, and AXI, TAP and scan on the east edge.
 
-The spine is the distributor's placement region. The plane FIFOs and the arbiter
-sit at its west end, and the register block, TAP and BIST controller at its east
+The spine is the distributor's placement region. The plane FIFOs sit at its
+west end, each in a column of its own (see Placement regions below), the
+arbiter next to them, and the register block, TAP and BIST controller at its east
 end, with the lanes and taps along it. Its width is set by the wires that run
 along it:
 
@@ -763,6 +764,39 @@ After the port buffers were moved into the port region, the trial route
 overflowed by 107 tracks, and the flow's global route left 64 tracks at the
 mouths of the first two slice channels (runs rsq_top_route-3 and
 rsq_top_route-4).
+
+Placement regions
+~~~~~~~~~~~~~~~~~
+
+The spine holds six placement regions, each the spine's full height. From
+west to east:
+
+* the port region, from the west edge 15 um into the spine, for the plane
+  pin and credit registers and the inverters and buffers between them and
+  their pins;
+* one column for each plane's FIFO and lane logic (``u_plane``), as wide as
+  the plane's cell area needs at 25% utilization, which gives four columns
+  of 38 um at x 26.4 to 178.4 um;
+* the rest of the spine, for the middles, the arbiter, the lane taps, the
+  register block, the TAP and the BIST controller.
+
+A plane FIFO is a few hundred bits wide and several entries deep. Placed as
+four horizontal bands, one above the other, the planes' nets ran along the
+spine, on the horizontal layers that the slices' through wires need, and
+the global route after the tree overflowed by 433 tracks in one column of
+the spine at x 100 to 120 um (run closure-build-1). In a column of the
+spine's full height most of a plane's nets run across the spine, on the
+vertical layers, which the slices leave free. Any cut across the west end
+then carries the inputs of the planes east of it, the outputs of the planes
+west of it and the through wires, about 2,300 wires against some 4,300
+horizontal tracks. The global route of the placed top with the columns
+ends without overflow (run closure-build-2).
+
+The buffers that the flow adds on the nets of the top's pins stand beside
+their pins: a buffer of a pin on the west or east edge moves into the
+nearest region at its pin's height before the tree is built. Left where the
+placer had put them, the ``scan_out`` buffers stood beside the slices' pins
+and drove up to 530 um of wire to the east edge (run closure-build-2).
 
 The channels and bands are the widest that fit 12 um on the placement grid,
 11.664 um across the die (0.432 um grid of sites and M5 tracks) and 11.88 um up
