@@ -390,3 +390,78 @@ SRAM views, so they are estimates.
      - Correct the figures in the derivation of the top power grid.
      - ``scripts/spread_drop`` at the standard cells on the top
      - fixed in the specification's derivation; the built grid already met it
+
+Review of the spine columns and the two-session ECO
+===================================================
+
+This review covers the spine's placement regions (one column per plane at
+25% utilization, and the rule that the buffers of the west and east pins
+move beside their pins before the tree), the two ECO sessions of the top
+and the removal of the ``axi_clk_out`` budget against ``clk``. We worked
+the cases through timer sessions with one thread on copies of the placed
+and global-routed top of run closure-build-2, at SS with the global-route
+estimate (D1) and the placement estimate (D2), so every figure is an
+estimate. Neither the ECO stage nor sign-off has run on this layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 7 22 25 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - state
+   * - D1
+     - No step after the tree repairs setup on the forwarded clock's
+       paths. The repairs after the tree and at global route, and the
+       first ECO session, make every path from and to ``axi_clk_out``
+       false, and the second session repairs hold only. Capture mode times
+       the AXI inputs with 471.5 ps against ``axi_clk_out``, and so do the
+       flow's constraints after the tree. On the global-routed database,
+       timed with the capture mode's constraints, 8 AXI inputs miss setup.
+       The worst is ``s_axi_araddr[11]`` to
+       ``u_axi_regs/s_axi_rdata[9]`` at -99.5 ps. The edge reaches the port
+       at 783.9 ps, the budget adds 471.5 ps, and the input buffer, OR4,
+       OR5, NOR3, two BUFx6f, an AO221 with 252.9 ps of output slew and an
+       OA21 add 496.7 ps. The register's clock arrives at 688.9 ps, with
+       75.5 ps of common path credited, 30 ps of uncertainty and 24.9 ps of
+       setup time taken off.
+     - medium
+     - Add a session with the slow corner alone, ahead of the fast one,
+       that repairs setup on the forwarded clock's paths and nothing else,
+       and run the same pair of one-corner repairs after global route, so
+       that the ECO does not start from a 100 ps miss.
+     - top sign-off setup in capture at SS; the ECO's own report of the
+       forwarded clock's paths once a slow session exists
+     - fixed in the flow: the top's ECO stage now has a slow-corner
+       session ahead of the fast one, each repairing setup and hold on the
+       forwarded clock's paths alone; the pair after global route is not
+       built, and neither session has run yet
+   * - D2
+     - The move of the port buffers takes every BUF or INV on a pin's net,
+       and the ``tck`` net also holds the TAP's clock inverter
+       ``u_tap_controller/_491_`` (INVx1), which clocks the TDO flop on
+       the falling edge. On the placed database both stand at x 319 um. The
+       ``tck`` pin lies within 12 um of the spine's region at a height
+       that the region spans, so the rule moves the inverter to
+       (566.6, 292.5) um, and its output net
+       (``u_tap_controller/tck_inverted``) runs 248 um back to the flop.
+       The tree builder does not count that net among the top's 53 clock
+       nets, with or without the move, so the tree step leaves it bare. With
+       40 ps assigned at the inverter's input, the flop's clock pin goes
+       from 18.1 ps to 722.2 ps of slew (546.7 ps at the inverter), against
+       320 ps in the top's constraints and the 60 ps to which the clock
+       measurement holds every clock pin. It is the only cell of that
+       kind: every other BUF or INV on a pin's net is a port or repair
+       buffer on a net of its own.
+     - low
+     - Move only cells whose net to the pin joins no other cell, or leave
+       out every cell in a clock network.
+     - the top's clock-pin slew measurement (``make clock-measure``) and
+       sign-off's slew check at SS; whether a repair after the tree buffers
+       the net has not been checked
+     - fixed in the flow: only a buffer or inverter alone on a pin's net
+       moves (``tck`` keeps its inverter); the tree is being built again
+       with it

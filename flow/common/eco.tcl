@@ -5,8 +5,8 @@
 # 6_1_fill by default). With ECO_ONE_CORNER = 1 the session holds the one
 # corner that CORNERS names, and times the forwarded clocks' paths as
 # sign-off does, one corner at a time: a level with a forwarded clock runs
-# that session after the two-corner one, at the fast corner, for hold on
-# those paths.
+# that session after the two-corner one for those paths alone, at the slow
+# corner and then at the fast one.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 
@@ -47,11 +47,11 @@ set_propagated_clock [all_clocks]
 # have. Its paths are left out of this session's repairs, and the level's
 # one-corner session repairs them.
 #
-# The one-corner session repairs hold on the forwarded clocks' paths alone.
-# Every other path has been repaired at both corners, and a hold buffer
-# that this session added to one of them could break setup at the corner
-# that it does not hold: the plane inputs' window between fast-corner hold
-# and slow-corner setup is about 30 ps wide at SS (closure build 2).
+# The one-corner session repairs the forwarded clocks' paths alone. Every
+# other path has been repaired at both corners, and a hold buffer that this
+# session added to one of them could break setup at the corner that it does
+# not hold: the plane inputs' window between fast-corner hold and
+# slow-corner setup is about 30 ps wide at SS (closure build 2).
 set forwarded {}
 set others {}
 if {$eco_one_corner} {
@@ -61,7 +61,7 @@ if {$eco_one_corner} {
     }
   }
   if {[llength $others]} {
-    set_false_path -hold -from $others -to $others
+    set_false_path -from $others -to $others
   }
 } else {
   set forwarded [get_clocks -quiet $::eco_forwarded_clocks]
@@ -131,13 +131,12 @@ foreach bterm [$block getBTerms] {
     -buffer_name $name -net_name ${name}_net
 }
 
-# Slew and capacitance, then hold and setup; the one-corner session repairs
-# hold only
+# Slew and capacitance, then hold and setup
 if {!$eco_one_corner} {
   log_cmd repair_design -slew_margin 5 -cap_margin 5 -verbose
 }
 log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 50 -verbose
-if {!$eco_one_corner && [sta::worst_slack_cmd max] < 0} {
+if {[sta::worst_slack_cmd max] < 0} {
   log_cmd repair_timing -setup -skip_buffer_removal -verbose
 }
 
@@ -147,7 +146,7 @@ if {[llength $forwarded]} {
   unset_path_exceptions -to $forwarded
 }
 if {[llength $others]} {
-  unset_path_exceptions -hold -from $others -to $others
+  unset_path_exceptions -from $others -to $others
 }
 
 # Legalize the new and resized cells only

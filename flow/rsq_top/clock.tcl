@@ -19,7 +19,9 @@ set_wire_rc -clock -layer M5
 # tree and at global route did not mend (closure build 2). A pin within the band's width of a region,
 # at a height that the region spans, counts as beside it. The buffer had
 # joined the group of the region that it stood in, so a buffer or inverter
-# on a port's net moves whatever its group: the groups end here anyway.
+# alone on a port's net moves whatever its group: the groups end here
+# anyway. A net with more cells (tck, whose inverter clocks the TDO flop)
+# keeps them where they are.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set dbu [$block getDbUnitsPerMicron]
@@ -44,7 +46,7 @@ foreach bterm [$block getBTerms] {
       break
     }
   }
-  if {$box eq ""} continue
+  if {$box eq "" || [llength [$net getITerms]] != 1} continue
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     set master [$inst getMaster]

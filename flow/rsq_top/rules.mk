@@ -162,10 +162,11 @@ top-route: top-grt
 #
 # ECO stage on the routed top (eco.tcl): the last slew, capacitance, setup
 # and hold repairs with extracted parasitics, and a reroute of the nets they
-# touch, in two sessions. The first has both corners and leaves out the
+# touch, in three sessions. The first has both corners and leaves out the
 # forwarded clock's paths, whose latency would mix the corners (review
-# finding C4); the second has the fast corner alone and repairs hold on
-# the forwarded clock's paths, those of the AXI ports. It writes the database that
+# finding C4). The second has the slow corner alone and the third the fast
+# one, and each repairs the forwarded clock's paths, those of the AXI ports,
+# alone (review finding D1). It writes the database that
 # the stock final report reads (6_1_fill.odb, which the fill step would
 # otherwise copy from 5_route.odb), so the final stage runs the report steps
 # without that copy.
@@ -179,11 +180,16 @@ top-eco: top-route slice-views
 	  $(top_eco_inputs) -- \
 	  $(rsq_top_orfs_final) NUM_CORES=$(TOP_ROUTE_THREADS) BLOCK_SDC=sdc/rsq_top/flow_tree.sdc \
 	  ECO_OUTPUT=5_4_eco run RUN_SCRIPT=flow/rsq_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	$(stage) $(rsq_top_stamps)/eco_fast $(rsq_top_results)/6_1_fill.odb $(rsq_top_results)/5_4_eco.odb \
+	$(stage) $(rsq_top_stamps)/eco_slow $(rsq_top_results)/5_5_eco_slow.odb $(rsq_top_results)/5_4_eco.odb \
 	  $(top_eco_inputs) -- \
 	  $(rsq_top_orfs_final) NUM_CORES=$(TOP_ROUTE_THREADS) BLOCK_SDC=sdc/rsq_top/flow_tree.sdc \
-	  CORNERS=fast ECO_ONE_CORNER=1 ECO_SOURCE=5_4_eco \
-	  run RUN_SCRIPT=flow/rsq_top/eco.tcl RUN_LOG_NAME_STEM=5_5_eco_fast
+	  CORNERS=slow ECO_ONE_CORNER=1 ECO_SOURCE=5_4_eco ECO_OUTPUT=5_5_eco_slow \
+	  run RUN_SCRIPT=flow/rsq_top/eco.tcl RUN_LOG_NAME_STEM=5_5_eco_slow
+	$(stage) $(rsq_top_stamps)/eco_fast $(rsq_top_results)/6_1_fill.odb $(rsq_top_results)/5_5_eco_slow.odb \
+	  $(top_eco_inputs) -- \
+	  $(rsq_top_orfs_final) NUM_CORES=$(TOP_ROUTE_THREADS) BLOCK_SDC=sdc/rsq_top/flow_tree.sdc \
+	  CORNERS=fast ECO_ONE_CORNER=1 ECO_SOURCE=5_5_eco_slow \
+	  run RUN_SCRIPT=flow/rsq_top/eco.tcl RUN_LOG_NAME_STEM=5_6_eco_fast
 
 top-final: top-eco
 	$(stage) $(rsq_top_stamps)/final $(rsq_top_results)/6_final.odb $(rsq_top_results)/6_1_fill.odb \
