@@ -465,3 +465,69 @@ estimate. Neither the ECO stage nor sign-off has run on this layout.
      - fixed in the flow: only a buffer or inverter alone on a pin's net
        moves (``tck`` keeps its inverter); the tree is being built again
        with it
+
+Further cases on the spine columns and the ECO sessions
+=======================================================
+
+A further review of the same changes, with the ECO stage as it now stands
+(three sessions, the one-corner sessions on the tree constraints too), added
+two cases. The figures come from our own timer sessions, one corner each, that
+read a copy of the global-routed top of run closure-build-2 without changing
+it, with the global-route estimate and the slice views from the slice's global
+route, so they are estimates. That database predates the current rule for the
+port buffers. Each row says which constraints a session read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 7 22 25 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - state
+   * - D3
+     - The flow times the AXI registers through the test clock mux's ``clk``
+       leg, but in func, mbist and tap they are clocked through the divider.
+       The two legs were balanced at SS only. At FF the divider leg reaches
+       ``u_axi_regs/core_wdata[26]`` 9.8 ps earlier (418.3 ps against
+       428.1 ps), so the hop to ``u_csr_master/csr_wdata[26]`` misses hold
+       by 3.2 ps with the func constraints, while the tree constraints show
+       +6.6 ps. Eight AXI-to-core endpoints fail by 0.9 to 3.2 ps, seven of
+       them ``core_wdata`` to ``csr_wdata``. The two-corner session repairs
+       only what the tree constraints show. The one-corner sessions read the
+       same constraints and repair only the ``axi_clk_out`` paths, so no
+       session sees these misses.
+     - medium
+     - Let the fast-corner session read the functional constraints and
+       repair hold on the paths to and from ``axi_clk`` as well. With one
+       corner loaded the divided clock's latency is exact. These paths keep
+       at least 79.5 ps of setup margin at SS in func, so the hold buffers
+       cannot break them.
+     - top sign-off hold in func, mbist and tap at FF
+     - fixed in the flow: the top's ECO stage has a fourth session, at the
+       fast corner with the functional constraints, that repairs the paths
+       of ``axi_clk`` and ``axi_clk_out`` alone; not yet run
+   * - D4
+     - The port region holds the pin registers and the inverters and buffers
+       between them and their pins. The AND gate in front of each
+       ``beat_valid`` register (its synchronous reset) is neither, so it
+       joins the plane's column. For plane 3 it stands at x 141.0 um, while
+       its register is at x 24.6 um and the pin at the west edge. So
+       ``pl3_valid`` runs 141 um east to the gate and 116 um back, on a path
+       that has a third of the period. At SS it is the worst plane input,
+       at -15.8 ps with the tree constraints against -2.3 ps for
+       ``pl3_sop``, which stays in the port region (-4.5 ps and +9.0 ps
+       with the stage's written constraints). The port-buffer rule moves
+       only the buffer, so the gate still sits in the column.
+     - medium
+     - Count each port register's D-side gates up to the pin as port
+       cells, so that they are placed in the port region. The other way is
+       to register ``plN_valid`` plainly and apply the reset behind the
+       register.
+     - top sign-off setup in func at SS on ``pl*_valid``
+     - fixed in the floorplan script: a gate that drives a port register's
+       D pin from an input pin, through buffers or inverters at most,
+       joins the port region (the four ``beat_valid`` reset gates on the
+       floorplan of closure-build-2); not yet placed

@@ -60,12 +60,43 @@ proc cells_to_port {net depth} {
   return $found
 }
 
+# On the input side, a gate between the pin and the register (the
+# synchronous reset in front of beat_valid) goes with the register too. In
+# its plane's column it put 116 um of wire on each side of the gate (review
+# finding D4).
+proc cells_from_port {net depth} {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver eq "" || $depth == 0 || [[$driver getMaster] isSequential]} {
+    return {}
+  }
+  set behind {}
+  foreach iterm [$driver getITerms] {
+    if {![$iterm isInputSignal] || [set in [$iterm getNet]] eq "NULL"} continue
+    if {[llength [$in getBTerms]]} {
+      return [list $driver]
+    }
+    if {[regexp {^(INV|BUF)} [[$driver getMaster] getName]]} {
+      set behind [cells_from_port $in [expr {$depth - 1}]]
+    }
+  }
+  return [expr {[llength $behind] ? [list $driver {*}$behind] : {}}]
+}
+
 set port_cells [dict create]
 foreach inst [$block getInsts] {
   if {[regexp $::env(TOP_PORT_REGISTERS) [string map {/ . \\ {}} [$inst getName]]]} {
     dict set port_cells $inst 1
     foreach cell [cells_to_port [[$inst findITerm QN] getNet] 3] {
       dict set port_cells $cell 1
+    }
+    set data [$inst findITerm D]
+    if {$data ne "NULL" && [$data getNet] ne "NULL"} {
+      foreach cell [cells_from_port [$data getNet] 3] {
+        dict set port_cells $cell 1
+      }
     }
   }
 }

@@ -162,11 +162,14 @@ top-route: top-grt
 #
 # ECO stage on the routed top (eco.tcl): the last slew, capacitance, setup
 # and hold repairs with extracted parasitics, and a reroute of the nets they
-# touch, in three sessions. The first has both corners and leaves out the
+# touch, in four sessions. The first has both corners and leaves out the
 # forwarded clock's paths, whose latency would mix the corners (review
 # finding C4). The second has the slow corner alone and the third the fast
 # one, and each repairs the forwarded clock's paths, those of the AXI ports,
-# alone (review finding D1). It writes the database that
+# alone (review finding D1). The fourth reads the functional constraints at
+# the fast corner and repairs the paths of the divided clock and the
+# forwarded one, where the divider's leg of the test clock mux is early
+# against the clk leg that the tree constraints time (review finding D3). It writes the database that
 # the stock final report reads (6_1_fill.odb, which the fill step would
 # otherwise copy from 5_route.odb), so the final stage runs the report steps
 # without that copy.
@@ -185,11 +188,16 @@ top-eco: top-route slice-views
 	  $(rsq_top_orfs_final) NUM_CORES=$(TOP_ROUTE_THREADS) BLOCK_SDC=sdc/rsq_top/flow_tree.sdc \
 	  CORNERS=slow ECO_ONE_CORNER=1 ECO_SOURCE=5_4_eco ECO_OUTPUT=5_5_eco_slow \
 	  run RUN_SCRIPT=flow/rsq_top/eco.tcl RUN_LOG_NAME_STEM=5_5_eco_slow
-	$(stage) $(rsq_top_stamps)/eco_fast $(rsq_top_results)/6_1_fill.odb $(rsq_top_results)/5_5_eco_slow.odb \
+	$(stage) $(rsq_top_stamps)/eco_fast $(rsq_top_results)/5_6_eco_fast.odb $(rsq_top_results)/5_5_eco_slow.odb \
 	  $(top_eco_inputs) -- \
 	  $(rsq_top_orfs_final) NUM_CORES=$(TOP_ROUTE_THREADS) BLOCK_SDC=sdc/rsq_top/flow_tree.sdc \
-	  CORNERS=fast ECO_ONE_CORNER=1 ECO_SOURCE=5_5_eco_slow \
+	  CORNERS=fast ECO_ONE_CORNER=1 ECO_SOURCE=5_5_eco_slow ECO_OUTPUT=5_6_eco_fast \
 	  run RUN_SCRIPT=flow/rsq_top/eco.tcl RUN_LOG_NAME_STEM=5_6_eco_fast
+	$(stage) $(rsq_top_stamps)/eco_func $(rsq_top_results)/6_1_fill.odb $(rsq_top_results)/5_6_eco_fast.odb \
+	  $(top_eco_inputs) sdc/rsq_top/func.sdc sdc/rsq_top/axi_tck.tcl -- \
+	  $(rsq_top_orfs_final) NUM_CORES=$(TOP_ROUTE_THREADS) BLOCK_SDC=sdc/rsq_top/func.sdc \
+	  CORNERS=fast ECO_ONE_CORNER=1 ECO_SOURCE=5_6_eco_fast \
+	  run RUN_SCRIPT=flow/rsq_top/eco.tcl RUN_LOG_NAME_STEM=5_7_eco_func
 
 top-final: top-eco
 	$(stage) $(rsq_top_stamps)/final $(rsq_top_results)/6_final.odb $(rsq_top_results)/6_1_fill.odb \
