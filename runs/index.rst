@@ -172,12 +172,12 @@ recorded" means that the record does not give the figure.
        5,325 router markers
      - 10,510.1 um2 of top cells in a die of 310,332 um2
    * - :doc:`closure-build-1`, slice
-     - global route; detailed route running
+     - detailed route, ended with the session in its fourth iteration
      - 0.00 at global route
      - 0
      - +5.0 flow margin at global route
      - 0
-     - not finished
+     - 2,450 after the third iteration
      - 35,701 cells synthesized
    * - :doc:`closure-build-1`, top
      - global route, stopped on overflow
@@ -187,6 +187,22 @@ recorded" means that the record does not give the figure.
      - 37,623 tracks after five iterations
      - not routed
      - 9,558 um2 of top cells, 47,116 cells placed
+   * - :doc:`closure-build-2`, slice
+     - detailed route
+     - +7.6 at global route
+     - 0
+     - +5.0 flow margin at global route
+     - 0
+     - 2,173 after the third iteration
+     - 35,701 cells synthesized
+   * - :doc:`closure-build-2`, top
+     - global route (trial thread counts); detailed route
+     - -163.0 at global route, SS, one corner, flow constraints
+     - -1,275.5
+     - +5.1 at SS
+     - 0
+     - not finished
+     - 45,066 cells placed
    * - :doc:`closure-trials`, top placement
      - detailed placement on the routed slice's views, density 0.35 with padding
      - +1.1 ideal clocks
@@ -212,4 +228,5 @@ the first complete ``make signoff``, with every own check on the final
 layouts and the analysis of the top's timing and drop misses.
 :doc:`closure-trials` takes those misses apart on copies of the first-pass
 databases, and gives the figures behind the fixes of the next build,
-:doc:`closure-build-1`.
+:doc:`closure-build-1`. :doc:`closure-build-2` gives each plane its own
+column of the spine, which ended the global route's overflow.

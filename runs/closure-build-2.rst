@@ -1,0 +1,123 @@
+Second build with the closure fixes
+===================================
+
+The slice was built again from placement, since its stitcher had changed
+after the placement of :doc:`closure-build-1`, and the top was placed anew
+with a new arrangement of the spine. The slice ran with its pinned thread
+counts (``make slice-views SLICE_VIEW_SOURCE=5_1_grt`` and then
+``make slice-gds``, commit 435001f). The top's floorplan and placement ran
+before the slice's new views existed, and its later stages were run with
+``make -o`` past the floorplan and placement stamps and with 5 threads
+instead of 8 and 12, so that they fit beside the slice's detailed route.
+The top of this build is therefore a trial: ``make signoff`` would place it
+again.
+
+Top placement
+-------------
+
+In the sixth start of :doc:`closure-build-1` the four planes lay as
+horizontal bands across the spine's west end, one above the other, and the
+global route after the tree overflowed in one column of the spine (433
+tracks after ten iterations, all at x 100 to 120 um). A plane FIFO's nets
+join entries spread along the band, so every cut across the band carried
+them on the horizontal layers, which the through wires of the spine need
+too. Each plane now has a column of the spine's full height, sized at 25%
+utilization from its cell area (commit 1a9515b):
+
+=========  ==================  =====  ===========================
+region     x (um)              cells  cell area, utilization
+=========  ==================  =====  ===========================
+west       1.3 to 26.4         1,128  410 um2, 13.3%
+plane0     26.4 to 64.4        4,982  1,163 um2, 24.9%
+plane1     64.4 to 102.4       4,982  1,163 um2, 24.9%
+plane2     102.4 to 140.4      4,982  1,163 um2, 24.9%
+plane3     140.4 to 178.4      4,982  1,163 um2, 24.9%
+spine      178.4 to 566.8      14,646 2,426 um2, 5.1%
+=========  ==================  =====  ===========================
+
+The picture (``runs/rsq_top_place.png``) shows the columns filled evenly.
+A trial global route of the placed top ended without overflow (M2 24.8%,
+M4 22.0%, M6 18.0% of their tracks). After the tree and 8,260 hold buffers
+the stage's global route also ended without overflow::
+
+   M2             2883583        736049           25.53%             0 /  0 /  0
+   M4             2840151        632796           22.28%             0 /  0 /  0
+   M6             1767381        315418           17.85%             0 /  0 /  0
+   Total         15699541       2388219           15.21%             0 /  0 /  0
+
+Placement and global route timing
+---------------------------------
+
+Placement ended at -407.1 ps setup with ideal clocks, again on the paths
+from the slices' ``scan_out`` pins to the top's. Timed one corner a session
+on the global-routed database, the cause showed: the port buffer of every
+``scan_out`` pin stood beside the slice's pin and drove up to 530 um of wire
+to the east edge, with up to 2.3 ns of slew at SS, and neither repair after
+the tree nor repair at global route had buffered it. The move of the port
+buffers before the tree now takes in the pins of the east edge (commit
+f19aa74). The design review of these changes (findings D1 to D4) found that
+the move also took the TAP's clock inverter on ``tck``, so only a cell alone
+on a pin's net moves now (commit 943caee), and the tree and global route
+were run again.
+
+=========================================  ===================  ===================
+figure at global route, SS, one corner     before the move      after the move
+=========================================  ===================  ===================
+worst setup, flow constraints              -189.3 ps            -163.0 ps
+``scan_out`` slew, worst                   2,276.4 ps           under 320 ps
+pins over the 320 ps slew limit            76                   6
+worst setup at an AXI input (capture)      -99.5 ps             -98.5 ps
+``eg0_ready`` into ``u_slice0``            -39.1 ps             -38.5 ps
+worst plane input setup                    -15.8 ps             -8.8 ps
+worst hold (SS)                            +5.1 ps              +5.1 ps
+=========================================  ===================  ===================
+
+The remaining misses have separate causes:
+
+* The worst path (-163.0 ps) is a scan hop from a lockup latch into a plane
+  FIFO flop, which the flow times at the core clock because it leaves
+  ``scan_en`` free. Sign-off's shift mode runs at 10 ns, and the other
+  modes hold ``scan_en`` at 0.
+* The AXI inputs miss capture-mode setup, timed against ``axi_clk_out``.
+  No step after the tree repaired the forwarded clock's paths (review
+  finding D1). The ECO stage now has one-corner sessions for them.
+* ``eg0_ready`` reaches a clock-gate enable inside the slice through three
+  hold buffers that the slice put at the pin for a hold path to another
+  register. The slice's view then asks for the bit 91.8 ps before its clock
+  pin at SS, and with the top's 0.42 ns budget slice 0 is short by 38.5 ps.
+  It is not fixed in this build.
+* The plane inputs sit between fast-corner hold and slow-corner setup. With
+  the 5% derates on clock paths that the constraints carry, the window at
+  SS is about 30 ps wide, and the flow's two-corner repair overshoots it by
+  a buffer on some inputs.
+
+Slice
+-----
+
+The slice's steps up to global route took 38 minutes. Global route ended
+without overflow, with setup at +7.6 ps and hold at +5.0 ps against the
+flow's margins, after 1,976 hold buffers after the tree and 289 at global
+route. Its detailed route, at 10 threads beside the
+top, went slowly:
+
+=========  ===========  ================
+iteration  violations   wall time
+=========  ===========  ================
+0          18,218       51 min
+1          2,982        67 min
+2          see below
+=========  ===========  ================
+
+Most of the violations that survive the first iterations are M3 metal
+spacing (839 after iteration 1) and M2 end-of-line keep-out (574). The
+slice's grid stacks vias from the M2 rails to the M5 straps every 2.7 um,
+twice as often as the kit's stock grid, and the stacks' M3 and M4 landing
+shapes stand in columns along every strap. This has not been measured
+against a sparser grid.
+
+Not run
+-------
+
+The top's detailed route and everything after it, the slice's whole
+sign-off run and the own checks were still to come when this record was
+written.
