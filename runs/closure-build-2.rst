@@ -97,23 +97,47 @@ Slice
 The slice's steps up to global route took 38 minutes. Global route ended
 without overflow, with setup at +7.6 ps and hold at +5.0 ps against the
 flow's margins, after 1,976 hold buffers after the tree and 289 at global
-route. Its detailed route, at 10 threads beside the
-top, went slowly:
+route. Its detailed route, at 10 threads beside the top, reached zero
+violations in 3 h 52 min (8.4 cores busy on average, 21.5 GB at its peak):
 
-=========  ===========  ================
-iteration  violations   wall time
-=========  ===========  ================
-0          18,218       51 min
-1          2,982        67 min
-2          see below
-=========  ===========  ================
+=========================  ===========  =========
+iteration                  violations   wall time
+=========================  ===========  =========
+0                          18,218       51.6 min
+1                          2,982        67.3 min
+2                          2,173        47.9 min
+3                          102          37.5 min
+4                          9            15.2 min
+5 and 6, guide tiles       8            1.1 min
+7, stubborn tiles          0            11.5 min
+=========================  ===========  =========
 
-Most of the violations that survive the first iterations are M3 metal
-spacing (839 after iteration 1) and M2 end-of-line keep-out (574). The
-slice's grid stacks vias from the M2 rails to the M5 straps every 2.7 um,
-twice as often as the kit's stock grid, and the stacks' M3 and M4 landing
-shapes stand in columns along every strap. This has not been measured
-against a sparser grid.
+Each of the first three iterations took about as long as the first, though
+they had a sixth of its violations to clear, so the time goes into the
+workers' own regions rather than into the count. Most of the violations
+that survive the first iterations are M3 metal spacing (839 after iteration
+1) and M2 end-of-line keep-out (574). The slice's grid stacks vias from the
+M2 rails to the M5 straps every 2.7 um, twice as often as the kit's stock
+grid, so the stacks' M3 and M4 landing shapes stand in columns along every
+strap, and the last violation that the router cleared was M3 spacing
+between a clock-gate enable and a VDD via stack::
+
+   violation type: Metal Spacing
+       srcs: net:u_pointer_fifo/g_bank\[21\].g_row\[6\].u_gate.enable net:VDD
+       bbox = (63.7170, 75.3130) - (63.7200, 75.3470) on Layer M3
+
+An own solver run with the core's M5 straps every 5.4 um instead, on the
+routed slice of run slice-route-3 with the grid rebuilt (the method of
+:doc:`closure-trials`), gave 4.58 mV at the worst cell (a clock buffer
+between two regfiles) against 2.03 mV with the current grid, and 3.01 mV at
+the worst regfile in both, against the 5.04 mV limit and the 4.1 mV that
+the specification aims for. These are estimates. A route with the sparser
+grid has not been run, so its effect on the router's time is not known.
+
+The ECO stage then read the extracted parasitics. Against the flow's
+margins it found hold 18.1 ps short at FF on 108 endpoints and 15.5 ps at
+SS on 10, and 62 pins over the slew limit less its 5% margin, and it added
+6 buffers for slew and 143 for hold, after which no flow figure missed.
 
 Not run
 -------
