@@ -137,7 +137,21 @@ grid has not been run, so its effect on the router's time is not known.
 The ECO stage then read the extracted parasitics. Against the flow's
 margins it found hold 18.1 ps short at FF on 108 endpoints and 15.5 ps at
 SS on 10, and 62 pins over the slew limit less its 5% margin, and it added
-6 buffers for slew and 143 for hold, after which no flow figure missed.
+6 buffers for slew and 143 for hold, after which no flow figure missed. It
+marked 297 nets for rerouting, but its detailed route went through every
+worker of the die as in a first route (18.8 GB after a fifth of them) and
+held 572,900 violations after 30% of its first iteration::
+
+   Completing 20% with 0 violations.
+   elapsed time = 00:09:07, memory = 18849.39 (MB).
+   Completing 30% with 572900 violations.
+
+The routed database has guides on all 40,870 nets, so missing guides are
+not the cause. The stage was stopped, and the slice's final stages ran by
+hand from the routed database without the ECO (the flow's own
+``do-6_1_fill``, final report and GDS steps), so the slice of this build
+has neither the ECO's hold and slew buffers nor a stamp for its final
+stage. The ECO stage stays broken until the cause is found.
 
 Not run
 -------
