@@ -24,16 +24,16 @@ them on the horizontal layers, which the through wires of the spine need
 too. Each plane now has a column of the spine's full height, sized at 25%
 utilization from its cell area (commit 1a9515b):
 
-=========  ==================  =====  ===========================
-region     x (um)              cells  cell area, utilization
-=========  ==================  =====  ===========================
-west       1.3 to 26.4         1,128  410 um2, 13.3%
-plane0     26.4 to 64.4        4,982  1,163 um2, 24.9%
-plane1     64.4 to 102.4       4,982  1,163 um2, 24.9%
-plane2     102.4 to 140.4      4,982  1,163 um2, 24.9%
-plane3     140.4 to 178.4      4,982  1,163 um2, 24.9%
-spine      178.4 to 566.8      14,646 2,426 um2, 5.1%
-=========  ==================  =====  ===========================
+=========  ==================  ======  ===========================
+region     x (um)              cells   cell area, utilization
+=========  ==================  ======  ===========================
+west       1.3 to 26.4         1,128   410 um2, 13.3%
+plane0     26.4 to 64.4        4,982   1,163 um2, 24.9%
+plane1     64.4 to 102.4       4,982   1,163 um2, 24.9%
+plane2     102.4 to 140.4      4,982   1,163 um2, 24.9%
+plane3     140.4 to 178.4      4,982   1,163 um2, 24.9%
+spine      178.4 to 566.8      14,646  2,426 um2, 5.1%
+=========  ==================  ======  ===========================
 
 The picture (``runs/rsq_top_place.png``) shows the columns filled evenly.
 A trial global route of the placed top ended without overflow (M2 24.8%,
@@ -153,9 +153,48 @@ hand from the routed database without the ECO (the flow's own
 has neither the ECO's hold and slew buffers nor a stamp for its final
 stage. The ECO stage stays broken until the cause is found.
 
+Slice sign-off
+--------------
+
+``make signoff-run-slice`` (``signoff run -j 4 --record``) ran every check
+on the slice's GDS in 44 min, beside the top's detailed route. 24 checks
+passed, among them ir, slack, clocks, routing, drc, lvs, gatesim and
+mutants. Three failed only because a pending row stood over a check that
+now passes, and the rows were removed. One check stays open::
+
+   SIGNOFF FAIL rsq_slice (not signed off): 24 passed; failed: ir, slack, clocks; open: electrical
+   fail pending/*: nothing fails under the pending row rsq_slice:ir: remove the row
+   fail slew/func/SS: 1 pins over; worst u_pointer_fifo/head[1]$_SDFFE_PN0P_/SI 0.3418 ns (at most 0.32)
+
+==========================================  ================  ==================
+figure                                      slice-route-3     this build
+==========================================  ================  ==================
+static drop, worst (limit 0.8%)             1.23%             0.49% (3.10 mV)
+setup, worst at SS                          +13.7 ps          +9.6 ps
+hold, worst                                 -1.8 ps at FF     +0.06 ps at FF
+port registers from the mean, SS            57.2 ps           37.3 ps
+clock-pin slew at TT                        not recorded      26.0 ps
+pins over the slew limit                    not recorded      1 (341.8 ps)
+scan_out pins without a buffer              5                 0
+==========================================  ================  ==================
+
+The drop and power figures rest on the typical-only SRAM views and are
+estimates. The one slew miss is a scan hop into ``u_pointer_fifo/head[1]``,
+which the ECO stage would have repaired. The hold figure at FF is 0.06 ps,
+which leaves the 4 to 6 ps that flat timing loses against the block alone
+uncovered, and it is the ECO's hold repair against the flow's margins that
+would restore it.
+
+The own checks on the same slice: ``scripts/check_floorplan`` passed,
+``scripts/clock_measure`` passed at SS, TT and FF, the scan shift
+simulation of the final netlist passed (16 chains, 334 crossings, 333 of
+them shifted with the capturing group late), and the MBIST simulation
+passed and named the macro and address of both injected faults.
+
 Not run
 -------
 
-The top's detailed route and everything after it, the slice's whole
-sign-off run and the own checks were still to come when this record was
-written.
+The top's detailed route was in its second iteration when this record was
+written (27,479 violations after the first, in 1 h 34 min at 5 threads),
+so the top's ECO, final stages and sign-off, flat timing across both levels
+and the chip-level simulations were not run in this build.

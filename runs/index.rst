@@ -188,20 +188,20 @@ recorded" means that the record does not give the figure.
      - not routed
      - 9,558 um2 of top cells, 47,116 cells placed
    * - :doc:`closure-build-2`, slice
-     - detailed route
-     - +7.6 at global route
+     - whole sign-off run (FAIL: one slew pin open, three stale pending rows)
+     - +9.6 extracted
      - 0
-     - +5.0 flow margin at global route
+     - +0.06 at FF
      - 0
-     - 2,173 after the third iteration
-     - 35,701 cells synthesized
+     - 0 (router and deck)
+     - 6,139.9 um2 of cells, die 25,348 um2
    * - :doc:`closure-build-2`, top
-     - global route (trial thread counts); detailed route
+     - detailed route, in its second iteration at the end of the session (trial thread counts)
      - -163.0 at global route, SS, one corner, flow constraints
      - -1,275.5
      - +5.1 at SS
      - 0
-     - not finished
+     - 27,479 after the first iteration
      - 45,066 cells placed
    * - :doc:`closure-trials`, top placement
      - detailed placement on the routed slice's views, density 0.35 with padding
