@@ -29,10 +29,43 @@ foreach query $unmatched {
 # Unconstrained endpoints, unclocked registers and loops
 set setup_report $::env(REPORTS_DIR)/check_setup.txt
 check_setup -verbose > $setup_report
+# A port that is the source of a clock (a forwarded clock's output, such as
+# the top's axi_clk_out) carries no data, and the timer lists it as an
+# output without an output delay and an unconstrained endpoint. Such a port
+# is left out of those two warnings, by name; a warning with any other
+# object fails.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set name [get_full_name $source]
+    if {[llength [get_ports -quiet $name]]} {
+      lappend clock_ports $name
+    }
+  }
+}
 set report [open $setup_report]
-foreach line [split [read $report] \n] {
-  if {[regexp {^Warning: (.*)} $line -> message]} {
-    lappend failures "check_setup: $message"
+set message ""
+set objects {}
+foreach line [concat [split [read $report] \n] [list "Warning: end"]] {
+  if {[regexp {^Warning: (.*)} $line -> next]} {
+    if {$message ne ""} {
+      set kept {}
+      foreach object $objects {
+        if {$object ni $clock_ports
+            || ![regexp {output port missing set_output_delay|unconstrained endpoint} $message]} {
+          lappend kept $object
+        }
+      }
+      if {[llength $kept] || ![llength $objects]} {
+        lappend failures "check_setup: $message [lrange $kept 0 4]"
+      } else {
+        utl::info FLW 942 "check_setup: clock source port [join $objects {, }] left out: $message"
+      }
+    }
+    set message $next
+    set objects {}
+  } elseif {[regexp {^\s+(\S.*)$} $line -> object]} {
+    lappend objects [string trim $object]
   }
 }
 close $report

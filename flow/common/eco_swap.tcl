@@ -1,0 +1,227 @@
+# Metal-preserving ECO stage of a routed block: threshold-voltage swaps only.
+# The level's own script sets eco_forwarded_clocks and sources this one.
+#
+# Each swap exchanges a cell for its twin of the other threshold voltage
+# (ASAP7_75t_L and ASAP7_75t_SL). The twins' abstracts differ only in the
+# implant layers, so every pin, blockage and wire stays where the route stage
+# left it, and the stage needs no reroute. It repairs
+# - slew: the driver of each pin over the constraints' limit goes from LVT to
+#   SLVT, and
+# - hold: a combinational cell on a path short of the hold margin goes from
+#   SLVT to LVT where the setup slack through it allows.
+# What the swaps cannot mend is reported and left for the sign-off run to
+# judge.
+
+source flow/common/eco_setup.tcl
+
+set hold_margin [expr {[env_var_exists_and_non_empty ECO_SWAP_HOLD_MARGIN] ?
+  $::env(ECO_SWAP_HOLD_MARGIN) : $::env(HOLD_SLACK_MARGIN)}]
+set setup_guard [expr {[env_var_exists_and_non_empty ECO_SWAP_SETUP_GUARD] ?
+  $::env(ECO_SWAP_SETUP_GUARD) : 20}]
+
+# The twin of a master at another threshold voltage, or "" if there is none
+proc vt_twin {master flavor} {
+  if {![regsub {_ASAP7_75t_(L|SL)$} $master "_ASAP7_75t_$flavor" twin] || $twin eq $master} {
+    return ""
+  }
+  if {[[ord::get_db] findMaster $twin] eq "NULL"} {
+    return ""
+  }
+  return $twin
+}
+
+# Cells that stay as they are: registers, latches, clock gates, macros and
+# the clock tree, whose swap would move clock arrivals
+proc swappable {inst} {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(DFF|SDF|DHL|DLL|ICG|fake)} $master]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc swap_to {inst twin} {
+  set name [$inst getName]
+  set cell [get_lib_cells -quiet */$twin]
+  if {![llength $cell]} {
+    error "eco_swap: no library cell $twin for $name"
+  }
+  replace_cell $name [lindex $cell 0]
+}
+
+# Setup slack of the worst path through an instance's outputs, at every
+# corner
+proc setup_slack_through {inst} {
+  set worst 1e9
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+    if {![llength $pin]} continue
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# Whether any path misses setup at any corner
+proc setup_misses {} {
+  foreach corner $::env(CORNERS) {
+    if {[llength [find_timing_paths -path_delay max -scenes $corner -slack_max 0 -group_path_count 1]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Slew
+# report_check_types lists each pin over its limit; every line of the table
+# must parse
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 4
+  set text [sta::redirect_string_end]
+  set pins {}
+  set table 0
+  foreach line [split $text \n] {
+    set line [string trim $line]
+    if {$line eq "" || [string match "max slew*" $line] || [string match "Pin *" $line]} continue
+    if {[string match "---*" $line]} {
+      set table 1
+      continue
+    }
+    if {![regexp {^(\S+)\s+([-0-9.e]+)\s+([-0-9.e]+)\s+[-0-9.e]+\s+\(VIOLATED\)$} $line -> pin limit slew]} {
+      error "eco_swap: unparsed slew report line '$line'"
+    }
+    dict set ::slew_of $pin "$slew ps against $limit ps"
+    lappend pins $pin
+  }
+  return [lsort -unique $pins]
+}
+
+proc driver_of {pin_name} {
+  set block [ord::get_db_block]
+  set slash [string last / $pin_name]
+  if {$slash < 0} {
+    return NULL
+  }
+  set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    return NULL
+  }
+  set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return NULL
+  }
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      return [$other getInst]
+    }
+  }
+  return NULL
+}
+
+set slew_swaps 0
+set slew_left {}
+for {set round 1} {$round <= 3} {incr round} {
+  set pins [slew_violators]
+  if {![llength $pins]} break
+  set swapped 0
+  set slew_left {}
+  foreach pin $pins {
+    set driver [driver_of $pin]
+    if {$driver eq "NULL" || ![swappable $driver]} {
+      # A register's output is swapped too: its clock pin's load changes by
+      # about 4% (SDFHx1 at FF: 0.540 fF in LVT, 0.560 fF in SLVT), which
+      # moves its leaf's arrival by far less than a picosecond
+      if {$driver eq "NULL" || ![regexp {^(DFF|SDF)} [[$driver getMaster] getName]]} {
+        lappend slew_left $pin
+        continue
+      }
+    }
+    set twin [vt_twin [[$driver getMaster] getName] SL]
+    if {$twin eq ""} {
+      lappend slew_left $pin
+      continue
+    }
+    puts "eco_swap: slew at $pin, driver [$driver getName] to $twin"
+    swap_to $driver $twin
+    incr swapped
+    incr slew_swaps
+  }
+  if {!$swapped} break
+}
+set slew_left [slew_violators]
+puts "eco_swap: $slew_swaps slew swaps, [llength $slew_left] pins still over the limit"
+foreach pin $slew_left {
+  puts "eco_swap: slew still over the limit at $pin, [dict get $::slew_of $pin]"
+}
+
+# Hold
+set hold_swaps 0
+set hold_reverted 0
+set tried {}
+for {set round 1} {$round <= 30} {incr round} {
+  set candidates {}
+  foreach corner $::env(CORNERS) {
+    foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max $hold_margin \
+                    -group_path_count 100000 -endpoint_path_count 1] {
+      set points [get_property $path points]
+      foreach point [lrange $points 0 end-1] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} continue
+        set pin_name [get_full_name $pin]
+        set inst [[ord::get_db_block] findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
+        if {$inst eq "NULL" || [dict exists $tried [$inst getName]] || ![swappable $inst]} continue
+        if {[vt_twin [[$inst getMaster] getName] L] eq ""} continue
+        dict set candidates [$inst getName] $inst
+      }
+    }
+  }
+  if {![dict size $candidates]} break
+  foreach {name inst} $candidates {
+    dict set tried $name 1
+    set before [[$inst getMaster] getName]
+    if {[setup_slack_through $inst] < $setup_guard} continue
+    set slack_before [setup_slack_through $inst]
+    swap_to $inst [vt_twin $before L]
+    set slack_after [setup_slack_through $inst]
+    if {$slack_after < 0 || [setup_misses]} {
+      if {$hold_reverted < 10} {
+        puts "eco_swap: $name back to $before, setup through it $slack_before to $slack_after ps"
+      }
+      swap_to $inst $before
+      incr hold_reverted
+      continue
+    }
+    incr hold_swaps
+  }
+}
+puts "eco_swap: $hold_swaps hold swaps, $hold_reverted reverted for setup"
+
+report_figures repaired
+foreach corner $::env(CORNERS) {
+  foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max $hold_margin \
+                  -group_path_count 20 -endpoint_path_count 1] {
+    puts [format "eco_swap: hold %s %.1f ps at %s" $corner [get_property $path slack] \
+      [get_full_name [get_property $path endpoint]]]
+  }
+}
+if {[llength $forwarded]} {
+  unset_path_exceptions -from $forwarded
+  unset_path_exceptions -to $forwarded
+}
+if {[llength $others]} {
+  unset_path_exceptions -from $others -to $others
+}
+
+# Every cell keeps its place and every wire its shape
+check_placement
+orfs_write_db $::env(RESULTS_DIR)/$eco_output.odb
