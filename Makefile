@@ -110,11 +110,11 @@ clean-block:
 # layouts. A failing step does not stop the rest, and the target fails at
 # the end if any did. Outside CI: it takes hours.
 #
-# Job graph. The slice is built to global route first. Its detailed route,
-# views and sign-off run then go on beside the top's flow, which starts on
-# the slice's views from global route. The top's ECO stage and everything
-# after it wait for the routed slice's views. The top's sign-off run reads
-# the slice's, so it goes last, beside the own checks.
+# Job graph. The slice is built to the stage whose views the top's flow
+# reads (TOP_FLOW_VIEW_SOURCE, the routed slice by default). Its GDS, views
+# and sign-off run then go on beside the top's flow. The top's ECO stage and
+# everything after it read the routed slice's views. The top's sign-off run
+# reads the slice's, so it goes last, beside the own checks.
 slice_final = build/rsq_slice/results/asap7/rsq_slice/base
 top_final = build/rsq_top/results/asap7/rsq_top/base
 own_checks = own-slice-floorplan own-reset-x sims sim-faults checks checks-faults test-program sim-svf \

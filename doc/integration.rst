@@ -115,8 +115,10 @@ not after it: in the balancing trial on the first-pass database, 7.5 ps
 before it at SS and 31.1 ps at FF (an estimate). Nothing outside the top may
 compare ``axi_clk_out`` with ``clk``.
 
-The AXI budget is 0.943 ns in the func, mbist and tap modes, 0.4715 ns in
-capture and 5 ns in shift. The TAP budget is 8 ns, and 4 ns in shift. TDO
+The AXI budget is 0.943 ns in the func, mbist and tap modes, 0.10 ns in
+capture and 5 ns in shift. In capture the AXI ports are test ports, driven
+and strobed by the tester like ``test_mode`` and ``scan_en``, and get their
+0.10 ns. The TAP budget is 8 ns, and 4 ns in shift. TDO
 leaves on the falling edge of ``tck`` and is taken on the rising one. Every
 top input is driven by a BUFx4 and every output loaded with 10 fF.
 

@@ -65,10 +65,14 @@ rsq_top_logs = $(rsq_top_work)/logs/asap7/rsq_top/base
 rsq_top_stamps = $(rsq_top_work)/stamps
 rsq_top_rtl = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-# The top's flow up to its detailed route is built on the slice's views from
-# global route, so that it can run beside the slice's detailed route. The
-# stages from the ECO on read the routed slice's views.
-TOP_FLOW_VIEW_SOURCE ?= 5_1_grt
+# The top's flow is built on the routed slice's views. Views from the
+# slice's global route would let the top start beside the slice's detailed
+# route, but they gave the slice's clock 285 ps of insertion at SS against
+# 371 ps in the routed slice's views (closure build 3): a top whose tree was
+# balanced to them reached the slices' clock pins 86 ps late, and the slices'
+# input hold requirement rose from 183 to 272 ps. TOP_FLOW_VIEW_SOURCE =
+# 5_1_grt still gives that early start, for trials.
+TOP_FLOW_VIEW_SOURCE ?= 6_final
 views_of = build/rsq_slice/views$(if $(filter 6_final,$(1)),,_$(1))
 top_flow_views = $(call views_of,$(TOP_FLOW_VIEW_SOURCE))
 final_views = $(call views_of,6_final)
