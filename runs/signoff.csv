@@ -9,7 +9,7 @@ rsq_slice,exceptions,12
 rsq_slice,hold_slack_ns,6.1e-05
 rsq_slice,max_delays_ns,10.943
 rsq_slice,period_ns,0.943
-rsq_slice,power_mw,81.4121
+rsq_slice,power_mw,81.4023
 rsq_slice,setup_slack_ns,0.009625
 rsq_slice,synth_cells,35691
 rsq_slice,timed_endpoints,72351

@@ -24,12 +24,19 @@ set units [$block getDbUnitsPerMicron]
 # The placement estimate goes first, so that nets which the repairs below
 # create or change get an estimate, and every other net has its extracted
 # values. ASAP7 has one set of extraction rules, so every corner reads the
-# same file.
+# same file. The extraction runs in a session of its own
+# (eco_extract.tcl): extract_parasitics drops the router's patches from the
+# database that it runs on, and a reroute in that session found violations
+# all over the slice (runs/closure-build-3.rst).
 estimate_parasitics -placement
-define_process_corner -ext_model_index 0 X
-log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
 set eco_spef $::env(RESULTS_DIR)/${eco_source}_eco_routed.spef
-log_cmd write_spef $eco_spef
+set ::env(ECO_EXTRACT_ODB) $eco_source.odb
+set ::env(ECO_EXTRACT_SPEF) $eco_spef
+file delete -force $eco_spef
+exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads 1 flow/common/eco_extract.tcl >@ stdout 2>@ stderr
+if {![file exists $eco_spef]} {
+  error "eco: the extraction session wrote no $eco_spef"
+}
 foreach corner $::env(CORNERS) {
   log_cmd read_spef -corner $corner $eco_spef
 }

@@ -10,7 +10,10 @@
 # - hold: a combinational cell on a path short of the hold margin goes from
 #   SLVT to LVT where the setup slack through it allows.
 # What the swaps cannot mend is reported and left for the sign-off run to
-# judge.
+# judge. The swaps are written onto the routed database as it was read, so
+# that nothing else that the session does reaches it: the first run of this
+# stage extracted the parasitics in its own session, which dropped two M2
+# patches of the slice's routing from the database that it wrote.
 
 source flow/common/eco_setup.tcl
 
@@ -46,6 +49,9 @@ proc swappable {inst} {
   return 1
 }
 
+# Each swap is kept by instance name, so that it can be written onto the
+# routed database as it was read (see the end of this script)
+set swaps {}
 proc swap_to {inst twin} {
   set name [$inst getName]
   set cell [get_lib_cells -quiet */$twin]
@@ -53,6 +59,7 @@ proc swap_to {inst twin} {
     error "eco_swap: no library cell $twin for $name"
   }
   replace_cell $name [lindex $cell 0]
+  dict set ::swaps $name $twin
 }
 
 # Setup slack of the worst path through an instance's outputs, at every
@@ -222,6 +229,25 @@ if {[llength $others]} {
   unset_path_exceptions -from $others -to $others
 }
 
-# Every cell keeps its place and every wire its shape
+# Every cell keeps its place and every wire its shape. The swaps go onto a
+# fresh copy of the routed database, which is written instead of the
+# session's own.
 check_placement
-orfs_write_db $::env(RESULTS_DIR)/$eco_output.odb
+set routed [odb::dbDatabase_create]
+odb::read_db $routed $::env(RESULTS_DIR)/$eco_source.odb
+set routed_block [[$routed getChip] getBlock]
+set written 0
+foreach {name twin} $swaps {
+  set inst [$routed_block findInst $name]
+  set master [$routed findMaster $twin]
+  if {$inst eq "NULL" || $master eq "NULL"} {
+    error "eco_swap: $name or $twin is not in $eco_source.odb"
+  }
+  if {[[$inst getMaster] getName] eq $twin} continue
+  if {![$inst swapMaster $master]} {
+    error "eco_swap: $name cannot take $twin"
+  }
+  incr written
+}
+puts "eco_swap: $written swaps written onto $eco_source.odb"
+odb::write_db $routed $::env(RESULTS_DIR)/$eco_output.odb

@@ -8,6 +8,6 @@
 
 eco: route
 	$(stage) $(stamps)/eco $(results)/6_1_fill.odb \
-	  $(results)/5_route.odb $(results)/5_route.sdc $(reports)/5_route_drc.rpt $(common) $(constraints) \
+	  $(results)/5_route.odb $(results)/5_route.sdc $(reports)/5_route_drc.rpt $(common) $(constraints) flow/common/eco_extract.tcl \
 	  flow/$(BLOCK)/eco.tcl flow/common/eco_setup.tcl flow/common/eco_swap.tcl -- \
 	  $(orfs) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=flow/$(BLOCK)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco

@@ -178,7 +178,7 @@ top-route: top-grt
 # otherwise copy from 5_route.odb), so the final stage runs the report steps
 # without that copy.
 top_eco_inputs = $(rsq_top_results)/5_route.sdc $(rsq_top_reports)/5_route_drc.rpt flow/rsq_top/config.mk \
-	  flow/rsq_top/eco.tcl flow/common/eco.tcl flow/common/eco_setup.tcl $(rsq_top_flow_sdc) sdc/rsq_top/flow_tree.sdc \
+	  flow/rsq_top/eco.tcl flow/common/eco.tcl flow/common/eco_setup.tcl flow/common/eco_extract.tcl $(rsq_top_flow_sdc) sdc/rsq_top/flow_tree.sdc \
 	  $(addprefix $(final_views)/,rsq_slice_SS.lib rsq_slice_FF.lib)
 
 top-eco: top-route slice-views
