@@ -531,3 +531,93 @@ port buffers. Each row says which constraints a session read.
        D pin from an input pin, through buffers or inverters at most,
        joins the port region (the four ``beat_valid`` reset gates on the
        floorplan of closure-build-2); not yet placed
+
+Review of the slice clock alignment
+===================================
+
+The change aligns each slice's mean register clock with the core's at SS by
+putting delay buffers in front of the slice's pin buffer. We worked the
+boundary paths through it at SS and FF, with figures from our own timer
+sessions, one corner each, on a copy of the global-routed top of run
+closure-build-3 (on the routed slice's views, with that stage's written
+constraints and the global-route estimate) and from the slice's SS and FF
+Liberty views. The figures rest on the slice's abstract, so they are
+estimates. Means are taken as the midpoint of the early and late arrival, as
+the balancing step takes them. The egress outputs at SS, the slices' input
+setup, the scan ports in shift and the input hold of ``in_*`` and
+``scan_in`` at FF kept their margin and are not listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 7 22 25 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - state
+   * - E1
+     - The step finds each slice's pin buffer by the name
+       ``clock_pin_<slice>``, but ``insert_buffer`` appends a number to
+       the name it is given, so on the database of run closure-build-3
+       the buffer of ``u_slice0`` is ``clock_pin_u_slice010328``. The
+       lookup returns ``NULL``, and the rebuilt tree stops right after its
+       first report line::
+
+         [INFO FLW-0983] Slice clock: u_slice0 registers at 739.1 ps against the core's mean of 810.8 ps
+         Error: cts.tcl, 90 invalid command name "NULL"
+
+       No slice gets a delay buffer, and the top has no tree.
+     - high
+     - Take the pin buffer as the driver of the slice's ``clk`` net
+       instead of looking it up by name, and stop with an error when that
+       driver is not a buffer.
+     - the top's tree step, whose log must show the FLW-0982 line for all
+       eight slices
+     - fixed in the flow: the buffer is the driver of the slice's ``clk``
+       net, and the step stops when there is none
+   * - E2
+     - The alignment holds at SS only, and the slices' hold at FF takes
+       the extra delay. On the database above the core's mean is 832.7 ps
+       at SS and 518.2 ps at FF. ``u_slice6``'s pin is reached at
+       455.9 ps (SS) and 310.3 ps (FF), so its registers are 56.3 ps early
+       at SS but only 13.3 ps early at FF, because the core's tree is
+       mostly delay buffers while the slice's pin path is mostly long
+       wire. To come within 20 ps at SS the step adds two BUFx4 of
+       33.9 ps each. At FF these add 2 x 19.1 ps (the mean of the 41 leaf
+       delay buffers on that database), so the registers move to 24.9 ps
+       late. The hold slack of ``u_slice6/eg_ready`` at FF was 24.2 ps and
+       becomes -14.0 ps. In the same way ``u_slice7``, ``u_slice4`` and
+       ``u_slice1`` go to -5.2, -5.0 and -2.9 ps, while ``in_*`` keeps at
+       least 22.2 ps (``u_slice4``) and ``scan_in`` 11.5 ps
+       (``u_slice7``). After the step every slice lies between 9.9 ps
+       early and 24.9 ps late at FF.
+     - medium
+     - None in the alignment itself. The misses can be repaired, because
+       the same step gives ``eg_ready`` between 30.7 and 66.4 ps of setup
+       slack at SS (``u_slice5`` and ``u_slice1``), against the 14 ps of
+       hold delay that FF needs. The hold repair at FF must run after the
+       step, and the specification's clocking section should say that the
+       slices and the core share one mean at SS, and at FF only to within
+       the spread above.
+     - top sign-off hold at FF in func and capture on
+       ``u_slice*/eg_ready``, and the flow's hold repair at FF after the
+       tree
+     - specification updated (Clocking); the repair at FF is to be seen
+       at the top's global route
+   * - E3
+     - The specification gives 169 ps as the slices' offset at SS before
+       the step. That figure is ``u_slice0``'s pin at its early arrival
+       (395.2 ps) plus the slice's mean of 320.5 ps, against the late
+       arrival (885.0 ps) of the one plane FIFO register that the port
+       constraints take as the reference for the core's mean. Against the core's mean, measured
+       as the step measures it, the slices were 46.3 ps (``u_slice4``) to
+       92.5 ps (``u_slice0``) early on the same database, and the rebuilt
+       tree's own first line reads 71.7 ps for ``u_slice0``. The step
+       therefore adds one to three buffers per slice, not five.
+     - low
+     - Give the offset against the core's mean (46 to 93 ps at SS in run
+       closure-build-3), as the step computes it.
+     - the FLW-0983 lines of the top's tree step
+     - fixed in the specification and the step's comment

@@ -815,7 +815,17 @@ Clocking
 
 The core clock tree of the top reaches each slice's ``clk`` pin early by the
 slice's insertion delay, so that slice registers and top registers share one mean
-arrival. The AXI domain and ``axi_clk_out`` are fed by the divider flop, and the
+arrival. The slice's ports are budgeted against the mean arrival at its own
+registers, so the insertion delay that counts is that mean, measured from the
+slice's ``clk`` pin on the routed slice, which the slice's view records beside
+its Liberty file; the Liberty view itself gives only the earliest and latest
+register. The balancing step after the tree puts delay buffers in front of each
+slice's pin buffer until the slice's mean lies within 20 ps of the core's
+(run closure-build-3: the tree builder alone left the slices' registers 46 to
+93 ps early at SS). The alignment is made at SS. The core's tree, mostly
+buffers, scales more from SS to FF than a slice's pin path, mostly wire, so at
+FF a slice can be clocked up to about 25 ps after the core's mean, and the hold
+repair after the tree covers its inputs there. The AXI domain and ``axi_clk_out`` are fed by the divider flop, and the
 AXI ports are timed against the forwarded clock.
 
 The AXI registers must also be clocked at the core's mean arrival. The

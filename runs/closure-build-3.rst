@@ -66,3 +66,120 @@ session had run extract_parasitics, which drops the router's patches from
 the database. The stage now writes its swaps onto a fresh copy of the
 routed database (76 swaps), and the final stages, views and whole run were
 run again.
+
+Slice sign-off
+--------------
+
+``make signoff-run-slice`` (``signoff run -j 4 --record``, 34 min beside
+the top's placement and tree) ran every check on the slice's new GDS::
+
+   SIGNOFF PASS rsq_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=========================================  ==================  ==================
+figure                                     closure-build-2     this build
+=========================================  ==================  ==================
+setup, worst at SS                         +9.6 ps             +9.6 ps
+hold, worst at FF                          +0.06 ps            +0.06 ps
+pins over the slew limit (320 ps)          1 (341.8 ps)        0 (worst 304.3 ps)
+static drop, worst (limit 0.8%)            0.49% (3.10 mV)     0.49% (3.10 mV)
+port registers from the mean, SS           37.3 ps             37.3 ps
+clock-pin slew at TT                       26.0 ps             26.0 ps
+power on the workload, SS                  81.41 mW            81.40 mW
+=========================================  ==================  ==================
+
+The drop and power figures rest on the typical-only SRAM views and are
+estimates. The hold figure is the same 0.06 ps: the worst hold paths are
+the input FIFO's from ``in_data``, which hold only LVT cells, so that no
+swap reaches them, and the 4 to 6 ps that flat timing loses against the
+block alone is not covered. The pending row ``rsq_slice:electrical`` was
+removed, as the run asked.
+
+With the ECO's extraction moved into a session of its own
+(``flow/common/eco_extract.tcl``, see below) the slice's ECO stage was run
+again and wrote a ``6_1_fill.odb`` identical byte for byte to the one signed
+off, so the slice's later stages are up to date with the committed flow.
+
+The own checks on the same slice: ``scripts/check_floorplan``
+(``make own-slice-floorplan``) passed, ``scripts/clock_measure`` passed at
+SS, TT and FF, and the scan shift simulation of the final netlist
+(``make sim-scan-slice``) passed.
+
+Top on the slice's views from global route
+------------------------------------------
+
+The top was built again from synthesis with the pinned 8 threads, first on
+the slice's views from global route as the job graph then asked. Its
+placement stopped in the flow's design check on ``axi_clk_out``, the
+forwarded clock's source port, which has had no output budget since review
+finding C3; the check now leaves a port that is a clock's source out of its
+two output-delay warnings, by name (commit 4794007), and the planted faults
+of ``tests/cases/design_faults`` are still all caught. Stage times at 8
+threads:
+
+===========================  ==========  ===========
+stage                        wall time   peak memory
+===========================  ==========  ===========
+synthesis (``1_2_yosys``)    1.5 min     0.2 GB
+floorplan, of it the grid    13 min, 11  6.2 GB
+placement                    17 min      7.1 GB
+tree and repair (4_1_cts)    17 min      2.3 GB
+global route and repair      19 min      4.6 GB
+===========================  ==========  ===========
+
+The global route ended without overflow (M2 27.3%, M4 21.4% of their
+tracks). Timed one corner a session at SS with the tree constraints, the
+misses were a lockup latch's half-cycle hop into a scan input (-176.8 ps,
+a shift path that sign-off times at 100 MHz), the AXI read-data registers
+(-133.0 ps, from ``s_axi_araddr`` with half the 0.943 ns capture period as
+its budget, through a decode whose AO221 drove 27 fF at 300 ps of slew) and
+``eg_ready`` into three slices (-26.4 ps). The detailed route was started
+at 12 threads as a probe of the new placement's routability and stopped
+after 60% of its first iteration (13,258 violations in 23 min), once the
+views' latency was found wrong (below).
+
+The slice's views from global route gave its clock 285 ps of insertion at
+SS (the latest register) and the routed slice's views 371 ps; 168 and
+225 ps at FF. The top's tree is balanced to the views, so a top built on the
+early views is wrong for the routed slice: on the routed views the slices'
+input hold requirement was 272 ps at SS (``in_data[21]``), against 183 ps,
+and eg_ready's setup requirement 21.7 ps, against 91.8 ps. The top's flow
+now reads the routed slice's views (``TOP_FLOW_VIEW_SOURCE = 6_final``), so
+the job graph waits for the slice's detailed route (commit 3389cb2). The
+AXI ports got the 0.10 ns test-port budget in capture, where they are test
+ports, in the same commit.
+
+Top on the routed slice's views
+-------------------------------
+
+The second start ran from synthesis to global route on the routed slice's
+views (70 min). The global route again ended without overflow. Timed one
+corner a session with the tree constraints:
+
+================================  =================  =================
+figure                            SS                 FF
+================================  =================  =================
+setup, worst                      -264.7 ps          -67.2 ps
+  of it the lockup hop above      yes                yes
+  eg_ready into six slices        -40.0 to -2.1 ps   met
+hold, worst                       +6.2 ps            -25.4 ps
+  plane input registers           met                -25.4 ps
+================================  =================  =================
+
+The flow's hold repair at global route found 1,251 endpoints and stopped
+with 208 buffers at -23.9 ps, on the plane input registers, whose window
+between hold at FF and setup at SS is narrow (:doc:`closure-build-2`).
+
+The path into ``u_slice0/eg_ready`` showed the cause of the eg_ready misses:
+the slice's clk pin was reached 395.2 ps after the clk port at SS, and the
+slice's own registers 320.5 ps after its pin (the mean, measured on the
+routed slice without the clock port's driver), that is at 715.7 ps, while
+the register that the port constraints take as the core's reference was
+clocked at 885.0 ps. Against the core's mean, as the balancing step
+measures it, the slices' registers were 46 to 93 ps early (design review,
+"Review of the slice clock alignment", finding E3), and the slices' port
+budgets count from the mean of their own registers. The slice's view now writes that
+mean beside the Liberty file (``rsq_slice_SS_clock.txt``, from
+``flow/rsq_slice/abstract.tcl``; the views were written again and came out
+identical), and the top's tree step puts delay buffers in front of each
+slice's pin buffer until the slice's registers are within 20 ps of the
+core's mean (``flow/rsq_top/clock_balance.tcl``).

@@ -203,6 +203,30 @@ recorded" means that the record does not give the figure.
      - 0
      - 27,479 after the first iteration
      - 45,066 cells placed
+   * - :doc:`closure-build-3`, slice
+     - whole sign-off run, SIGNOFF PASS (28 checks), after the threshold-voltage ECO
+     - +9.6 extracted
+     - 0
+     - +0.06 at FF
+     - 0
+     - 0 (router and deck)
+     - 6,139.9 um2 of cells, die 25,348 um2
+   * - :doc:`closure-build-3`, top on the slice's early views
+     - detailed route, stopped after 60% of its first iteration (views' latency wrong)
+     - -176.8 at global route, SS, one corner, tree constraints
+     - -945.7
+     - +9.5 at SS
+     - 0
+     - 13,258 after 60% of the first iteration
+     - not recorded
+   * - :doc:`closure-build-3`, top on the routed slice's views
+     - global route
+     - -264.7 at global route, SS, one corner, tree constraints
+     - -472.7
+     - -25.4 at FF
+     - 0
+     - not routed
+     - not recorded
    * - :doc:`closure-trials`, top placement
      - detailed placement on the routed slice's views, density 0.35 with padding
      - +1.1 ideal clocks
@@ -228,5 +252,7 @@ the first complete ``make signoff``, with every own check on the final
 layouts and the analysis of the top's timing and drop misses.
 :doc:`closure-trials` takes those misses apart on copies of the first-pass
 databases, and gives the figures behind the fixes of the next build,
-:doc:`closure-build-1`. :doc:`closure-build-2` gives each plane its own
+:doc:`closure-build-1`. :doc:`closure-build-3` signs the slice off, after its ECO stage became a
+threshold-voltage swap, and rebuilds the top on the routed slice's views.
+:doc:`closure-build-2` gives each plane its own
 column of the spine, which ended the global route's overflow.

@@ -69,6 +69,15 @@ set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name rsq_slice_$::env(VIEW_CORNER) -cell_name rsq_slice $::env(VIEW_OUTPUT)
 
+# The mean clock arrival at the slice's registers, from its clk pin, which
+# the Liberty view does not carry (only the earliest and latest). The
+# slice's port budgets count from it, so the top reaches each slice's clk
+# pin that much before its own mean (flow/rsq_top/clock_balance.tcl).
+set clock_file [file rootname $::env(VIEW_OUTPUT)]_clock.txt
+set stream [open $clock_file w]
+puts $stream [format "clk_mean_arrival_ps %.1f" [mean_clock_arrival clk]]
+close $stream
+
 # Pin limits. write_timing_model leaves them out, so the top's repair and its
 # sign-off would see no slew limit at the slice inputs and no load limit at
 # its outputs. Inputs get the kit's 320 ps, and each output the

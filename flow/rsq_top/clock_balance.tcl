@@ -326,6 +326,63 @@ for {set round 0} {$round < 10} {incr round} {
 }
 utl::info FLW 992 "Clock balance: $inserted delay buffers in front of early leaves"
 
+# Slice clock pins. A slice's port budgets count from the mean clock arrival
+# at its own registers, which its view gives (rsq_slice_SS_clock.txt beside
+# the slow Liberty view, flow/rsq_slice/abstract.tcl), so each
+# slice's clk pin is reached that long before the core's mean. Without this
+# step the slices' registers were clocked 46 to 93 ps before the core's mean
+# at SS on the global-routed top, and eg_ready missed setup into six slices
+# by up to 40 ps (closure build 3). The alignment holds at SS; hold repair
+# after the tree then covers the slices' inputs at FF.
+# Delay buffers go in front of each slice's own pin buffer while it is early.
+set slice_clock [file rootname $::env(SLICE_SLOW_LIB)]_clock.txt
+set stream [open $slice_clock]
+set slice_text [read $stream]
+close $stream
+if {![regexp {clk_mean_arrival_ps\s+([0-9.]+)} $slice_text -> slice_mean]} {
+  utl::error FLW 985 "no clk_mean_arrival_ps in $slice_clock"
+}
+set slice_mean [expr {$slice_mean * 1e-12}]
+set slice_delays 0
+for {set round 0} {$round < 12} {incr round} {
+  estimate_parasitics -placement
+  set mean [balance_summary "slices $round" [balance_leaves]]
+  set added 0
+  foreach inst [$balance_block getInsts] {
+    if {[[$inst getMaster] getName] ne "rsq_slice"} continue
+    set arrival [balance_arrival [get_pins [$inst getName]/clk]]
+    if {$arrival eq ""} {
+      utl::error FLW 984 "no clk arrival at [$inst getName]/clk"
+    }
+    set early [expr {$mean - $slice_mean - $arrival}]
+    if {$round == 0 || $early > $balance_window} {
+      utl::info FLW 983 [format "Slice clock: %s registers at %.1f ps against the core's mean of %.1f ps" \
+        [$inst getName] [expr {($arrival + $slice_mean) * 1e12}] [expr {$mean * 1e12}]]
+    }
+    if {$early <= $balance_window} continue
+    set buffer [[[$inst findITerm clk] getNet] getFirstOutput]
+    if {$buffer eq "NULL"} {
+      utl::error FLW 980 "no buffer drives [$inst getName]/clk"
+    }
+    set buffer [$buffer getInst]
+    lassign [$buffer getLocation] x y
+    set name clock_slice_[incr slice_delays]
+    insert_buffer -load_pins [get_pins [$buffer getName]/A] -buffer_cell $balance_buffer -buffer_name $name \
+      -net_name ${name}_net -location [balance_microns $x $y]
+    incr added
+  }
+  if {!$added} break
+}
+estimate_parasitics -placement
+set mean [balance_summary "slices after" [balance_leaves]]
+foreach inst [$balance_block getInsts] {
+  if {[[$inst getMaster] getName] ne "rsq_slice"} continue
+  set arrival [balance_arrival [get_pins [$inst getName]/clk]]
+  utl::info FLW 982 [format "Slice clock after: %s registers at %.1f ps against the core's mean of %.1f ps" \
+    [$inst getName] [expr {($arrival + $slice_mean) * 1e12}] [expr {$mean * 1e12}]]
+}
+utl::info FLW 981 "Clock balance: $slice_delays delay buffers in front of the slices' clock pins"
+
 # AXI clock source. The divider's clock-to-output, the mux and the AXI tree
 # come to about 270 ps at SS, so the divider takes its clock from a net on
 # its own path from the clk port, picked by latency so that the AXI

@@ -136,7 +136,8 @@ top-early: top-place
 top-cts: top-place
 	$(stage) $(rsq_top_stamps)/cts $(rsq_top_results)/4_cts.odb \
 	  $(rsq_top_results)/3_place.odb flow/rsq_top/config.mk flow/rsq_top/clock.tcl flow/rsq_top/post_cts.tcl \
-	  flow/rsq_top/clock_balance.tcl $(rsq_top_flow_sdc) sdc/rsq_top/flow_tree.sdc -- \
+	  flow/rsq_top/clock_balance.tcl $(rsq_top_flow_sdc) sdc/rsq_top/flow_tree.sdc \
+	  $(top_flow_views)/rsq_slice_SS_clock.txt -- \
 	  $(rsq_top_orfs) BLOCK_SDC=sdc/rsq_top/flow_tree.sdc do-cts
 
 # The global route must end without overflow, and the stage stops if it

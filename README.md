@@ -8,21 +8,19 @@ ten SRAMs. The top level (`rsq_top`) holds the distributor that steers the
 planes' 256-bit beats to the slices, an AXI4-Lite register block, an
 IEEE 1149.1 TAP and the MBIST controller. It is built in ASAP7 at 1.06 GHz.
 
-**Status: not signed off.** The first complete `make signoff`
-(runs/signoff-1.rst, commit 305829f) left the slice OPEN in four checks and
-the top FAILing in eleven. The fixes taken from it are in the flow
-(runs/closure-trials.rst, runs/closure-build-1.rst), and the second closure
-build (runs/closure-build-2.rst) rebuilt both levels with them. Its slice
-routed to zero violations, and its whole sign-off run now passes the static
-drop (the grid designed to a per-layer budget), slack at every corner and
-mode, routing, LVS and the clock measurements of `scripts/clock_measure`;
-one scan input 21.8 ps over the slew limit is left, because the slice's ECO
-stage failed on the routed database and was left out. In the top, each
-plane now has its own column of the spine, and the global route after the
-tree ends without overflow (433 tracks before); its detailed route was in
-its second iteration at the end of the session, so the top has no new
-sign-off run. No `make signoff` from an empty build has been made with these
-fixes. Every miss stands in signoff/pending with its figure.
+**Status: the slice is signed off; the top is not.** The slice's whole
+sign-off run (`make signoff-run-slice`, runs/closure-build-3.rst, commit
+92d6801) ended SIGNOFF PASS with 28 checks passing, on the routed slice of
+runs/closure-build-2.rst taken through the slice's new ECO stage, which
+swaps threshold voltages and keeps every wire, and then through its final
+stages and views, all by make. The top was rebuilt in the same build on the
+routed slice's views, after the slice's views from global route proved 86 ps
+short of its routed clock latency; its detailed route, ECO and sign-off run
+are still to come, so the chip as a whole is not signed off, and no
+`make signoff` from an empty build has been made with these fixes. The
+first complete `make signoff` (runs/signoff-1.rst, commit 305829f) is the
+last sign-off run of the top. Every miss stands in signoff/pending with its
+figure.
 
 **RTL freeze.** The RTL has been frozen since the slice's first routed run
 (slice-route-2), except for one change with reasons from sign-off findings
@@ -49,7 +47,7 @@ measured the figure yet.
 | four planes at full rate, all slices | at least 1085 Gb/s | 1085 Gb/s | top bench `+test=workload +seed=1`, RTL (commit 2048666) |
 | slice size | about 22,000 cells (bar 66,000) | 35,681 cells synthesized, 42,573 placed and routed | runs/slice-route-2.rst |
 | top's own size | about 15,000 cells (bar 45,000) | 35,722 cells, 27,147 without buffers, inverters and ties | top synthesis of commit a3fb3b1 (`scripts/cell_count.py`) |
-| slice setup and hold, every mode, SS and FF, extracted | no negative slack | setup +9.6 ps at SS; hold +0.06 ps at FF | whole run in runs/closure-build-2.rst (`make signoff-run-slice` on the slice built with the flow of commit 435001f, final stages by hand) |
+| slice setup and hold, every mode, SS and FF, extracted | no negative slack | setup +9.6 ps at SS; hold +0.06 ps at FF; SIGNOFF PASS | whole run in runs/closure-build-3.rst (`make signoff-run-slice`, commit 92d6801) |
 | top setup and hold, extracted | no negative slack | func: setup -174.7 ps at SS, hold -115.3 ps at SS and -78.3 ps at FF; shift hold -231.3 ps at SS; 41 of 84 items miss; flat across both levels: setup -397.7 ps at SS, hold -231.3 ps (not met; first-pass route, no timing repair after the tree) | runs/signoff-1.rst (`make signoff`, commit 305829f) |
 | slice outline | 3:2 at 52% | 130.032 x 194.940 um, 51.9% planned, 55.4% routed | runs/slice-route-2.rst |
 | SLVT share | at most 32% of cells | slice 12.1%, top 11.9%, top with its slices 12.1% | `scripts/slvt_share` in runs/signoff-1.rst |
@@ -58,12 +56,12 @@ measured the figure yet.
 | mutants caught, slice | 85% of 30, 70% of 20 | 96.7% of 30, 80% of 20 | runs/slice-route-2.rst |
 | mutants caught, top | 85% of 30, 70% of 20 | 26 of 30, 17 of 20 | `signoff run --only mutants` on commit a3fb3b1 |
 | coverage, lines and branches | 90% | slice 100% of lines, 98.4% of branches; top 98.5% of lines, 96.5% of branches | runs/slice-route-2.rst; top: `signoff run --only bench,coverage,mutants` on commit 26506a1 |
-| clock tree, skew at port registers | 5% or 30 ps | slice 37.3 ps at SS against 47.15 ps; top 28.7 ps at SS in func, but 208.9 ps in capture on the AXI registers (not met, first-pass top) | runs/closure-build-2.rst, runs/signoff-1.rst |
-| clock-pin slew at TT | at most 60 ps | slice 26.0 ps by sign-off and `scripts/clock_measure`; top 87.6 ps at a lane tap register, 65.7 ps on TCK pins (not met, first-pass top) | runs/closure-build-2.rst, runs/signoff-1.rst |
-| static IR drop | 0.8% slice, 1.6% top | slice 0.49% (3.10 mV, an estimate); top 7.26% on VSS and 6.39% on VDD (not met, an estimate, first-pass top) | runs/closure-build-2.rst, runs/signoff-1.rst |
-| slice power on the workload | estimate | 81.4 mW at SS | runs/closure-build-2.rst |
+| clock tree, skew at port registers | 5% or 30 ps | slice 37.3 ps at SS against 47.15 ps; top 28.7 ps at SS in func, but 208.9 ps in capture on the AXI registers (not met, first-pass top) | slice: runs/closure-build-3.rst; top: runs/signoff-1.rst |
+| clock-pin slew at TT | at most 60 ps | slice 26.0 ps by sign-off and `scripts/clock_measure`; top 87.6 ps at a lane tap register, 65.7 ps on TCK pins (not met, first-pass top) | slice: runs/closure-build-3.rst; top: runs/signoff-1.rst |
+| static IR drop | 0.8% slice, 1.6% top | slice 0.49% (3.10 mV, an estimate); top 7.26% on VSS and 6.39% on VDD (not met, an estimate, first-pass top) | slice: runs/closure-build-3.rst; top: runs/signoff-1.rst |
+| slice power on the workload | estimate | 81.4 mW at SS | runs/closure-build-3.rst |
 | MBIST power against traffic | estimate | top 528.5 mW in all-slice MBIST against 623.7 mW at full traffic (ratio 0.847), TT, on the first-pass final netlists with parasitics | `make mbist-power`, runs/rsq_top_route-4.rst |
-| DRC and LVS | no class beyond a stock block's | slice: passes (runs/closure-build-2.rst); top: 276 DRC markers in 13 rules beyond the stock classes in 627 of 3,132 windows, LVS 273 shorts, from the first-pass route (not met) | runs/signoff-1.rst |
+| DRC and LVS | no class beyond a stock block's | slice: passes (runs/closure-build-3.rst); top: 276 DRC markers in 13 rules beyond the stock classes in 627 of 3,132 windows, LVS 273 shorts, from the first-pass route (not met) | runs/signoff-1.rst |
 
 ## Using the repository
 
