@@ -31,8 +31,21 @@ as ``reserve_only`` between ``u_slot_alloc/_2538_`` and
 pin to pin. So the router breaks the unchanged routing of the slice when it
 runs in a session of its own on the routed database, whatever the guides.
 A second trial ran the router on the unchanged routed slice (fill removed,
-no edit, the route stage's arguments); see `Router on the unchanged
-slice`_.
+no edit, no extraction, the route stage's arguments, 3 threads). It held
+1,050 violations after 30% and 40% of its first iteration, against 572,948
+in the ECO. The ECO session differs from it in the repairs and in
+``extract_parasitics``, which the sign-off command's notes say drops the
+router's patches from the database it runs on. The ECO's extraction was
+then moved into a session of its own (``flow/common/eco_extract.tcl``), and
+a third trial of the rerouting ECO, with the same 149 new, resized or moved
+cells and 297 rerouted nets, held 1,257 violations after 30% of its first
+iteration::
+
+   Completing 20% with 0 violations.
+   Completing 30% with 1257 violations.
+
+It was stopped there, to free its threads, so whether it converges is not
+known. The top keeps the rerouting ECO, now with the extraction apart.
 
 Slice ECO: threshold-voltage swaps
 ----------------------------------
@@ -183,3 +196,55 @@ mean beside the Liberty file (``rsq_slice_SS_clock.txt``, from
 identical), and the top's tree step puts delay buffers in front of each
 slice's pin buffer until the slice's registers are within 20 ps of the
 core's mean (``flow/rsq_top/clock_balance.tcl``).
+
+Top with the slices' clocks aligned
+-----------------------------------
+
+The tree step ran again with the alignment (placement estimate, SS)::
+
+   [INFO FLW-0983] Slice clock: u_slice0 registers at 739.1 ps against the core's mean of 810.8 ps
+   [INFO FLW-0982] Slice clock after: u_slice0 registers at 812.4 ps against the core's mean of 810.7 ps
+   [INFO FLW-0982] Slice clock after: u_slice2 registers at 790.9 ps against the core's mean of 810.7 ps
+   [INFO FLW-0981] Clock balance: 16 delay buffers in front of the slices' clock pins
+
+Before the step the slices' registers lay 43 to 78 ps before the core's
+mean, after it 0 to 20 ps. The global route again ended without overflow,
+and its repair left one setup endpoint (the lockup hop) and 1,209 hold
+endpoints, on which it stopped with 192 buffers at -23.2 ps. Timed one
+corner a session with the tree constraints:
+
+==================================  =================  =================  =================
+figure                              SS, early views    SS, aligned        FF, aligned
+==================================  =================  =================  =================
+eg_ready into the slices            -40.0 to -2.1 ps   +4.1 to +16.5 ps   +211.6 ps or more
+plane input registers, setup        -8.0 ps            -6.1 ps            met
+plane input registers, hold         met                +7.4 ps            -24.2 ps
+lockup hop into a scan input        -264.7 ps          -238.6 ps          -39.5 ps
+==================================  =================  =================  =================
+
+The plane input paths show why their window is narrow. At SS the register
+``g_plane[0].u_plane/beat_hdr[2]`` is clocked at 789.9 ps, 96 ps before the
+register that the constraints take as the core's reference (886.0 ps); at FF
+the register ``g_plane[2].u_plane/beat_data[158]`` is clocked at 574.6 ps,
+89 ps after the reference (485.5 ps). The hold repair has already put seven
+buffers on the setup path of ``pl0_hdr[2]``, so it cannot add more. The
+plane port registers' clock path scales much less from SS to FF than the
+core's tree does, which points to long clock wires to the west band, but
+the tree has not been read in detail yet. The tree was balanced with the
+placement estimate, and the core's reference moved from 810.7 ps to 886.0
+ps at global route.
+
+The detailed route of this top was started at 12 threads at the end of the
+session, as a probe of the routability of the rebuilt placement, knowing
+that the plane inputs still miss. Its outcome is not part of this record.
+
+Not run
+-------
+
+The top's detailed route to its end, its ECO stages (the rerouting ECO has
+not been seen to converge), final stages and whole sign-off run, flat
+timing across both levels and the chip-level simulations were not run on
+this build. No ``make signoff`` from an empty build was made, and the job
+graph now waits for the slice's detailed route before the top starts, so
+the 6.5-hour target is further away: the slice's detailed route alone took
+3 h 52 min in :doc:`closure-build-2`.
