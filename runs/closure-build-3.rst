@@ -208,13 +208,13 @@ The tree step ran again with the alignment (placement estimate, SS)::
    [INFO FLW-0981] Clock balance: 16 delay buffers in front of the slices' clock pins
 
 Before the step the slices' registers lay 43 to 78 ps before the core's
-mean, after it 0 to 20 ps. The global route again ended without overflow,
+mean, after it from 19.8 ps before to 1.7 ps after it. The global route again ended without overflow,
 and its repair left one setup endpoint (the lockup hop) and 1,209 hold
 endpoints, on which it stopped with 192 buffers at -23.2 ps. Timed one
 corner a session with the tree constraints:
 
 ==================================  =================  =================  =================
-figure                              SS, early views    SS, aligned        FF, aligned
+figure                              SS, not aligned    SS, aligned        FF, aligned
 ==================================  =================  =================  =================
 eg_ready into the slices            -40.0 to -2.1 ps   +4.1 to +16.5 ps   +211.6 ps or more
 plane input registers, setup        -8.0 ps            -6.1 ps            met
