@@ -227,12 +227,24 @@ The plane input paths show why their window is narrow. At SS the register
 register that the constraints take as the core's reference (886.0 ps); at FF
 the register ``g_plane[2].u_plane/beat_data[158]`` is clocked at 574.6 ps,
 89 ps after the reference (485.5 ps). The hold repair has already put seven
-buffers on the setup path of ``pl0_hdr[2]``, so it cannot add more. The
-plane port registers' clock path scales much less from SS to FF than the
-core's tree does, which points to long clock wires to the west band, but
-the tree has not been read in detail yet. The tree was balanced with the
-placement estimate, and the core's reference moved from 810.7 ps to 886.0
-ps at global route.
+buffers on the setup path of ``pl0_hdr[2]``, so it cannot add more.
+
+The clock path of ``beat_data[158]`` shows where its time goes. It runs
+from the root through eleven delay buffers and the register tree's five
+levels to ``clkbuf_4_2_0_clk_regs``, a BUFx8 that drives 17 leaf buffers
+over 43 fF of wire with 81 ps of slew at SS, and the stage into the leaf
+``clkbuf_leaf_31_clk_regs`` takes 104.7 ps at SS and still 80.4 ps at FF::
+
+   17   43.1   81.1   43.4  802.9 ^ clkbuf_4_2_0_clk_regs/Y (BUFx8_ASAP7_75t_L)      SS
+   18   12.1   28.0  104.7  907.7 ^ clkbuf_leaf_31_clk_regs/Y (BUFx12_ASAP7_75t_L)
+   17   47.0   29.5   24.2  491.9 ^ clkbuf_4_2_0_clk_regs/Y (BUFx8_ASAP7_75t_L)      FF
+   18   13.4   17.0   80.4  572.3 ^ clkbuf_leaf_31_clk_regs/Y (BUFx12_ASAP7_75t_L)
+
+A stage dominated by wire keeps most of its delay at FF, where the buffer
+chains of the rest of the tree speed up by about 40%, so the registers
+behind it fall from early at SS to late at FF. That net is the next thing
+to split at the tree. The tree was balanced with the placement estimate,
+and the core's reference moved from 810.7 ps to 886.0 ps at global route.
 
 The detailed route of this top was started at 12 threads at the end of the
 session, as a probe of the routability of the rebuilt placement, knowing
