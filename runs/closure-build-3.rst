@@ -242,8 +242,13 @@ over 43 fF of wire with 81 ps of slew at SS, and the stage into the leaf
 
 A stage dominated by wire keeps most of its delay at FF, where the buffer
 chains of the rest of the tree speed up by about 40%, so the registers
-behind it fall from early at SS to late at FF. That net is the next thing
-to split at the tree. The tree was balanced with the placement estimate,
+behind it fall from early at SS to late at FF. A trial split every net of
+the tree whose loads, registers or tree buffers, saw more than 50 ps of slew
+at SS, instead of the leaf nets alone. It copied 229 tree buffers and raised
+the registers' latency from 744.8, 804.2 and 964.4 ps (least, mean, most)
+to 880.1, 1027.7 and 1203.3 ps before balancing, since each copy loads the
+net above it, so it was stopped and left out of the flow. A split limited to
+the nets that drive leaf buffers over long wires is still to be tried. The tree was balanced with the placement estimate,
 and the core's reference moved from 810.7 ps to 886.0 ps at global route.
 
 The detailed route of this top was started at 12 threads at the end of the
