@@ -247,8 +247,11 @@ the tree whose loads, registers or tree buffers, saw more than 50 ps of slew
 at SS, instead of the leaf nets alone. It copied 229 tree buffers and raised
 the registers' latency from 744.8, 804.2 and 964.4 ps (least, mean, most)
 to 880.1, 1027.7 and 1203.3 ps before balancing, since each copy loads the
-net above it, so it was stopped and left out of the flow. A split limited to
-the nets that drive leaf buffers over long wires is still to be tried. The tree was balanced with the placement estimate,
+net above it, so it was stopped and left out of the flow. A second trial split only the
+nets that drive leaf buffers: it copied 153 buffers, and the registers'
+latency before balancing was 768.9, 828.1 and 1,062.3 ps. Its global route
+had not ended when this record was written, so its effect on the plane
+inputs is not known, and it is not in the flow. The tree was balanced with the placement estimate,
 and the core's reference moved from 810.7 ps to 886.0 ps at global route.
 
 The detailed route of this top was started at 12 threads at the end of the
