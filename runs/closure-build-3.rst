@@ -254,9 +254,10 @@ had not ended when this record was written, so its effect on the plane
 inputs is not known, and it is not in the flow. The tree was balanced with the placement estimate,
 and the core's reference moved from 810.7 ps to 886.0 ps at global route.
 
-The detailed route of this top was started at 12 threads at the end of the
-session, as a probe of the routability of the rebuilt placement, knowing
-that the plane inputs still miss. Its outcome is not part of this record.
+A detailed route of this top was started at 12 threads as a probe of the
+rebuilt placement's routability, knowing that the plane inputs still miss,
+and stopped after 20% of its first iteration (6,302 violations) to free the
+cores for the tree trials.
 
 Not run
 -------
