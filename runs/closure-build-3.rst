@@ -249,9 +249,12 @@ the registers' latency from 744.8, 804.2 and 964.4 ps (least, mean, most)
 to 880.1, 1027.7 and 1203.3 ps before balancing, since each copy loads the
 net above it, so it was stopped and left out of the flow. A second trial split only the
 nets that drive leaf buffers: it copied 153 buffers, and the registers'
-latency before balancing was 768.9, 828.1 and 1,062.3 ps. Its global route
-had not ended when this record was written, so its effect on the plane
-inputs is not known, and it is not in the flow. The tree was balanced with the placement estimate,
+latency before balancing was 768.9, 828.1 and 1,062.3 ps. At its global
+route the hold repair reached -7.5 ps (on ``u_slice1/eg_ready``, with 627
+endpoints found short, against 1,209), but the setup repair left 1,098
+endpoints at -17,983.6 ps of total slack, against one before. It was stopped
+during the hold repair and is not in the flow; the build folder's tree and
+global route are this trial's, so the committed flow redoes them. The tree was balanced with the placement estimate,
 and the core's reference moved from 810.7 ps to 886.0 ps at global route.
 
 A detailed route of this top was started at 12 threads as a probe of the
