@@ -621,3 +621,17 @@ setup, the scan ports in shift and the input hold of ``in_*`` and
        closure-build-3), as the step computes it.
      - the FLW-0983 lines of the top's tree step
      - fixed in the specification and the step's comment
+
+Review of the port register tree split
+======================================
+
+We worked the new paragraph of the specification's Clocking section with the
+figures of closure build 3 and the SS and FF tables of the ASAP7 LVT library,
+without a timer or flow run: the window of a plane input at the core's mean
+(84.3 ps of derate at SS and 52 ps at FF, and a hold buffer at 51 to 54% of
+its SS delay at FF, which leaves about 52 ps of setup slack at SS after the
+hold fix at FF and closes the window at about 23 ps late at FF), the stage of
+104.7 and 80.4 ps (15.8 ps late at FF against the core's own scaling), the
+load that a split adds on the net above ahead of the leaf and slice balancing,
+the stages above a split net, the other top ports and a stage left just under
+50 ps of slew, and none of these cases failed.

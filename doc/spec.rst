@@ -828,6 +828,25 @@ FF a slice can be clocked up to about 25 ps after the core's mean, and the hold
 repair after the tree covers its inputs there. The AXI domain and ``axi_clk_out`` are fed by the divider flop, and the
 AXI ports are timed against the forwarded clock.
 
+The plane port registers need more than a matching mean: their clock must
+also scale from SS to FF as the core's reference register's does. Their input
+budgets count from the reference register's clock, and the timer takes no
+reconvergence credit between that clock and the capture clock, so the 5%
+derates act on the whole insertion delay of both, about 84 ps at SS and
+52 ps at FF at the core's mean of about 843 ps (nominal delay at SS). A hold
+buffer costs about twice its FF delay at SS, so the hold fix at FF eats the
+setup slack at SS twice over.
+Wire delay is the same at every corner, while a buffer's delay at FF is about
+60% of its delay at SS, so a register behind a tree stage dominated by wire
+comes late at FF. In closure build 3 one BUFx8 drove 17 leaf buffers over
+43 fF, its stage took 104.7 ps at SS and still 80.4 ps at FF, and the plane
+port registers behind it came up to 28 ps after the core's mean at FF: 778 of
+the 1,124 had less setup slack at SS than twice their hold shortfall at FF.
+The balancing step therefore splits every tree net that drives the leaf
+buffers of port registers with more than 50 ps of slew at SS, as it splits a
+crowded leaf, so that the stage above those leaves is a buffer's and not a
+wire's.
+
 The AXI registers must also be clocked at the core's mean arrival. The
 divider's clock-to-output, the test clock mux and the AXI tree behind it take
 more than a quarter of the core's insertion delay, so the divider cannot sit

@@ -165,6 +165,21 @@ set_case_analysis 0 [get_ports test_mode]
 # that routing adds) is split by place into two groups, and the far group
 # gets a copy of the leaf's buffer on the same input net. The lane taps' ungated registers
 # share leaves across taps, and the TCK leaves reach across the TAP.
+#
+# A net that drives the leaf buffers of port registers (TOP_PORT_REGISTERS)
+# is split the same way. Wire delay is the same at every corner, while the
+# buffers' delay at FF is about 60% of that at SS, so a register behind a
+# wire-dominated stage comes late at FF against the core's reference
+# register. One BUFx8 that drove 17 leaves over 43 fF
+# (81 ps of slew at SS) gave the stage behind it 104.7 ps at SS and still
+# 80.4 ps at FF, and the plane port registers behind it came up to 28 ps
+# after the core's mean at FF (closure build 3). A port input's window is
+# narrow: the budget counts from the reference register's clock, and the
+# timer takes no reconvergence credit between that clock and the capture
+# clock, so the 5% derates act on the whole insertion delay of both, and a
+# hold buffer costs about twice its FF delay at SS. With that stage, 778 of
+# the 1,124 plane port registers had less setup slack at SS than twice their
+# hold shortfall at FF at global route.
 set slew_target 50e-12
 
 proc balance_slew {pin} {
@@ -221,9 +236,22 @@ set sinks [dict create]
 foreach pin [all_registers -clock_pins] {
   dict set sinks $pin 1
 }
+proc leaf_inputs {sinks} {
+  set inputs [dict create]
+  foreach pin [dict keys $sinks] {
+    set name [string map {/ . \\ {}} [get_full_name [$pin instance]]]
+    if {![regexp $::env(TOP_PORT_REGISTERS) $name]} continue
+    set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] 0]
+    if {$driver ne "" && [string match BUF* [get_property [$driver instance] ref_name]]} {
+      dict set inputs [get_full_name [$driver instance]]/A 1
+    }
+  }
+  return $inputs
+}
 for {set round 0} {$round < 3} {incr round} {
   estimate_parasitics -placement
   sta::worst_slack_cmd max
+  set leaves [leaf_inputs $sinks]
   set crowded {}
   foreach net [sta::find_all_clk_nets] {
     set driver ""
@@ -235,7 +263,7 @@ for {set round 0} {$round < 3} {incr round} {
         continue
       }
       lappend loads $pin
-      if {[dict exists $sinks $pin]} {
+      if {[dict exists $sinks $pin] || [dict exists $leaves [get_full_name $pin]]} {
         set worst [expr {max($worst, [balance_slew $pin])}]
       }
     }
