@@ -174,10 +174,13 @@ top-route: top-grt
 # alone (review finding D1). The fourth reads the functional constraints at
 # the fast corner and repairs the paths of the divided clock and the
 # forwarded one, where the divider's leg of the test clock mux is early
-# against the clk leg that the tree constraints time (review finding D3). It writes the database that
-# the stock final report reads (6_1_fill.odb, which the fill step would
-# otherwise copy from 5_route.odb), so the final stage runs the report steps
-# without that copy.
+# against the clk leg that the tree constraints time (review finding D3).
+# Last, the port window step (eco_window.tcl) times SS and FF one corner a
+# session, as sign-off does, and swaps cells between their threshold-voltage
+# twins on the paths short of setup or hold, without rerouting. It writes
+# the database that the stock final report reads (6_1_fill.odb, which the
+# fill step would otherwise copy from 5_route.odb), so the final stage runs
+# the report steps without that copy.
 top_eco_inputs = $(rsq_top_results)/5_route.sdc $(rsq_top_reports)/5_route_drc.rpt flow/rsq_top/config.mk \
 	  flow/rsq_top/eco.tcl flow/common/eco.tcl flow/common/eco_setup.tcl flow/common/eco_extract.tcl $(rsq_top_flow_sdc) sdc/rsq_top/flow_tree.sdc \
 	  $(addprefix $(final_views)/,rsq_slice_SS.lib rsq_slice_FF.lib)
@@ -198,11 +201,15 @@ top-eco: top-route slice-views
 	  $(rsq_top_orfs_final) NUM_CORES=$(TOP_ROUTE_THREADS) BLOCK_SDC=sdc/rsq_top/flow_tree.sdc \
 	  CORNERS=fast ECO_ONE_CORNER=1 ECO_SOURCE=5_5_eco_slow ECO_OUTPUT=5_6_eco_fast \
 	  run RUN_SCRIPT=flow/rsq_top/eco.tcl RUN_LOG_NAME_STEM=5_6_eco_fast
-	$(stage) $(rsq_top_stamps)/eco_func $(rsq_top_results)/6_1_fill.odb $(rsq_top_results)/5_6_eco_fast.odb \
+	$(stage) $(rsq_top_stamps)/eco_func $(rsq_top_results)/5_7_eco_func.odb $(rsq_top_results)/5_6_eco_fast.odb \
 	  $(top_eco_inputs) sdc/rsq_top/func.sdc sdc/rsq_top/axi_tck.tcl -- \
 	  $(rsq_top_orfs_final) NUM_CORES=$(TOP_ROUTE_THREADS) BLOCK_SDC=sdc/rsq_top/func.sdc \
-	  CORNERS=fast ECO_ONE_CORNER=1 ECO_SOURCE=5_6_eco_fast \
+	  CORNERS=fast ECO_ONE_CORNER=1 ECO_SOURCE=5_6_eco_fast ECO_OUTPUT=5_7_eco_func \
 	  run RUN_SCRIPT=flow/rsq_top/eco.tcl RUN_LOG_NAME_STEM=5_7_eco_func
+	$(stage) $(rsq_top_stamps)/eco_window $(rsq_top_results)/6_1_fill.odb $(rsq_top_results)/5_7_eco_func.odb \
+	  $(top_eco_inputs) flow/rsq_top/eco_window.tcl flow/rsq_top/eco_window_time.tcl -- \
+	  $(rsq_top_orfs_final) BLOCK_SDC=sdc/rsq_top/flow_tree.sdc ECO_SOURCE=5_7_eco_func ECO_OUTPUT=6_1_fill \
+	  run RUN_SCRIPT=flow/rsq_top/eco_window.tcl RUN_LOG_NAME_STEM=5_8_eco_window
 
 top-final: top-eco
 	$(stage) $(rsq_top_stamps)/final $(rsq_top_results)/6_final.odb $(rsq_top_results)/6_1_fill.odb \
