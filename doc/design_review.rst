@@ -635,3 +635,94 @@ hold fix at FF and closes the window at about 23 ps late at FF), the stage of
 load that a split adds on the net above ahead of the leaf and slice balancing,
 the stages above a split net, the other top ports and a stage left just under
 50 ps of slew, and none of these cases failed.
+
+Review of the early lockup latch clock
+======================================
+
+The change gives a scan lockup latch whose hop to the next scan input misses
+setup at SS its clock from an earlier net on its own path from the ``clk``
+port, over a branch of BUFx12. We worked the latch that led to the change,
+``scan_lockup_130_9`` beside ``u_core_reset/retime[1]`` at (561, 250) um,
+whose hop feeds a plane FIFO entry at (69, 218) um. The figures come from the
+record of run closure-build-4. Before the change, at global route, the
+latch's falling edge came at 1051.8 ps (late), the capture clock at 777.8 ps
+(early), and a hop of 69 ps in the latch and 328 ps in four BUFx12f left
+-238.6 ps. At the tree stage, on the placement estimate, the latch's rising
+edge moved from 874.3 to 596.4 ps (midway between early and late) and the
+hop's slack from -250.5 to +79.8 ps. They rest on the slices' views and the
+top's estimates, so they are estimates. We added the ASAP7 LVT tables at SS
+and FF and worked by hand, without a timer or flow run. We took the launching
+flop's clock as the old latch's, since the two shared a leaf. These cases
+kept their margin:
+
+* Hold at the latch. At SS the latch now closes at 626.2 ps (late), and the
+  flop's bit arrives no earlier than about 885 ps (830.6 ps early plus about
+  54 ps of SDFHx1 clock-to-output), so the margin grew by about the 278 ps of
+  the move. A bit cannot pass the latch and the next flop in one cycle in
+  shift or capture, even with the flop's clock late.
+* Setup into the latch. In capture at SS the latch opens at least 1,127 ps
+  after the edge and the flop's bit arrives at about 1,010 ps, so nothing is
+  borrowed, and the closing edge leaves about 450 ps. Shift adds 9 ns.
+* Hold at the next flop. With the hop at 359 ps early and the capture clock
+  at 859.7 ps late, it keeps about 600 ps in capture at SS and about 550 ps
+  at FF (latencies scaled by 0.62, the core's ratio of FF to SS in run
+  closure-build-3). Shift adds 4.5 ns.
+* Clock-pin slew. A 70 um segment on the estimate's clock wire (51.4 ohm and
+  0.145 fF per um) with a BUFx12 input has about 22 ps of Elmore delay and
+  46 ps of slew at the next buffer, and the last buffer stands beside the
+  latch, so the latch's clock pin switches in under 20 ps.
+* Port registers. The stitcher puts a latch only in front of a register,
+  never after a chain's last one, so no latch is on a ``scan_out`` path. The
+  moved latch shifts the core's mean by about 0.02 ps among the 14,770 clock
+  pins of run signoff-1.
+* Choice of net. The walk up the latch's path stops at the first cell that
+  is not a buffer (the AO22 test clock mux or an ICG), so the net is on the
+  latch's own path and on the same side of every gate. A TCK latch's hop into
+  ``clk`` is bounded by a maximum delay that ignores clock latency, so its
+  clock could not change that slack.
+
+We did not work the load that the branch adds on the tapped net (up to 70 um
+of wire and a BUFx12 input, about 11 fF, or 5.3 ps at SS and 2.6 ps at FF
+behind a BUFx12). It delays every register below that net after the slices,
+the AXI branch and the plane port registers have been balanced, and without
+the database we could not tell which registers those are.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 7 22 25 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - state
+   * - H1
+     - The specification says that the next flop's hold loses what the latch
+       clock moves, 278 ps at SS. That is the move of the rising edge,
+       midway between early and late (874.3 to 596.4 ps). The hop starts at
+       the falling edge, which on this path runs behind the rising one
+       (1051.8 ps late before the change, or 1001.7 ps without the 5%
+       derate, against 874.3 ps). On one estimate the hop's setup went from
+       -250.5 to +79.8 ps, a gain of 330.3 ps. Whatever made that gain (the
+       falling edge, the latch's clock-to-output on a sharper clock, or a
+       later capture clock under the tapped net) takes the same time off the
+       next flop's hold, less the derates, so the hold loses about 300 ps,
+       not 278 ps. Nothing fails for this latch, which keeps about 600 ps.
+     - low
+     - Give the hold loss as the hop's setup gain less the derates (about
+       300 ps for this latch at SS), or quote the move of the falling edge.
+     - top sign-off hold on the hop from ``scan_lockup_130_9`` in capture
+       and shift at SS and FF, on the routed top
+     - fixed in the specification
+   * - H2
+     - The comment above the lockup step in the top's clock balancing says
+       that an earlier latch clock widens the next flop's hold window too. It
+       narrows it by the advance (about 300 ps for ``scan_lockup_130_9`` at
+       SS, finding H1), as the specification says. A reader who trusts the
+       comment would not check that hold for a latch moved further.
+     - low
+     - Say in the comment that the next flop's hold loses the advance and
+       keeps about half a period plus the hop.
+     - none beyond the same sign-off hold check
+     - fixed in the step's comment

@@ -863,6 +863,19 @@ mode. Because the divider itself is clocked early, the hop from its scan
 output and the paths from the AXI registers back into the core need hold
 buffers, which the flow's hold repair inserts.
 
+A scan lockup latch passes the bit while its clock is low, so the hop from
+it to the next flop of the chain has half a period, and the scan input's
+setup is timed at the core clock in the capture and functional modes too.
+The stitcher places a latch beside the flop that launches into it, and in
+closure build 4 one latch on a late leaf beside ``u_core_reset`` fed a plane
+FIFO entry 490 um away, a hop that missed setup by 240 ps at SS. The
+balancing step gives such a latch its clock from an earlier net on its own
+path from the ``clk`` port, over a branch as the divider's, until the hop
+has 30 ps of slack at SS on the placement estimate. An earlier latch clock
+widens the latch's own hold window. The next flop's hold starts from half a
+period plus the hop's delay and loses what the hop's setup gains, less the
+derates (about 300 ps for that latch at SS, which keeps about 600 ps).
+
 Inside the slice, every register on a port path must see the clock within 5% of
 the period (47.15 ps) of the mean register arrival, at every corner, and every
 clock pin must switch within 60 ps. The tree builder meets neither on its own.

@@ -15,7 +15,7 @@
 
 # The flow sources this file inside a procedure, and the procedures below
 # share these variables with it
-global balance_block balance_dbu balance_skip divider_clock axi_spacing axi_branch split
+global balance_block balance_dbu balance_skip divider_clock tap_spacing axi_branch split
 
 set balance_block [ord::get_db_block]
 set balance_dbu [$balance_block getDbUnitsPerMicron]
@@ -417,34 +417,53 @@ utl::info FLW 981 "Clock balance: $slice_delays delay buffers in front of the sl
 # registers reach the core's mean, over a branch of BUFx12 about every
 # 70 um. The branch's delay is known only once it is built, so the pick is
 # made again until it settles.
-set axi_spacing 70.0
+set tap_spacing 70.0
 set axi_branch {}
 
-proc axi_tap {net} {
-  set clock [sta::sta_to_db_pin $::divider_clock]
-  $clock disconnect
-  foreach inst $::axi_branch {
+# A clock pin taken from an earlier net over a branch of BUFx12 about every
+# tap_spacing, in place of the pin's old branch
+proc tap_branch {clock net prefix old} {
+  set pin [sta::sta_to_db_pin $clock]
+  $pin disconnect
+  foreach inst $old {
     set output [[$inst findITerm Y] getNet]
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $output
   }
-  set ::axi_branch {}
-  $clock connect $net
+  $pin connect $net
   estimate_parasitics -placement
 
   lassign [[[$net getFirstOutput] getInst] getLocation] tap_x tap_y
-  lassign [[$clock getInst] getLocation] x y
+  lassign [[$pin getInst] getLocation] x y
   set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($::balance_dbu)}]
-  set count [expr {max(1, int(ceil($distance / $::axi_spacing)))}]
-  set load $::divider_clock
+  set count [expr {max(1, int(ceil($distance / $::tap_spacing)))}]
+  set load $clock
+  set branch {}
   for {set k 0} {$k < $count} {incr k} {
-    set name clock_axi_branch_$k
+    set name ${prefix}_$k
     insert_buffer -load_pins $load -buffer_cell BUFx12_ASAP7_75t_L -buffer_name $name -net_name ${name}_net \
       -location [balance_microns [expr {$x + ($tap_x - $x) * $k / $count}] [expr {$y + ($tap_y - $y) * $k / $count}]]
     set inst [[[[sta::sta_to_db_pin $load] getNet] getFirstOutput] getInst]
-    lappend ::axi_branch $inst
+    lappend branch $inst
     set load [get_pins [$inst getName]/A]
   }
+  return $branch
+}
+
+proc axi_tap {net} {
+  set ::axi_branch [tap_branch $::divider_clock $net clock_axi_branch $::axi_branch]
+}
+
+# Nets on a clock pin's path from the port, through buffers only, each with
+# the latency at its driver's output
+proc clock_path_nets {clock} {
+  set nets {}
+  set net [[sta::sta_to_db_pin $clock] getNet]
+  while {[set driver [$net getFirstOutput]] ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set nets [linsert $nets 0 [list $net [balance_arrival [get_pins [[$driver getInst] getName]/Y]]]]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $nets
 }
 
 proc core_mean {} {
@@ -454,13 +473,8 @@ proc core_mean {} {
   return [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
 }
 
-# Nets on the divider's path from the port, through buffers only
-set candidates {}
-set net [[sta::sta_to_db_pin $divider_clock] getNet]
-while {[set driver [$net getFirstOutput]] ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-  set candidates [linsert $candidates 0 [list $net [balance_arrival [get_pins [[$driver getInst] getName]/Y]]]]
-  set net [[[$driver getInst] findITerm A] getNet]
-}
+# Nets on the divider's path from the port
+set candidates [clock_path_nets $divider_clock]
 
 estimate_parasitics -placement
 set core [core_mean]
@@ -520,6 +534,55 @@ for {set round 0} {$round < 20} {incr round} {
 }
 utl::info FLW 996 [format "AXI clock mux: %d tree delay buffers removed from the clk leg, %d added, AXI registers at %.1f ps divided and %.1f ps on clk at SS" \
   [llength $chain] $leg_buffers [expr {$divided * 1e12}] [expr {$scan * 1e12}]]
+
+# Scan lockup latches. A latch passes the bit while its clock is low, so the
+# hop from it to the next flop of the chain has half a period. A latch that
+# the stitcher put beside u_core_reset, on a late leaf, fed a plane FIFO
+# entry 490 um away, and that hop missed setup by 240 ps at SS at global
+# route (closure build 4), in the capture and functional modes too, where
+# the scan input's arc is timed with scan_en low. Such a latch takes its
+# clock from an earlier net on its own path from the clk port, over a branch
+# as the divider's. An earlier latch clock widens the latch's own hold
+# window, and the next flop's hold, which starts from half a period plus the
+# hop, loses what the hop's setup gains.
+set lockup_target 30.0
+set lockup_taps 0
+foreach inst [$balance_block getInsts] {
+  if {![string match scan_lockup_* [$inst getName]]} continue
+  set name [$inst getName]
+  set slack [get_property [get_pins $name/Q] slack_max]
+  if {$slack eq "" || $slack >= $lockup_target} continue
+  set clock [get_pins $name/CLK]
+  set candidates [clock_path_nets $clock]
+  set latency [balance_arrival $clock]
+  utl::info FLW 978 [format "Lockup %s: hop slack %.1f ps at SS, clock at %.1f ps" $name $slack [expr {$latency * 1e12}]]
+  set branch {}
+  set branch_delay 0
+  set tried {}
+  for {set round 0} {$round < 4 && $slack < $lockup_target} {incr round} {
+    set want [expr {$latency - ($lockup_target - $slack) * 1e-12 - $branch_delay}]
+    set best ""
+    foreach candidate $candidates {
+      lassign $candidate net time
+      if {$time <= $want && ($best eq "" || $time > [lindex $best 1])} {
+        set best $candidate
+      }
+    }
+    if {$best eq "" || [lindex $best 0] in $tried} break
+    lappend tried [lindex $best 0]
+    set branch [tap_branch $clock [lindex $best 0] clock_lockup_${lockup_taps}_$round $branch]
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set now [balance_arrival $clock]
+    set branch_delay [expr {$now - [lindex $best 1]}]
+    set slack [get_property [get_pins $name/Q] slack_max]
+    set latency $now
+    utl::info FLW 977 [format "Lockup %s: clock from %s (%.1f ps) over %d buffers, at %.1f ps, hop slack %.1f ps" \
+      $name [[lindex $best 0] getName] [expr {[lindex $best 1] * 1e12}] [llength $branch] [expr {$now * 1e12}] $slack]
+  }
+  incr lockup_taps
+}
+utl::info FLW 976 "Lockup latches on an earlier clock: $lockup_taps"
 
 estimate_parasitics -placement
 set leaves [balance_leaves]
