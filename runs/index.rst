@@ -227,6 +227,22 @@ recorded" means that the record does not give the figure.
      - 0
      - not routed
      - not recorded
+   * - :doc:`closure-build-4`, top
+     - detailed route to its end, on the tree before the lockup step
+     - -240.2 at global route, SS, one corner, tree constraints
+     - -686.7 (stage's repair, both corners)
+     - -4.2 at FF
+     - 0
+     - 0 (router)
+     - not recorded
+   * - :doc:`closure-build-4`, top trial with the lockup latch's clock
+     - global route (``build/top_b``, 2 threads)
+     - -9.4 at global route, SS, one corner, tree constraints
+     - -66.4 (stage's repair, both corners)
+     - -10.2 at FF
+     - 0
+     - not routed
+     - not recorded
    * - :doc:`closure-trials`, top placement
      - detailed placement on the routed slice's views, density 0.35 with padding
      - +1.1 ideal clocks
@@ -256,3 +272,5 @@ databases, and gives the figures behind the fixes of the next build,
 threshold-voltage swap, and rebuilds the top on the routed slice's views.
 :doc:`closure-build-2` gives each plane its own
 column of the spine, which ended the global route's overflow.
+:doc:`closure-build-4` opens the plane inputs' window at the tree, mends the
+lockup hop and routes the top again.
