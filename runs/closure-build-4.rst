@@ -124,6 +124,8 @@ gave::
    [INFO FLW-0977] Lockup scan_lockup_130_9: clock from delaynet_120_clk (423.1 ps) over 4 buffers, at 596.4 ps, hop slack 79.8 ps
 
 and at that trial's global route no scan input missed setup at SS or FF.
+The committed flow's tree and global route, run again at the pinned 8
+threads in a folder of their own (``build/top_c``), gave the same figures.
 Its review (design review, "Review of the early lockup latch clock")
 corrected the hold figure in the specification and a comment.
 
@@ -160,4 +162,56 @@ violation after its sixth pass, 2 h 19 min 47 s for the router at
 After the 2nd pass most of what was left sat on M2: 1,503 end-of-line
 keep-out and 332 end-of-line markers, 311 to recheck and 191 shorts of
 3,246. The finished route has 1,376,842 um of wire, most of it on M2 to M4,
-and 748,410 vias.
+and 748,410 vias. The picture shows it with its fill, SLVT cells in orange,
+the slices as their abstracts.
+
+.. image:: rsq_top_route.png
+   :width: 60%
+
+Timing of the routed top, extracted, one corner a session (tree
+constraints)::
+
+   SS setup   scan hop from scan_lockup_130_9           -142.5 ps
+              u_slice*/in_sop                            -13.4 ps
+              plane inputs                                 met
+   FF hold    plane inputs, 851 endpoints                -13.4 ps
+              scan inputs, 5 endpoints                   -39.1 ps
+              other register inputs, 2 endpoints         -26.6 ps
+              eg_ready                                    -1.3 ps
+   slew over 320 ps: 779 pins at SS, 3 at FF
+
+The extraction moved the plane inputs towards hold: at global route they
+were short of setup at SS and met hold at FF but for 64, and routed they
+meet setup and 851 miss hold. The lockup hop is that of the tree before the
+lockup step. The slew misses are for the ECO stage's repair.
+
+ECO stage
+---------
+
+The ECO stage's first session (``make top-eco``, with the route and the
+slice views taken as they were, 12 threads) ran on this routed top. With
+both corners and the extracted parasitics it read and repaired::
+
+   eco before: slow max worst -142.5 ps, 2 endpoints
+   eco before: fast min worst -39.1 ps, 590 endpoints
+   eco before: slew misses 779, capacitance misses 0
+   eco repaired: slow max worst -142.5 ps, 1 endpoints
+   eco repaired: fast min worst -3.7 ps, 66 endpoints
+   eco repaired: slew misses 2, capacitance misses 0
+   eco: 1488 cells new, resized or moved, 2644 nets to reroute
+
+Its reroute of those 2,644 nets held 10,555 violations after the router's
+0th pass (43 min 18 s, 25.5 GB peak), 4,756 of them shorts, most on M2 and
+M4. The full route had 25,303 after its 0th pass and converged in six. The
+router's 1st pass was still running when this record was written, so
+whether the rerouting ECO converges on the top is still not known, and the
+stage's later sessions, the window step, the final stages and the sign-off
+run did not run.
+
+Not run
+-------
+
+No sign-off run of the top, no flat timing across both levels and no
+chip-level simulation ran on this build. The routed top's tree is the one
+before the lockup step, so the committed flow rebuilds the top from its
+tree. No ``make signoff`` from an empty build was made.

@@ -235,8 +235,8 @@ recorded" means that the record does not give the figure.
      - 0
      - 0 (router)
      - not recorded
-   * - :doc:`closure-build-4`, top trial with the lockup latch's clock
-     - global route (``build/top_b``, 2 threads)
+   * - :doc:`closure-build-4`, top with the lockup latch's clock (commit d95028a)
+     - global route (``build/top_c``, 8 threads, as the 2-thread trial)
      - -9.4 at global route, SS, one corner, tree constraints
      - -66.4 (stage's repair, both corners)
      - -10.2 at FF

@@ -16,12 +16,14 @@ swaps threshold voltages and keeps every wire, and then through its final
 stages and views, all by make. The top was rebuilt in the same build on the
 routed slice's views, after the slice's views from global route proved 86 ps
 short of its routed clock latency. In runs/closure-build-4.rst its tree
-splits the nets above the plane port registers' leaves, which opened the
-plane inputs' timing window at global route, and its lockup latch with a
-long hop takes an earlier clock. Its detailed route, on the tree of that
+splits the nets above the plane port registers' leaves, which opened every
+plane input's timing window at global route, and its lockup latch with a
+long hop takes an earlier clock, which mended that hop but left 203 of the
+1,124 windows closed again, so the window still needs margin. Its detailed route, on the tree of that
 build before the lockup step, ended without a violation after six passes
-(2 h 20 min at 12 threads). Its ECO stage and sign-off run are
-still to come, so the chip as a whole is not signed off, and no
+(2 h 20 min at 12 threads), and the first session of its ECO stage was
+rerouting when the build was recorded. The rest of its ECO stage and its
+sign-off run are still to come, so the chip as a whole is not signed off, and no
 `make signoff` from an empty build has been made with these fixes. The
 first complete `make signoff` (runs/signoff-1.rst, commit 305829f) is the
 last sign-off run of the top. Every miss stands in signoff/pending with its
@@ -37,7 +39,7 @@ beside 7,209.7 um2 of macros, at 55.9% of its outline, which is fixed at
 in the whole run of commit 305829f). An RTL change needs a reason from a
 report, a review or a failing test, and CI runs coverage at both levels.
 
-![routed slice](runs/rsq_slice_final.png) ![routed top level, first pass](runs/rsq_top_final.png)
+![routed slice](runs/rsq_slice_final.png) ![routed top level before its ECO stage, closure build 4](runs/rsq_top_route.png)
 
 ## Targets and results
 
