@@ -68,7 +68,7 @@ arithmetic, the stages above a split and the other top ports, and found no
 failing case.
 
 Port window ECO step
--------------------
+--------------------
 
 A window of a few picoseconds is finer than a hold buffer. The top's ECO
 stage gets a last step (``flow/rsq_top/eco_window.tcl``) that times SS and
