@@ -202,11 +202,11 @@ both corners and the extracted parasitics it read and repaired::
 
 Its reroute of those 2,644 nets held 10,555 violations after the router's
 0th pass (43 min 18 s, 25.5 GB peak), 4,756 of them shorts, most on M2 and
-M4. The full route had 25,303 after its 0th pass and converged in six. The
-router's 1st pass was still running when this record was written, so
-whether the rerouting ECO converges on the top is still not known, and the
-stage's later sessions, the window step, the final stages and the sign-off
-run did not run.
+M4, and 1,065 after its 1st. The full route had 25,303 and 4,410 after the
+same passes and converged in six. The router's 2nd pass was running when
+this record was written, so whether the rerouting ECO ends without a
+violation on the top is not yet known, and the stage's later sessions, the
+window step, the final stages and the sign-off run did not run.
 
 Not run
 -------
