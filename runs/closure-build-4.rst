@@ -203,9 +203,12 @@ both corners and the extracted parasitics it read and repaired::
 Its reroute of those 2,644 nets held 10,555 violations after the router's
 0th pass (43 min 18 s, 25.5 GB peak), 4,756 of them shorts, most on M2 and
 M4, and 1,065 after its 1st. The full route had 25,303 and 4,410 after the
-same passes and converged in six. The router's 2nd pass was running when
-this record was written, so whether the rerouting ECO ends without a
-violation on the top is not yet known, and the stage's later sessions, the
+same passes and converged in six. In its 2nd pass the router stopped with
+DRT-1231, a pin without an access point (the SE pin of
+``g_plane[2].u_plane/beat_data[39]``); the stage destroyed that net's wire,
+as it does for this stop, and started the router again from its 0th pass,
+which was running when this record was written. Whether the rerouting ECO
+ends without a violation on the top is not yet known, and the stage's later sessions, the
 window step, the final stages and the sign-off run did not run.
 
 Not run
