@@ -1,5 +1,8 @@
-# ECO stage of a routed block: last repairs, then a reroute of the touched nets.
-# The level's own script sets eco_forwarded_clocks and sources this one.
+# Repair session of the rerouting ECO on a routed block: the last repairs,
+# with the wires of the touched nets removed and their global route redone.
+# The route session (eco_route.tcl) routes them after the last repair
+# session. The level's own script sets eco_forwarded_clocks and sources
+# this one.
 #
 # The session's setup is in eco_setup.tcl. A level with a forwarded clock
 # runs a session with one corner (ECO_ONE_CORNER) after the two-corner one,
@@ -119,67 +122,19 @@ foreach name [dict keys $touched] {
 puts "eco: $changed_cells cells new, resized or moved, [dict size $touched] nets to reroute"
 
 log_cmd global_route -end_incremental \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_${eco_output}.rpt
 
-# Detailed route with the route stage's arguments
-set route_args {}
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-lappend route_args -verbose 1 -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt
-
-# The router can stop with DRT-1231 on a pin of an untouched net whose old
-# via lies outside its worker's box. We then destroy that net's wire too and
-# route again, up to five times.
-set route_log $::env(LOG_DIR)/5_4_eco_route.log
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {tee -file $route_log [list detailed_route {*}$route_args]} message]} break
-  set stream [open $route_log]
-  set text [read $stream]
-  close $stream
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
-  if {$message ne "DRT-1231" || $attempt == 5 || [llength $pins] == 0} {
-    error "eco: detailed route stopped with $message on attempt $attempt"
-  }
-  foreach {match pin} $pins {
-    set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-    puts "eco: DRT-1231 on $pin, wire of [$net getName] destroyed"
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  }
+# The touched nets keep their new guides and no wire. The route session
+# (eco_route.tcl) routes them once, after the last repair session, since
+# each pass of the detailed router visits the whole die whatever the number
+# of nets to route: the first rerouting session took 43 minutes a pass at
+# 12 threads for 2,644 nets (runs/closure-build-4.rst). Until then the
+# repair sessions time those nets by the placement estimate, since the
+# extraction writes no parasitics for a net without wire.
+set unrouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [net_pins $net]] > 1} { incr unrouted }
 }
-
-# Antennas on the rerouted nets
-set antenna_rounds 0
-while {[check_antennas] && $antenna_rounds < 3} {
-  repair_antennas
-  log_cmd detailed_route {*}$route_args
-  incr antenna_rounds
-}
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
-
-# Router's check against the route stage's own count
-set violations [detailed_route_num_drvs]
-set stream [open $::env(REPORTS_DIR)/5_route_drc.rpt]
-set routed_violations [regexp -all {violation type:} [read $stream]]
-close $stream
-puts "eco: $violations routing violations, $routed_violations after the route stage"
-if {$violations > $routed_violations} {
-  error "eco: the reroute left $violations violations, more than the route stage's $routed_violations"
-}
-if {![design_is_routed]} {
-  error "eco: the design has unrouted nets"
-}
-
-# Fill and supplies
-log_cmd filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
+puts "eco: $unrouted nets without wire for the route session"
 
 orfs_write_db $::env(RESULTS_DIR)/$eco_output.odb

@@ -165,16 +165,20 @@ top-route: top-grt
 # From here on the routed slice's views stand in, and their abstract must be
 # the one that the top was placed and routed with
 #
-# ECO stage on the routed top (eco.tcl): the last slew, capacitance, setup
-# and hold repairs with extracted parasitics, and a reroute of the nets they
-# touch, in four sessions. The first has both corners and leaves out the
-# forwarded clock's paths, whose latency would mix the corners (review
-# finding C4). The second has the slow corner alone and the third the fast
-# one, and each repairs the forwarded clock's paths, those of the AXI ports,
-# alone (review finding D1). The fourth reads the functional constraints at
-# the fast corner and repairs the paths of the divided clock and the
-# forwarded one, where the divider's leg of the test clock mux is early
-# against the clk leg that the tree constraints time (review finding D3).
+# ECO stage on the routed top: the last slew, capacitance, setup and hold
+# repairs with extracted parasitics, in four repair sessions (eco.tcl), then
+# one route session (eco_route.tcl) for the nets that they touched. The
+# first repair session has both corners and leaves out the forwarded clock's
+# paths, whose latency would mix the corners (review finding C4). The second
+# has the slow corner alone and the third the fast one, and each repairs the
+# forwarded clock's paths, those of the AXI ports, alone (review finding
+# D1). The fourth reads the functional constraints at the fast corner and
+# repairs the paths of the divided clock and the forwarded one, where the
+# divider's leg of the test clock mux is early against the clk leg that the
+# tree constraints time (review finding D3). Each repair session removes the
+# wires of the nets that it touches and redoes their global route, and the
+# route session routes them all at once: a pass of the detailed router
+# visits the whole die, whatever the number of nets to route.
 # Last, the port window step (eco_window.tcl) times SS and FF one corner a
 # session, as sign-off does, and swaps cells between their threshold-voltage
 # twins on the paths short of setup or hold, without rerouting. It writes
@@ -206,10 +210,14 @@ top-eco: top-route slice-views
 	  $(rsq_top_orfs_final) NUM_CORES=$(TOP_ROUTE_THREADS) BLOCK_SDC=sdc/rsq_top/func.sdc \
 	  CORNERS=fast ECO_ONE_CORNER=1 ECO_SOURCE=5_6_eco_fast ECO_OUTPUT=5_7_eco_func \
 	  run RUN_SCRIPT=flow/rsq_top/eco.tcl RUN_LOG_NAME_STEM=5_7_eco_func
-	$(stage) $(rsq_top_stamps)/eco_window $(rsq_top_results)/6_1_fill.odb $(rsq_top_results)/5_7_eco_func.odb \
+	$(stage) $(rsq_top_stamps)/eco_route $(rsq_top_results)/5_8_eco_route.odb $(rsq_top_results)/5_7_eco_func.odb \
+	  $(rsq_top_reports)/5_route_drc.rpt flow/rsq_top/config.mk flow/common/eco_route.tcl -- \
+	  $(rsq_top_orfs_final) NUM_CORES=$(TOP_ROUTE_THREADS) ECO_SOURCE=5_7_eco_func ECO_OUTPUT=5_8_eco_route \
+	  run RUN_SCRIPT=flow/common/eco_route.tcl RUN_LOG_NAME_STEM=5_8_eco_route
+	$(stage) $(rsq_top_stamps)/eco_window $(rsq_top_results)/6_1_fill.odb $(rsq_top_results)/5_8_eco_route.odb \
 	  $(top_eco_inputs) flow/rsq_top/eco_window.tcl flow/rsq_top/eco_window_time.tcl -- \
-	  $(rsq_top_orfs_final) BLOCK_SDC=sdc/rsq_top/flow_tree.sdc ECO_SOURCE=5_7_eco_func ECO_OUTPUT=6_1_fill \
-	  run RUN_SCRIPT=flow/rsq_top/eco_window.tcl RUN_LOG_NAME_STEM=5_8_eco_window
+	  $(rsq_top_orfs_final) BLOCK_SDC=sdc/rsq_top/flow_tree.sdc ECO_SOURCE=5_8_eco_route ECO_OUTPUT=6_1_fill \
+	  run RUN_SCRIPT=flow/rsq_top/eco_window.tcl RUN_LOG_NAME_STEM=5_9_eco_window
 
 top-final: top-eco
 	$(stage) $(rsq_top_stamps)/final $(rsq_top_results)/6_final.odb $(rsq_top_results)/6_1_fill.odb \
