@@ -243,6 +243,38 @@ recorded" means that the record does not give the figure.
      - 0
      - not routed
      - not recorded
+   * - :doc:`closure-build-5`, top of the committed flow (commit d95028a's tree)
+     - detailed route to its end, ECO repair sessions, ECO route session (running when recorded)
+     - met in the ECO's first session (both corners, extracted)
+     - 0 (same)
+     - -13.0 at FF before the ECO, -6.1 after its repairs
+     - 0
+     - 0 (router, before the ECO)
+     - not recorded
+   * - :doc:`closure-build-5`, trial d (port leaves moved early)
+     - global route (``build/top_d``)
+     - -7.3 at global route, SS, one corner, tree constraints
+     - not recorded
+     - -12.9 at FF
+     - 0
+     - not routed
+     - not recorded
+   * - :doc:`closure-build-5`, trial e (sharper port leaf slew)
+     - global route (``build/top_e``)
+     - -7.1 at global route, SS, one corner, tree constraints
+     - not recorded
+     - -14.4 at FF
+     - 0
+     - not routed
+     - not recorded
+   * - :doc:`closure-build-5`, trial f (buffers above port leaves lifted)
+     - global route (``build/top_f``, 3 threads)
+     - -5.9 at global route, SS, one corner, tree constraints
+     - not recorded
+     - -28.9 at FF
+     - 0
+     - not routed
+     - not recorded
    * - :doc:`closure-trials`, top placement
      - detailed placement on the routed slice's views, density 0.35 with padding
      - +1.1 ideal clocks
@@ -273,4 +305,7 @@ threshold-voltage swap, and rebuilds the top on the routed slice's views.
 :doc:`closure-build-2` gives each plane its own
 column of the spine, which ended the global route's overflow.
 :doc:`closure-build-4` opens the plane inputs' window at the tree, mends the
-lockup hop and routes the top again.
+lockup hop and routes the top again. :doc:`closure-build-5` routes the top
+of the committed flow, splits its ECO stage into repair sessions and one
+route session, and finds that the plane inputs' window follows how late the
+port registers' clock comes at FF.

@@ -1,0 +1,160 @@
+Fifth build with the closure fixes
+==================================
+
+This build routed the top of the committed flow (tree split, lockup latch
+clock) and took it through the restructured ECO stage. The slice, signed off
+in :doc:`closure-build-3`, was not built again. Timing figures at global
+route come from our own timer sessions, one corner a session, on the
+stage's database with its global-route estimate and the tree constraints
+(``sdc/rsq_top/flow_tree.sdc``).
+
+The tree and global route of the top are those of ``build/top_c`` in
+:doc:`closure-build-4`, made by the same commands at the same 8 threads from
+the same placed database and flow files. We copied them into the top's build
+folder and wrote their stage stamps instead of running the two stages again,
+which saved about 50 minutes. A rebuild from an empty folder runs both.
+
+Detailed route
+--------------
+
+``make top-route`` at 12 threads, beside the trials below (up to 8 more
+threads at low priority), ended without a violation after its sixth pass,
+in 2 h 31 min 50 s for the router at 22.0 GB peak::
+
+   iteration   violations   time
+   0th         25,563       50 min 15 s
+   1st         4,269        61 min 49 s
+   2nd         3,213        23 min 0 s
+   3rd         151          13 min 15 s
+   4th         11           3 min 19 s
+   5th         0            7 s
+
+The passes match those of :doc:`closure-build-4` (25,303, 4,410, 3,246, 187,
+4, 0) within the difference of the trees, and the first two took longer
+beside the trials. After the 2nd pass most of what was left sat on M2 again
+(1,539 end-of-line keep-out and 360 end-of-line markers, 163 shorts). The
+route has 1,378,147 um of wire and 749,292 vias. The picture shows it with
+its fill, SLVT cells in orange, the slices as their abstracts.
+
+.. image:: closure-build-5-top-route.png
+   :width: 60%
+
+ECO stage in two parts
+----------------------
+
+In :doc:`closure-build-4` the ECO stage's first session rerouted the 2,644
+nets that its repairs touched, and each pass of the detailed router took
+about 43 minutes, as long as a pass of the full route. The router's log
+shows why. With nets that arrive routed, its passes 0 to 2 run in its
+incremental mode, which routes only the nets without a wire and keeps every
+other wire, but each pass still visits every worker of the die::
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 10% with 2259 violations.
+       elapsed time = 00:05:45, memory = 24343.00 (MB).
+
+Four sessions that each rerouted would cost about four detailed routes.
+The repair sessions (``flow/common/eco.tcl``) now remove the touched nets'
+wires, redo their global route and write the database, and one route
+session (``flow/common/eco_route.tcl``) routes them all, checks the
+antennas and the router's count, and places the fill (commit 73b75fc). A
+repair session times the nets without wire by the placement estimate: the
+extraction writes no parasitics for them, which we checked on a copy of the
+routed top with three wires removed (each kept its name in the SPEF name
+map and got no ``*D_NET`` entry).
+
+The four repair sessions ran on the routed top of :doc:`closure-build-4` in
+a folder of their own (``build/top_s8r``, 3 threads)::
+
+   session   time      repairs                                      nets without wire
+   eco       14 min    hold -39.1 ps (590) to -3.7 ps (66) at FF,   2,644
+                       779 slew misses to 2
+   slow       5 min    nothing to repair                            2,644
+   fast       4 min    17 cells                                     2,678
+   func     4.5 min    8 cells, hold -0.7 ps (2) to met at FF       2,694
+
+The route session did not run on that copy, since it needs about 25 GB
+beside the detailed route of this build.
+
+On this build's routed top, at the pinned 12 threads (make top-eco), the
+repair sessions read and left::
+
+   session   time     before                                   after                          nets without wire
+   eco       5 min    setup met at SS; hold -13.0 ps (695)     hold -6.1 ps (344) at FF;      1,989
+                      at FF; 697 slew misses                   2 slew misses
+   slow      4 min    forwarded clock's paths met              nothing to repair              1,989
+   fast      3.5 min  forwarded clock's paths met              17 cells                       2,023
+   func      4.5 min  hold -4.2 ps (4) at FF                   met, 14 cells                  2,051
+
+The committed tree's lockup step shows here: no scan hop misses setup,
+where the routed top of :doc:`closure-build-4` had -142.5 ps. The first
+session's hold repair stopped at -6.1 ps on 344 endpoints, and the worst
+of them it names are plane port registers (``g_plane[0].u_plane/beat_data[118]``
+and its like), where it cannot add delay without breaking setup at SS.
+
+The route session (make top-eco, 12 threads) routed the 2,051 nets at once.
+Its router's 0th pass took 52 min and left 9,902 violations, against 10,555
+for the 2,644 nets of the first rerouting session in :doc:`closure-build-4`.
+It was in its 1st pass when this record was written.
+
+Port window trials
+------------------
+
+The plane inputs' window (setup slack at SS plus twice the hold slack at
+FF) follows the capture register's clock. Over the 1,124 plane port
+registers at global route of ``build/top_c``, a fit gives
+W = -1.55 L(FF) + 0.35 L(SS) + 560 ps, with L the register's clock
+latency, so at the tree's own scaling (SS about 1.6 times FF) the window
+loses about 1 ps for each picosecond at FF that the clock comes late. By
+the registers' arrival at FF against the mean of all registers::
+
+   arrival at FF    registers   mean window   least window
+   -5 to 0 ps          249        16.6 ps        7.9 ps
+    0 to 5 ps          255        12.8 ps        6.8 ps
+    5 to 10 ps         224         7.9 ps        2.7 ps
+   10 to 15 ps         366         2.0 ps       -6.3 ps
+   15 to 20 ps          30        -3.2 ps      -15.1 ps
+
+The latest of them (``g_plane[2].u_plane/beat_hdr[19]``, 17.7 ps late at
+FF) sits behind a split copy that drives its leaves over a long wire
+(``clock_split_710342``, BUFx8, 13 loads over 29.1 fF, 63.4 ps at FF). Three trials of the tree and global route, in folders of their own
+(``build/top_d``, ``build/top_e`` and ``build/top_f``, 8, 8 and 3 threads
+at low priority beside this build's route), aimed to clock the input port
+registers early:
+
+* d: the balancing step moved a late port leaf onto a nearby leaf that lay
+  within 10 ps of a target 15 ps before the core's mean at SS, and added
+  delay to a port leaf only below 35 ps before the mean. It moved 44 leaves
+  against 3. The moved registers came 5 to 15 ps early at FF with windows
+  of about 19 ps, but the leaves they joined took their load, and 459
+  registers came 15 to 22 ps late, with windows down to -10.8 ps (the
+  heaviest, ``clock_split_410339``, BUFx8 with 25 loads over 50.5 fF,
+  61.6 ps at FF).
+* e: the split step held the leaf inputs of port registers to 30 ps of
+  slew at SS instead of 50 ps. It copied 25 buffers against 13, but the
+  port registers came later at FF, not earlier (0 to 19 ps, median
+  10.9 ps).
+* f: the buffer above a late input port leaf took its input from one tree
+  level higher, for two rounds (17 buffers). The port registers came
+  earlier at SS (median 7.5 ps after the mean against 20.5 ps) but later at
+  FF (median 20.5 ps against 8.2 ps): the level taken out was a buffer's,
+  which scales from SS to FF as the core does, and the lifted buffers now
+  drive over the longer wire of the level above, which does not scale.
+
+==========================  ============  ============  ============  ============
+global route, one corner    c, committed  d             e             f
+==========================  ============  ============  ============  ============
+closed windows (of 1,124)   203           437           699           1,106
+least window                -15.1 ps      -10.8 ps      -12.3 ps      -46.7 ps
+plane input setup at SS     -9.4 ps, 454  -7.3 ps, 202  -7.1 ps, 339  -2.6 ps, 2
+plane input hold at FF      -10.2 ps, 320 -12.9 ps, 551 -14.4 ps, 872 -28.9 ps, 1,120
+==========================  ============  ============  ============  ============
+
+None was kept. What the three show is that the window follows how late the
+port register's clock comes at FF, and so the share of wire in its clock
+path against the core's. A step that takes a buffer out of that path or
+adds wire to it moves the clock earlier at SS and later at FF. The next try
+should take wire out instead, with a gate-dominated branch of the port
+registers' own whose last wires are short, so that their clock scales from
+SS to FF as the core's mean register's does or a little more. It was not
+tried.
