@@ -92,10 +92,46 @@ session's hold repair stopped at -6.1 ps on 344 endpoints, and the worst
 of them it names are plane port registers (``g_plane[0].u_plane/beat_data[118]``
 and its like), where it cannot add delay without breaking setup at SS.
 
-The route session (make top-eco, 12 threads) routed the 2,051 nets at once.
-Its router's 0th pass took 52 min and left 9,902 violations, against 10,555
-for the 2,644 nets of the first rerouting session in :doc:`closure-build-4`.
-It was in its 1st pass when this record was written.
+The route session (make top-eco, 12 threads) routed the 2,051 nets at once
+and ended without a violation after five passes, 2 h 0 min 58 s for the
+router at 21.8 GB peak, beside CI at low priority for its last hour::
+
+   iteration   violations   time
+   0th         9,902        48 min 54 s
+   1st         1,042        47 min 36 s
+   2nd         875          12 min 48 s
+   3rd         8            11 min 9 s
+   4th         0            29 s
+
+The first three passes run in the router's incremental mode, and the 0th
+and 1st take as long as a pass of the full route. After the 0th pass the
+shorts sat on M2 (1,726) and M4 (1,967), where the new nets met the kept
+wires. No DRT-1231 stop came this time. The antenna check found no net or
+pin violation, the router's count (0) is not above the route stage's (0),
+and every net is routed. The routed top has 1,380,737 um of wire and
+768,783 vias.
+
+Port window step
+----------------
+
+The window step (``flow/rsq_top/eco_window.tcl``) ran on the route
+session's database, extracted, one corner a session, and swapped cells
+between their LVT and SLVT twins::
+
+   eco_window: round 1, endpoints within 1.0 ps: {slow setup} 135 {fast hold} 533
+   eco_window: round 1, 399 swaps
+   eco_window: round 2, endpoints within 1.0 ps: {slow setup} 5 {fast hold} 496
+   eco_window: round 2, 16 swaps
+   eco_window: round 3, endpoints within 1.0 ps: {slow setup} 3 {fast hold} 482
+   eco_window: round 3, no swap pays for itself
+   eco_window: left short, hold at fast -8.77 ps at u_distributor/g_plane[0].u_plane/beat_data[118]$_DFF_P_/D
+
+So the routed top leaves the ECO stage with setup all but met at SS (3
+endpoints within 1 ps) and hold short at FF on the plane inputs, worst
+-8.77 ps, with 482 endpoints within 1 ps. The plane inputs lost about
+2.7 ps of hold between the repair sessions' estimate for their new nets
+(-6.1 ps) and the extraction of the routed nets. The whole ECO stage took
+about 2 h 30 min, 2 h 1 min of it in the route session's router.
 
 Port window trials
 ------------------
@@ -158,3 +194,13 @@ should take wire out instead, with a gate-dominated branch of the port
 registers' own whose last wires are short, so that their clock scales from
 SS to FF as the core's mean register's does or a little more. It was not
 tried.
+
+Not run
+-------
+
+No sign-off run of the top, no flat timing across both levels and no
+chip-level simulation on final netlists ran on this build. No
+``make signoff`` from an empty build was made, and the job graph is far
+from the 6.5 hours that such a run must fit in: the slice's detailed route
+alone took 3 h 52 min in :doc:`closure-build-2`, and the top's tree, global
+route, route and ECO stage take about 5 h 50 min together.

@@ -244,10 +244,10 @@ recorded" means that the record does not give the figure.
      - not routed
      - not recorded
    * - :doc:`closure-build-5`, top of the committed flow (commit d95028a's tree)
-     - detailed route to its end, ECO repair sessions, ECO route session (running when recorded)
+     - detailed route to its end, ECO repair sessions, ECO route session to 0 violations, window step
      - met in the ECO's first session (both corners, extracted)
      - 0 (same)
-     - -13.0 at FF before the ECO, -6.1 after its repairs
+     - -13.0 at FF before the ECO, -6.1 after its repairs, -8.8 after its window step (one corner)
      - 0
      - 0 (router, before the ECO)
      - not recorded
