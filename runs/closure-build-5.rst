@@ -195,6 +195,18 @@ registers' own whose last wires are short, so that their clock scales from
 SS to FF as the core's mean register's does or a little more. It was not
 tried.
 
+Final stages
+------------
+
+``make top-final`` ran the stock final report on the window step's database
+(6_final.odb, 6_final.spef, 6_final.v) and took about 22 minutes, most of it
+in the flow's drop analysis, which gave 1.86% and 1.69% for its two nets
+(the flow's own estimate, not the sign-off figure). The final top's
+picture is ``rsq_top_final.png`` (``make top-image-final``), also in the README.
+
+.. image:: rsq_top_final.png
+   :width: 60%
+
 Not run
 -------
 

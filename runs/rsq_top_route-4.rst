@@ -249,7 +249,7 @@ final stage, with its default sources and power, gives a worst drop of
 15.27% on VDD and an average of 1.96 mV; sign-off's drop check, fed at the
 bump positions, decides. The routed picture (``make top-image-final``):
 
-.. image:: rsq_top_final.png
+.. image:: rsq_top_route-4-final.png
    :width: 60%
 
 First whole sign-off run, unfinished at the landing

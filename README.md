@@ -27,8 +27,8 @@ narrow. Its route session routed the touched nets without a violation in
 2 h 1 min, and after its window step the plane inputs miss hold at FF by up
 to 8.8 ps (one corner a session, extracted). Three
 trials of the tree showed that the window follows how late the port
-register's clock comes at FF, and none was kept. The top's final stages and
-sign-off run are still to come, so the chip as a whole is
+register's clock comes at FF, and none was kept. The top's final stages ran
+(runs/rsq_top_final.png), and its sign-off run is still to come, so the chip as a whole is
 not signed off, and no `make signoff` from an empty build has been made
 with these fixes. The first complete `make signoff` (runs/signoff-1.rst,
 commit 305829f) is the last sign-off run of the top. Every miss stands in
@@ -44,7 +44,7 @@ beside 7,209.7 um2 of macros, at 55.9% of its outline, which is fixed at
 in the whole run of commit 305829f). An RTL change needs a reason from a
 report, a review or a failing test, and CI runs coverage at both levels.
 
-![routed slice](runs/rsq_slice_final.png) ![routed top level before its ECO stage, closure build 5](runs/closure-build-5-top-route.png)
+![routed slice](runs/rsq_slice_final.png) ![final top level, closure build 5](runs/rsq_top_final.png)
 
 ## Targets and results
 
