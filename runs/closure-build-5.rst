@@ -207,10 +207,36 @@ picture is ``rsq_top_final.png`` (``make top-image-final``), also in the README.
 .. image:: rsq_top_final.png
    :width: 60%
 
+Sign-off timing group
+---------------------
+
+``signoff run signoff/rsq_top.toml --only timing -j 10 --out build/so_c5``
+ran on the final top (08:13 onwards). These checks had finished when this
+record was written::
+
+   PASS  parasitics   3 of 3 items passed, 964 s
+   OPEN  electrical   26 of 31 items passed, 967 s
+   OPEN  slack        75 of 84 items passed, 976 s
+   PASS  corners      20 of 20 items passed, 976 s
+
+Every slack item that fails is a plane input::
+
+   fail setup/func/SS: -0.001021 ns, pl0_data[175] to u_distributor/g_plane[0].u_plane/beat_data[175]$_DFF_P_/D; 3 of 32220 endpoints miss
+   fail hold/func/FF: -0.008417 ns, pl0_data[118] to u_distributor/g_plane[0].u_plane/beat_data[118]$_DFF_P_/D; 385 of 32208 endpoints miss
+   fail hold/shift/FF: -0.008766 ns, pl0_data[118] to u_distributor/g_plane[0].u_plane/beat_data[118]$_DFF_P_/D; 413 of 32344 endpoints miss
+
+and the capture, mbist and tap modes read the same. The first whole run
+(:doc:`signoff-1`) passed 43 of the 84 slack items, with setup -174.7 ps
+and hold -231.3 ps. The electrical misses are slew on four pins at SS in
+every mode, worst the lane tap register ``g_tap[7].g_east.u_tap/in_data[111]``
+at 349 ps and ``u_slice0/in_data[159]`` at 333.9 ps against 320 ps. The
+clocks, sdc, constrained and exceptions checks of the group had not
+finished when this record was written.
+
 Not run
 -------
 
-No sign-off run of the top, no flat timing across both levels and no
+No whole sign-off run of the top, no flat timing across both levels and no
 chip-level simulation on final netlists ran on this build. No
 ``make signoff`` from an empty build was made, and the job graph is far
 from the 6.5 hours that such a run must fit in: the slice's detailed route

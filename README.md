@@ -28,7 +28,8 @@ narrow. Its route session routed the touched nets without a violation in
 to 8.8 ps (one corner a session, extracted). Three
 trials of the tree showed that the window follows how late the port
 register's clock comes at FF, and none was kept. The top's final stages ran
-(runs/rsq_top_final.png), and its sign-off run is still to come, so the chip as a whole is
+(runs/rsq_top_final.png), and the timing group of sign-off passed 75 of its
+84 slack items on it, every miss a plane input. Its whole sign-off run is still to come, so the chip as a whole is
 not signed off, and no `make signoff` from an empty build has been made
 with these fixes. The first complete `make signoff` (runs/signoff-1.rst,
 commit 305829f) is the last sign-off run of the top. Every miss stands in
@@ -60,7 +61,7 @@ measured the figure yet.
 | slice size | about 22,000 cells (bar 66,000) | 35,681 cells synthesized, 42,573 placed and routed | runs/slice-route-2.rst |
 | top's own size | about 15,000 cells (bar 45,000) | 35,722 cells, 27,147 without buffers, inverters and ties | top synthesis of commit a3fb3b1 (`scripts/cell_count.py`) |
 | slice setup and hold, every mode, SS and FF, extracted | no negative slack | setup +9.6 ps at SS; hold +0.06 ps at FF; SIGNOFF PASS | whole run in runs/closure-build-3.rst (`make signoff-run-slice`, commit 92d6801) |
-| top setup and hold, extracted | no negative slack | func: setup -174.7 ps at SS, hold -115.3 ps at SS and -78.3 ps at FF; shift hold -231.3 ps at SS; 41 of 84 items miss; flat across both levels: setup -397.7 ps at SS, hold -231.3 ps (not met; first-pass route, no timing repair after the tree). At global route of the rebuilt top, own sessions of one corner with the tree constraints: plane inputs -8.9 ps setup at SS and -4.2 ps hold at FF, a lockup hop -240.2 ps at SS (not met; not extracted). Routed top of the committed flow, extracted, after the ECO repair sessions (both corners in one session): setup met at SS, hold -6.1 ps at FF on 344 plane port registers; after the route session and the window step, one corner a session: hold -8.77 ps at FF on the plane inputs (not met; not a sign-off run) | runs/signoff-1.rst (`make signoff`, commit 305829f); runs/closure-build-4.rst; runs/closure-build-5.rst |
+| top setup and hold, extracted | no negative slack | func: setup -174.7 ps at SS, hold -115.3 ps at SS and -78.3 ps at FF; shift hold -231.3 ps at SS; 41 of 84 items miss; flat across both levels: setup -397.7 ps at SS, hold -231.3 ps (not met; first-pass route, no timing repair after the tree). At global route of the rebuilt top, own sessions of one corner with the tree constraints: plane inputs -8.9 ps setup at SS and -4.2 ps hold at FF, a lockup hop -240.2 ps at SS (not met; not extracted). Routed top of the committed flow, extracted, after the ECO repair sessions (both corners in one session): setup met at SS, hold -6.1 ps at FF on 344 plane port registers; after the route session and the window step, one corner a session: hold -8.77 ps at FF on the plane inputs. Sign-off timing group on that final top: 75 of 84 slack items pass; every miss is a plane input, setup -1.0 ps at SS on 3 endpoints and hold -8.4 ps at FF on 385 (not met) | runs/signoff-1.rst (`make signoff`, commit 305829f); runs/closure-build-4.rst; runs/closure-build-5.rst |
 | slice outline | 3:2 at 52% | 130.032 x 194.940 um, 51.9% planned, 55.4% routed | runs/slice-route-2.rst |
 | SLVT share | at most 32% of cells | slice 12.1%, top 11.9%, top with its slices 12.1% | `scripts/slvt_share` in runs/signoff-1.rst |
 | scan chains | 16 per slice and 8 at top, lengths within 2% | slice: 16 of 495 to 496 flops, 286 lockup latches, shift passes on the final netlist; top: 8 of 1,845 to 1,846, and all 136 chains of the first-pass final netlists shift (3,700 shifts) | `make sim-scan-slice`, `make sim-scan-top`, runs/rsq_top_route-4.rst |
