@@ -230,8 +230,20 @@ and the capture, mbist and tap modes read the same. The first whole run
 and hold -231.3 ps. The electrical misses are slew on four pins at SS in
 every mode, worst the lane tap register ``g_tap[7].g_east.u_tap/in_data[111]``
 at 349 ps and ``u_slice0/in_data[159]`` at 333.9 ps against 320 ps. The
-clocks, sdc, constrained and exceptions checks of the group had not
-finished when this record was written.
+rest of the group finished at 09:35, 78 min after it started::
+
+   FAIL  exceptions   2 of 3 items passed, 4684 s
+   OPEN  clocks       48 of 49 items passed, 4685 s
+   PASS  constrained  40 of 40 items passed, 4687 s
+   PASS  sdc          48 of 48 items passed, 4712 s
+   fail paths: 2 of 25 exceptions match no path in any mode: set_max_delay at sdc/rsq_top/axi_tck.tcl:6, set_false_path at sdc/rsq_top/axi_tck.tcl:7
+   fail port_skew/capture/SS/clk: 0.050933 ns (at most 0.04715), u_axi_regs/core_wdata[28]$_DFFE_PP_/CLK at 0.707, mean 0.758; 89 of 1220 port registers over
+
+The two exceptions bound the hop from a TAP register into the AXI
+registers' scan inputs, and no path runs under them on this top; why has
+not been traced. In capture the AXI registers run on the test mux's clk
+leg, which the tree step matches to the divided clock at SS, and they come
+about 51 ps before the core's mean there. The clock-pin slew items pass.
 
 Not run
 -------

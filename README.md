@@ -29,7 +29,7 @@ to 8.8 ps (one corner a session, extracted). Three
 trials of the tree showed that the window follows how late the port
 register's clock comes at FF, and none was kept. The top's final stages ran
 (runs/rsq_top_final.png), and the timing group of sign-off passed 75 of its
-84 slack items on it, every miss a plane input. Its whole sign-off run is still to come, so the chip as a whole is
+84 slack items on it, every miss a plane input. The group's other misses are 89 AXI port registers 51 ps early in capture, slew on 4 pins and two exceptions that match no path. Its whole sign-off run is still to come, so the chip as a whole is
 not signed off, and no `make signoff` from an empty build has been made
 with these fixes. The first complete `make signoff` (runs/signoff-1.rst,
 commit 305829f) is the last sign-off run of the top. Every miss stands in
