@@ -206,7 +206,7 @@ top-eco: top-route slice-views
 	  CORNERS=fast ECO_ONE_CORNER=1 ECO_SOURCE=5_5_eco_slow ECO_OUTPUT=5_6_eco_fast \
 	  run RUN_SCRIPT=flow/rsq_top/eco.tcl RUN_LOG_NAME_STEM=5_6_eco_fast
 	$(stage) $(rsq_top_stamps)/eco_func $(rsq_top_results)/5_7_eco_func.odb $(rsq_top_results)/5_6_eco_fast.odb \
-	  $(top_eco_inputs) sdc/rsq_top/func.sdc sdc/rsq_top/axi_tck.tcl -- \
+	  $(top_eco_inputs) sdc/rsq_top/func.sdc -- \
 	  $(rsq_top_orfs_final) NUM_CORES=$(TOP_ROUTE_THREADS) BLOCK_SDC=sdc/rsq_top/func.sdc \
 	  CORNERS=fast ECO_ONE_CORNER=1 ECO_SOURCE=5_6_eco_fast ECO_OUTPUT=5_7_eco_func \
 	  run RUN_SCRIPT=flow/rsq_top/eco.tcl RUN_LOG_NAME_STEM=5_7_eco_func

@@ -10,7 +10,6 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 source sdc/rsq_top/ports.tcl
-source sdc/rsq_top/axi_tck.tcl
 
 # With scan_en held at 0, every scan flop and the reset synchronizer's own scan
 # mux select their functional input, so no state depends on scan_in in this

@@ -12,7 +12,6 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 1 [get_pins u_slice*/bist_mode]
 
 source sdc/rsq_top/ports.tcl
-source sdc/rsq_top/axi_tck.tcl
 
 # With scan_en held at 0, every scan flop and the reset synchronizer's own scan
 # mux select their functional input, so no state depends on scan_in in this
