@@ -234,7 +234,11 @@ tap        as func                             TAP access to the BIST select and
 
 ``test_mode`` = 1 holds every asynchronous reset clear inactive, opens the
 clock gates (their SE pins are tied to ``test_mode``) and clocks the AXI
-domain from ``clk``.
+domain from ``clk``. In shift and capture every flop carries test data, the
+output port registers too, so the plane credits, the egress streams and the
+AXI outputs toggle: the planes' senders and the egress receivers must ignore
+them while ``test_mode`` is 1, and a core reset of at least the
+specification's length must follow before traffic.
 
 Scan chains
 -----------

@@ -688,6 +688,11 @@ module rsq_top_tb;
     snap_rresp = s_axi_rresp;
     snap_rdata = s_axi_rdata;
 
+    // In the scan modes every flop shifts or captures test data, the port registers too, so the
+    // plane credits and the egress outputs carry it. They are judged again RESET_TAKES cycles after
+    // test_mode falls, by when the held core reset has cleared the port registers.
+    if (test_mode === 1'b1) ignore_until = cycle + RESET_TAKES;
+
     // Beats and credits already under way when the core reset falls are ignored for RESET_TAKES cycles
     if (!rst_n && previous_rst_n) begin
       ignore_until = cycle + RESET_TAKES;
