@@ -55,11 +55,38 @@ foreach bterm [$block getBTerms] {
     -buffer_name $name -net_name ${name}_net
 }
 
-# Slew and capacitance, then hold and setup
-if {!$eco_one_corner} {
-  log_cmd repair_design -slew_margin 5 -cap_margin 5 -verbose
+# The level's own edits on the routed database, in the two-corner session
+# only (the top's test clock mux leg, eco_axi_leg.tcl)
+if {!$eco_one_corner && [info exists ::eco_level_step]} {
+  source $::eco_level_step
 }
+
+# Slew and capacitance, then hold and setup. The slew margin is 15%: the
+# repair times the nets it touches by the placement estimate, and a driver's
+# output slew grows with its input's, so the routed wires of touched nets
+# raise slews beyond them. On closure build 5's final top four pins came
+# out up to 9% over the 320 ps limit at SS (u_tap/_0789_, an untouched
+# INVx1, 328 ps) where the repair sessions, at 5%, had read none.
+if {!$eco_one_corner} {
+  log_cmd repair_design -slew_margin 15 -cap_margin 5 -verbose
+}
+# Hold buffers from the SLVT set. The repair picks the buffer of most delay
+# per area, an LVT BUFx2 of about 10 ps at FF and 23 ps at SS, and the plane
+# inputs' window between hold at FF and setup at SS is at least 4.8 ps
+# wide on closure build 5's final top (13 ps at the median), so the repair
+# stopped short of it on 344 endpoints. An SLVT buffer is a smaller step,
+# and the port window step (eco_window.tcl) can still slow it to its LVT
+# twin, which it cannot do to an LVT cell. On copies of closure build 5's routed top, through the
+# repair sessions and then the window step on the global-route estimate,
+# one corner a session, 17 plane inputs were left short of hold at FF with
+# it (build/top_t2) and 64 without it (build/top_t3), each with the AXI
+# leg step and the 15% slew margin; the stage as it was left 198
+# (build/top_t0).
+set eco_lvt_buffers [get_lib_cells {BUFx*_ASAP7_75t_L}]
+set_dont_use $eco_lvt_buffers
 log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 50 -verbose
+unset_dont_use $eco_lvt_buffers
+set_dont_use $::env(DONT_USE_CELLS)
 if {[sta::worst_slack_cmd max] < 0} {
   log_cmd repair_timing -setup -skip_buffer_removal -verbose
 }

@@ -169,7 +169,9 @@ top-route: top-grt
 # repairs with extracted parasitics, in four repair sessions (eco.tcl), then
 # one route session (eco_route.tcl) for the nets that they touched. The
 # first repair session has both corners and leaves out the forwarded clock's
-# paths, whose latency would mix the corners (review finding C4). The second
+# paths, whose latency would mix the corners (review finding C4). Before its
+# repairs it adds delay buffers to the test clock mux's clk leg until the
+# AXI registers on clk reach the core's mean at SS (eco_axi_leg.tcl). The second
 # has the slow corner alone and the third the fast one, and each repairs the
 # forwarded clock's paths, those of the AXI ports, alone (review finding
 # D1). The fourth reads the functional constraints at the fast corner and
@@ -186,7 +188,7 @@ top-route: top-grt
 # fill step would otherwise copy from 5_route.odb), so the final stage runs
 # the report steps without that copy.
 top_eco_inputs = $(rsq_top_results)/5_route.sdc $(rsq_top_reports)/5_route_drc.rpt flow/rsq_top/config.mk \
-	  flow/rsq_top/eco.tcl flow/common/eco.tcl flow/common/eco_setup.tcl flow/common/eco_extract.tcl $(rsq_top_flow_sdc) sdc/rsq_top/flow_tree.sdc \
+	  flow/rsq_top/eco.tcl flow/rsq_top/eco_axi_leg.tcl flow/common/eco.tcl flow/common/eco_setup.tcl flow/common/eco_extract.tcl $(rsq_top_flow_sdc) sdc/rsq_top/flow_tree.sdc \
 	  $(addprefix $(final_views)/,rsq_slice_SS.lib rsq_slice_FF.lib)
 
 top-eco: top-route slice-views
