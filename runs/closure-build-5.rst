@@ -177,14 +177,14 @@ registers early:
   which scales from SS to FF as the core does, and the lifted buffers now
   drive over the longer wire of the level above, which does not scale.
 
-==========================  ============  ============  ============  ============
-global route, one corner    c, committed  d             e             f
-==========================  ============  ============  ============  ============
-closed windows (of 1,124)   203           437           699           1,106
-least window                -15.1 ps      -10.8 ps      -12.3 ps      -46.7 ps
-plane input setup at SS     -9.4 ps, 454  -7.3 ps, 202  -7.1 ps, 339  -2.6 ps, 2
-plane input hold at FF      -10.2 ps, 320 -12.9 ps, 551 -14.4 ps, 872 -28.9 ps, 1,120
-==========================  ============  ============  ============  ============
+==========================  ==============  ==============  ==============  ==============
+global route, one corner    c, committed    d               e               f
+==========================  ==============  ==============  ==============  ==============
+closed windows (of 1,124)   203             437             699             1,106
+least window                -15.1 ps        -10.8 ps        -12.3 ps        -46.7 ps
+plane input setup at SS     -9.4 ps, 454    -7.3 ps, 202    -7.1 ps, 339    -2.6 ps, 2
+plane input hold at FF      -10.2 ps, 320   -12.9 ps, 551   -14.4 ps, 872   -28.9 ps, 1,120
+==========================  ==============  ==============  ==============  ==============
 
 None was kept. What the three show is that the window follows how late the
 port register's clock comes at FF, and so the share of wire in its clock
@@ -245,12 +245,169 @@ not been traced. In capture the AXI registers run on the test mux's clk
 leg, which the tree step matches to the divided clock at SS, and they come
 about 51 ps before the core's mean there. The clock-pin slew items pass.
 
+Exceptions from tck to axi_clk
+------------------------------
+
+The two exceptions of ``sdc/rsq_top/axi_tck.tcl`` were written (commit
+2a46256) for a hop of the top chain from a TAP register into the AXI
+registers' scan inputs. The RTL lockup latches of commit a3fb3b1 order the
+top's RTL segment from clk to axi_clk to tck, so that hop is gone. An own
+timer session on the final top (``build/lead/exc``, func constraints, no
+parasitics) found no path from tck to axi_clk, with the case analysis on
+``scan_en`` and ``test_mode`` as the mode sets it and with both removed.
+Commit 0881aed removed the file. The ECO stage's functional session read
+it; run again without it, that session wrote a database identical to the
+byte (md5 ea3cd457), so every later stage stayed up to date.
+
+Gate-level bench
+----------------
+
+The whole run below failed its gatesim check on ``test=tap`` (23 of 24
+items): from cycle 6 the bench read plane credits while the core reset was
+held. That test first shifts one bit through the top's RTL scan segment
+with ``test_mode`` and ``scan_en`` at 1 and the core reset held. In the
+final netlist every flop is a scan flop on a chain, the credit port
+registers included, so they shift test data onto the pins, and the
+synchronous reset takes effect only after ``test_mode`` falls. The bench now
+holds its credit and egress checks off while ``test_mode`` is 1 and for
+``RESET_TAKES`` cycles after (commit c351d2e), and the integration notes
+say that the functional outputs carry test data in shift and capture.
+``signoff run --only bench,gatesim`` on the same final top
+(``build/so_gs``) then passed bench 16 of 16 and gatesim 24 of 24.
+
+Whole sign-off run
+------------------
+
+``signoff run -j 10 signoff/rsq_top.toml --out build/so_c5w`` ran on the
+final top and its GDS (``make top-gds`` first, 49 s) from 10:37 to 13:48,
+with the constraints of commit 0881aed and without ``--record``. It ended::
+
+   SIGNOFF FAIL rsq_top (not signed off): 19 passed; failed: gatesim, routing,
+   drc, lvs, exceptions, levels, record; open: ir, slack, clocks, electrical
+
+Routing (6 of 7 items), DRC (3 of 4, the last check to end, 3 h 11 min
+into the run), LVS (7 of 8), exceptions (3 of 4) and levels (1 of 2)
+failed only on their pending rows,
+which nothing failed under any more: the top's route, its rule deck on the
+627 of 3,132 windows that the run drew, its trace and its constraints are
+clean, for the first time. The deck lists 777,206 markers in 17 rules that
+stock blocks break too, which it does not judge. Gatesim failed on the
+bench, as the section above says. The record check compared the run's
+figures with those recorded by the first whole run and found five of them
+moved (setup -1.0 against -174.7 ps, hold -8.8 against -231.3 ps, 23
+exceptions against 27, 1.381 against 1.683 m of wire, 10,928 against
+10,510 um2 of top cells); a run with ``--record`` writes the new ones.
+Slack, clocks and electrical read as in the timing group above. The ir
+check read 2.17% on VSS at ``u_slice5`` and 2.20% on VDD at ``u_slice2``
+against 1.6%. In its own solution the top's standard cells reach 0.68% and
+0.80% and its tap and filler cells 1.31% and 1.43%, so the worst points are
+the slices themselves, where the command's model of a hardened block puts
+each slice's current. The own check with each slice's current spread along
+its M7 pins, on the same powers (``make spread-drop`` with the run's
+instance powers, ``build/checks_c5w``), reads 0.86% on VSS and 0.85% on VDD
+at the cells, 0.77% and 0.81% at the slices' pins, and passes. The first
+whole run read 7.26% and 6.39%. The ir row is now a 'tool:' row, with that
+check standing in.
+
+``signoff run --only coverage,mutants`` with the new bench
+(``build/so_mut``) passed both: the mutant rates still meet their bars.
+
+Own checks on the final netlists
+--------------------------------
+
+``make -k -j2 own-checks`` ran beside the whole run on the final netlists
+of this build's top and closure build 3's slice:
+
+* floorplan (slice), reset (four-state, both levels), slice MBIST with its
+  two injected faults, slice and chip scan shift (136 chains, 3,702 shifts
+  in 91 min), MBIST power (ratio 0.850), clock measure, SLVT share (top
+  16.1%, top with its slices 12.9%), channel widths and scan inputs passed,
+  and each of them caught its planted faults.
+* The chip's MBIST simulation (``make sim-mbist-top``) stopped when its
+  Verilator build ran past 40 minutes on the loaded machine; it was started
+  again afterwards, and its result is not in this record.
+* Flat timing across both levels missed in 9 of its 10 mode and corner
+  results: setup -21.8 ps at SS on paths from the top into clock gate
+  enables inside ``u_slice7``, ``u_slice4`` and ``u_slice6`` (input FIFO and
+  egress gates) and hold -12.2 ps at FF from ``eg_ready`` into
+  ``u_slice0``'s and ``u_slice2``'s egress registers. Both are slice
+  inputs that the top's sign-off, timed by the slice's view, passes. The
+  first whole run read -397.7 and -231.3 ps.
+* The STIL chain test of the slice passed (997 vectors). The chip's STIL
+  chain test and the SVF MBIST run were still building when this record was
+  written.
+
+Where the plane inputs' window goes
+-----------------------------------
+
+The sign-off timing group's reports (``build/so_c5``) give the plane
+inputs' budget term by term. Their port budgets count from a reference
+register near the core's mean clock arrival, and the 5% OCV derate applies
+to its clock path and to the port register's with no common path credited.
+For the worst hold endpoint, ``pl0_data[118]`` into ``g_plane[0]``'s
+``beat_data[118]``, at FF::
+
+   reference register clock (early, derated 0.95)     439.4 ps
+   port register clock (late, derated 1.05)            520.4 ps
+   uncertainty and hold time                          15.3 ps
+   data path needed                                    96.3 ps
+   data path there (nine BUFx2, eight of them hold)     87.9 ps   -> -8.4 ps
+
+Of the 81.0 ps between the two clocks, the derate is 47.9 ps, and the port
+register comes 33.1 ps after the reference before derating. At SS, for
+``pl0_data[175]`` (setup -1.0 ps), the derate takes 77.3 ps (reference 807.2
+ps late, port register 738.9 ps early) and the port register comes only 9.0
+ps after the reference before derating. So the port register's branch is
+later against the reference at FF than at SS by 24 ps: its clock has more
+wire in it than the reference's. Each picosecond of hold bought with a
+buffer costs about 2.2 ps of setup at SS, so these 24 ps cost about 50 ps of
+the window, and the derate on clock latencies of 440 to 810 ps costs about
+170 ps of it (77.3 ps + 2 x 47.9 ps). What is left, setup slack at SS plus
+twice hold slack at FF, is at least 4.8 ps at every one of the 1,120 plane
+port registers (13 ps at the median; a one-off script outside the
+repository, ``build/lead/exc/wstat.py``, on the group's timing tables),
+against a hold buffer step of about 10 ps at FF and 23 ps at SS: no window
+is closed, but the repair's step is too coarse for many of them. Two ways to
+widen it that need a new tree: give the port registers' branch the
+reference's mix of gate and wire delay, and cut the top's clock latency,
+which is set by the slices' own latency behind their clock pins.
+
+ECO trials for the next build
+-----------------------------
+
+Each trial ran the four ECO repair sessions on a copy of this build's
+routed top at 4 threads, and then the window step on the global-route
+estimate instead of an extraction, one corner a session. That estimate
+reads the plane inputs' setup at SS far worse than the extraction does
+(-18 ps against -1 ps on the committed stage), so it serves only to compare
+the trials with each other. Plane inputs short after the window step::
+
+   trial   change                                     hold at FF        setup at SS
+   t0      the stage as committed                     198, -7.47 ps     236, -18.34 ps
+   t1      SLVT hold buffers, 15% slew margin         119, -7.47 ps     258, -20.24 ps
+   t2      t1 and the AXI clock leg step               17, -5.12 ps      75, -18.44 ps
+   t3      15% slew margin and the AXI leg step        64, -5.12 ps      74, -16.53 ps
+
+t0 repeats the committed stage's first session exactly (476 hold buffers,
+-6.1 ps on 344 endpoints, 1,989 nets to route). The AXI leg step measured
+the 95 AXI registers at 708.0 ps on clk at SS against the core's mean of
+756.8 ps, the 51 ps of the clocks check, and two BUFx4 at the mux's clk
+input took them to 756.3 ps. Why the leg step moves the plane inputs as
+much as it does has not been traced; the port budgets' reference register
+is picked by the core's mean, which the AXI registers are part of. With
+SLVT hold buffers the first session added 849 hold buffers against 476,
+and the route session would get about 3,490 nets against 2,051. The three
+changes of t2 are now in the committed ECO stage (``flow/common/eco.tcl``,
+``flow/rsq_top/eco_axi_leg.tcl``): the 15% slew margin for the four slew
+misses, the leg step for the capture port skew, and SLVT hold buffers for
+the plane inputs. They have not been routed, so this build's final top,
+and every sign-off figure in this record, come from the stage as it was
+(commit 0881aed).
+
 Not run
 -------
 
-No whole sign-off run of the top, no flat timing across both levels and no
-chip-level simulation on final netlists ran on this build. No
-``make signoff`` from an empty build was made, and the job graph is far
+No ``make signoff`` from an empty build was made, and the job graph is far
 from the 6.5 hours that such a run must fit in: the slice's detailed route
 alone took 3 h 52 min in :doc:`closure-build-2`, and the top's tree, global
 route, route and ECO stage take about 5 h 50 min together.

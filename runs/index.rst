@@ -251,6 +251,22 @@ recorded" means that the record does not give the figure.
      - 0
      - 0 (router, before the ECO)
      - not recorded
+   * - :doc:`closure-build-5`, whole sign-off run of the final top (``build/so_c5w``)
+     - final stages, GDS and ``signoff run signoff/rsq_top.toml``: SIGNOFF FAIL, 19 checks pass
+     - -1.0 at SS, extracted, sign-off
+     - -2.5 (3 endpoints)
+     - -8.8 at FF (plane inputs)
+     - 0
+     - 0 (sign-off router check and trace); no marker in a rule beyond the stock classes in 627 of 3,132 windows
+     - 10,928 um2 of top cells
+   * - :doc:`closure-build-5`, ECO trials t0 to t4 on copies of the routed top
+     - ECO repair sessions and window step (``build/top_t0`` to ``top_t4``, 4 threads)
+     - not comparable (window step on the global-route estimate)
+     - not recorded
+     - plane inputs short at FF: 198 (t0, stage as it was) to 17 (t2 and t4, commit e8c7687)
+     - not recorded
+     - not routed
+     - not recorded
    * - :doc:`closure-build-5`, trial d (port leaves moved early)
      - global route (``build/top_d``)
      - -7.3 at global route, SS, one corner, tree constraints
@@ -308,4 +324,6 @@ column of the spine, which ended the global route's overflow.
 lockup hop and routes the top again. :doc:`closure-build-5` routes the top
 of the committed flow, splits its ECO stage into repair sessions and one
 route session, and finds that the plane inputs' window follows how late the
-port registers' clock comes at FF.
+port registers' clock comes at FF. Its whole sign-off run passes routing,
+DRC and LVS for the first time, and its ECO trials give the stage that the
+next build routes.

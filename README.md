@@ -11,29 +11,28 @@ IEEE 1149.1 TAP and the MBIST controller. It is built in ASAP7 at 1.06 GHz.
 **Status: the slice is signed off; the top is not.** The slice's whole
 sign-off run (`make signoff-run-slice`, runs/closure-build-3.rst, commit
 92d6801) ended SIGNOFF PASS with 28 checks passing, on the routed slice of
-runs/closure-build-2.rst taken through the slice's new ECO stage, which
-swaps threshold voltages and keeps every wire, and then through its final
-stages and views, all by make. The top was rebuilt in the same build on the
-routed slice's views, after the slice's views from global route proved 86 ps
-short of its routed clock latency. In runs/closure-build-4.rst its tree
-splits the nets above the plane port registers' leaves, and its lockup
-latch with a long hop takes an earlier clock. In runs/closure-build-5.rst
-the top of that committed flow was routed without a violation after six
-passes (2 h 32 min at 12 threads). Its ECO stage, now four repair sessions
-and one route session for the nets they touch, left setup met at SS and
-hold 6.1 ps short at FF on 344 plane port registers, where its hold repair
-stopped because their timing window (setup at SS against hold at FF) is too
-narrow. Its route session routed the touched nets without a violation in
-2 h 1 min, and after its window step the plane inputs miss hold at FF by up
-to 8.8 ps (one corner a session, extracted). Three
-trials of the tree showed that the window follows how late the port
-register's clock comes at FF, and none was kept. The top's final stages ran
-(runs/rsq_top_final.png), and the timing group of sign-off passed 75 of its
-84 slack items on it, every miss a plane input. The group's other misses are 89 AXI port registers 51 ps early in capture, slew on 4 pins and two exceptions that match no path. Its whole sign-off run is still to come, so the chip as a whole is
-not signed off, and no `make signoff` from an empty build has been made
-with these fixes. The first complete `make signoff` (runs/signoff-1.rst,
-commit 305829f) is the last sign-off run of the top. Every miss stands in
-signoff/pending with its figure.
+runs/closure-build-2.rst taken through the slice's ECO stage, which swaps
+threshold voltages and keeps every wire. The top of closure build 5
+(runs/closure-build-5.rst, the flow of commit 0881aed) was routed without a
+violation, taken through its ECO stage and final stages, and judged by a
+whole sign-off run of the top (`signoff run signoff/rsq_top.toml`, 3 h
+11 min). That run ended SIGNOFF FAIL with 19 checks passing. Routing, DRC,
+LVS, exceptions and levels passed their items and failed only on pending
+rows that nothing failed under any more, which are now gone. Gatesim failed
+on the bench, which read test data on the credit pins during the scan shift
+of its tap test as functional credits; with the bench fixed (commit
+c351d2e) gatesim passes 24 of 24 on the same netlist. Four checks stay
+open: slack (every miss a plane input, setup -1.0 ps at SS on 3 endpoints
+and hold -8.4 ps at FF on 385), clocks (the AXI registers 51 ps early in
+capture, port skew 50.9 against 47.15 ps), electrical (slew over 320 ps on
+4 pins) and ir, where the command's model puts each slice's current at the
+slice (2.20% against 1.6%) while our check with the current spread along
+the slices' pins reads 0.86%. The ECO stage of commit e8c7687 aims at the
+first three (SLVT hold buffers, a clk leg step for the AXI registers, a 15%
+slew margin) and has been run only on copies of the routed top, not routed.
+No `make signoff` from an empty build has been made with these fixes, so
+the chip is not signed off. Every miss stands in signoff/pending with its
+figure.
 
 **RTL freeze.** The RTL has been frozen since the slice's first routed run
 (slice-route-2), except for one change with reasons from sign-off findings
@@ -61,20 +60,20 @@ measured the figure yet.
 | slice size | about 22,000 cells (bar 66,000) | 35,681 cells synthesized, 42,573 placed and routed | runs/slice-route-2.rst |
 | top's own size | about 15,000 cells (bar 45,000) | 35,722 cells, 27,147 without buffers, inverters and ties | top synthesis of commit a3fb3b1 (`scripts/cell_count.py`) |
 | slice setup and hold, every mode, SS and FF, extracted | no negative slack | setup +9.6 ps at SS; hold +0.06 ps at FF; SIGNOFF PASS | whole run in runs/closure-build-3.rst (`make signoff-run-slice`, commit 92d6801) |
-| top setup and hold, extracted | no negative slack | func: setup -174.7 ps at SS, hold -115.3 ps at SS and -78.3 ps at FF; shift hold -231.3 ps at SS; 41 of 84 items miss; flat across both levels: setup -397.7 ps at SS, hold -231.3 ps (not met; first-pass route, no timing repair after the tree). At global route of the rebuilt top, own sessions of one corner with the tree constraints: plane inputs -8.9 ps setup at SS and -4.2 ps hold at FF, a lockup hop -240.2 ps at SS (not met; not extracted). Routed top of the committed flow, extracted, after the ECO repair sessions (both corners in one session): setup met at SS, hold -6.1 ps at FF on 344 plane port registers; after the route session and the window step, one corner a session: hold -8.77 ps at FF on the plane inputs. Sign-off timing group on that final top: 75 of 84 slack items pass; every miss is a plane input, setup -1.0 ps at SS on 3 endpoints and hold -8.4 ps at FF on 385 (not met) | runs/signoff-1.rst (`make signoff`, commit 305829f); runs/closure-build-4.rst; runs/closure-build-5.rst |
+| top setup and hold, extracted | no negative slack | every mode: setup -1.0 ps at SS on 3 plane inputs, hold -8.4 ps at FF on 385 plane inputs (-8.8 ps on 413 in shift and capture); 75 of 84 slack items pass, and every miss is a plane input. Flat across both levels: setup -21.8 ps at SS and hold -12.2 ps at FF on slice inputs that the slice's view passes (not met) | whole run and `make flat-timing` in runs/closure-build-5.rst (final top of commit 0881aed's flow) |
 | slice outline | 3:2 at 52% | 130.032 x 194.940 um, 51.9% planned, 55.4% routed | runs/slice-route-2.rst |
-| SLVT share | at most 32% of cells | slice 12.1%, top 11.9%, top with its slices 12.1% | `scripts/slvt_share` in runs/signoff-1.rst |
-| scan chains | 16 per slice and 8 at top, lengths within 2% | slice: 16 of 495 to 496 flops, 286 lockup latches, shift passes on the final netlist; top: 8 of 1,845 to 1,846, and all 136 chains of the first-pass final netlists shift (3,700 shifts) | `make sim-scan-slice`, `make sim-scan-top`, runs/rsq_top_route-4.rst |
-| MBIST, March C- on every macro | passes on the final netlist | slice: passes, and two injected faults give their macro and address; top: the first-pass final netlists pass (80 macros in two-state, 3 in four-state), and an injected fault gives slice 5, macro 8, address 100 | `make sim-mbist-slice`, `make sim-mbist-top`, runs/rsq_top_route-4.rst |
+| SLVT share | at most 32% of cells | slice 12.3%, top 16.1%, top with its slices 12.9% | `scripts/slvt_share` in runs/closure-build-5.rst |
+| scan chains | 16 per slice and 8 at top, lengths within 2% | slice: 16 of 496 to 497 cells, shift passes on the final netlist; top: all 136 chains of the final netlists shift (3,702 shifts), the longest 1,847 cells, and the slice's STIL chain test passes (997 vectors) | `make sim-scan-slice`, `make sim-scan-top`, `make sim-stil-shift-slice` in runs/closure-build-5.rst |
+| MBIST, March C- on every macro | passes on the final netlist | slice: passes, and two injected faults give their macro and address (runs/closure-build-5.rst); top: the first-pass final netlists pass (80 macros in two-state, 3 in four-state), and an injected fault gives slice 5, macro 8, address 100; on the final top of closure build 5 the run stopped at its 40-minute build limit on a loaded machine (not run to the end) | `make sim-mbist-slice`, `make sim-mbist-top`, runs/rsq_top_route-4.rst |
 | mutants caught, slice | 85% of 30, 70% of 20 | 96.7% of 30, 80% of 20 | runs/slice-route-2.rst |
-| mutants caught, top | 85% of 30, 70% of 20 | 26 of 30, 17 of 20 | `signoff run --only mutants` on commit a3fb3b1 |
-| coverage, lines and branches | 90% | slice 100% of lines, 98.4% of branches; top 98.5% of lines, 96.5% of branches | runs/slice-route-2.rst; top: `signoff run --only bench,coverage,mutants` on commit 26506a1 |
-| clock tree, skew at port registers | 5% or 30 ps | slice 37.3 ps at SS against 47.15 ps; top 28.7 ps at SS in func, but 208.9 ps in capture on the AXI registers (not met, first-pass top) | slice: runs/closure-build-3.rst; top: runs/signoff-1.rst |
-| clock-pin slew at TT | at most 60 ps | slice 26.0 ps by sign-off and `scripts/clock_measure`; top 87.6 ps at a lane tap register, 65.7 ps on TCK pins (not met, first-pass top) | slice: runs/closure-build-3.rst; top: runs/signoff-1.rst |
-| static IR drop | 0.8% slice, 1.6% top | slice 0.49% (3.10 mV, an estimate); top 7.26% on VSS and 6.39% on VDD (not met, an estimate, first-pass top) | slice: runs/closure-build-3.rst; top: runs/signoff-1.rst |
+| mutants caught, top | 85% of 30, 70% of 20 | 26 of 30, 17 of 20 | `signoff run --only coverage,mutants` on commit c351d2e (runs/closure-build-5.rst) |
+| coverage, lines and branches | 90% | slice 100% of lines, 98.4% of branches; top 98.5% of lines, 97.0% of branches | runs/slice-route-2.rst; top: `signoff run --only coverage,mutants` on commit c351d2e |
+| clock tree, skew at port registers | 5% or 30 ps | slice 37.3 ps at SS against 47.15 ps; top 35.2 ps at SS in func (`scripts/clock_measure`), but 50.9 ps in capture on the AXI registers (not met) | slice: runs/closure-build-3.rst; top: runs/closure-build-5.rst |
+| clock-pin slew at TT | at most 60 ps | slice 26.0 ps by sign-off and `scripts/clock_measure`; top 39.5 ps on clk and 12.4 ps on tck by `scripts/clock_measure`, and every clock-pin slew item of sign-off passes | slice: runs/closure-build-3.rst; top: runs/closure-build-5.rst |
+| static IR drop | 0.8% slice, 1.6% top | slice 0.49% (3.10 mV, an estimate); top 0.86% on VSS and 0.85% on VDD with each slice's current spread along its pins (`make spread-drop`, an estimate); the sign-off command reads 2.17% and 2.20% at the slices, where its model puts each slice's current (tool row, see signoff/pending) | slice: runs/closure-build-3.rst; top: runs/closure-build-5.rst |
 | slice power on the workload | estimate | 81.4 mW at SS | runs/closure-build-3.rst |
-| MBIST power against traffic | estimate | top 528.5 mW in all-slice MBIST against 623.7 mW at full traffic (ratio 0.847), TT, on the first-pass final netlists with parasitics | `make mbist-power`, runs/rsq_top_route-4.rst |
-| DRC and LVS | no class beyond a stock block's | slice: passes (runs/closure-build-3.rst); top: 276 DRC markers in 13 rules beyond the stock classes in 627 of 3,132 windows, LVS 273 shorts, from the first-pass route (not met) | runs/signoff-1.rst |
+| MBIST power against traffic | estimate | top 533.2 mW in all-slice MBIST against 627.4 mW at full traffic (ratio 0.850), TT, on the final netlists of closure build 5 with parasitics | `make mbist-power`, runs/closure-build-5.rst |
+| DRC and LVS | no class beyond a stock block's | slice: passes (runs/closure-build-3.rst); top: no marker beyond the stock classes in the 627 of 3,132 windows that the deck drew, LVS passes (trace), routing check passes | whole run in runs/closure-build-5.rst |
 
 ## Using the repository
 
@@ -114,7 +113,7 @@ wall time and peak memory of each flow step from a level's logs.
 | MBIST power | `make mbist-power` | all-slice MBIST draws less than full traffic |
 | flat timing | `make flat-timing` | setup and hold across both levels, every mode, SS and FF |
 | clock tree | `make clock-measure` | insertion delay, skew, clock-pin slew and port-register spread |
-| SLVT share | `make slvt-share` | at most 32% of cells |
+| SLVT share | at most 32% of cells | slice 12.3%, top 16.1%, top with its slices 12.9% | `scripts/slvt_share` in runs/closure-build-5.rst |
 | channels | `make channel-widths` | every channel at most 12 um, slice outline and utilization |
 | scan inputs | `make scan-in-paths` | every scan_in reaches only scan data pins, and every such flop's scan enable comes from scan_en, the proof behind the top's scan_in false path outside shift |
 | top drop, current along the slice pins | `make spread-drop` | the top's static drop with each slice's current spread along its M7 pins, after the whole runs |
@@ -125,7 +124,11 @@ input that it must fail. The static IR drop is the sign-off command's own
 check, at the traffic workload's power against the specification's shares
 divided by 1.25. Static drop grows in proportion to the current, so that is
 the drop at 1.25 times the heavier workload as long as `make mbist-power`
-finds MBIST the lighter one.
+finds MBIST the lighter one. At the top the command's ir check cannot serve
+the design: its model of a hardened block puts each slice's current at the
+slice, and its worst points are the slices themselves. That item stays open
+as a 'tool:' row in signoff/pending, and `make spread-drop`, on the same
+instance powers, stands in for it.
 
 Other targets:
 
