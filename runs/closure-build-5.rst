@@ -324,8 +324,11 @@ of this build's top and closure build 3's slice:
   16.1%, top with its slices 12.9%), channel widths and scan inputs passed,
   and each of them caught its planted faults.
 * The chip's MBIST simulation (``make sim-mbist-top``) stopped when its
-  Verilator build ran past 40 minutes on the loaded machine; it was started
-  again afterwards, and its result is not in this record.
+  Verilator build ran past its 40-minute limit on the loaded machine. Run
+  again afterwards (``build/sims/final2``, build 26 min), its two-state runs
+  passed: all 80 macros pass, and the stuck bit in slice 5 gives macro 8,
+  address 100. Its four-state run was still going when this record was
+  written.
 * Flat timing across both levels missed in 9 of its 10 mode and corner
   results: setup -21.8 ps at SS on paths from the top into clock gate
   enables inside ``u_slice7``, ``u_slice4`` and ``u_slice6`` (input FIFO and
@@ -333,9 +336,17 @@ of this build's top and closure build 3's slice:
   ``u_slice0``'s and ``u_slice2``'s egress registers. Both are slice
   inputs that the top's sign-off, timed by the slice's view, passes. The
   first whole run read -397.7 and -231.3 ps.
-* The STIL chain test of the slice passed (997 vectors). The chip's STIL
-  chain test and the SVF MBIST run were still building when this record was
-  written.
+* The STIL chain tests passed: slice 997 vectors; chip 3,697 vectors with
+  78,267 compares, through all 136 chains (41 min, most of it the Verilator
+  build). The SVF MBIST sequence played through tck, tms, tdi and tdo passed
+  (247 scans with TDO as expected), and with the stuck bit only slice 5's
+  macro 8 fails, at address 100. Each of these checks caught its planted
+  faults (``make sim-test-faults``).
+* ``make handoff`` wrote the views of both levels from these databases in
+  3 min (slice 14 files, top 11, each level with its manifest). The
+  manifests name the commit checked out, ab0e066, while the top's database
+  was built by the stage of commit 0881aed; a manifest does not say which
+  commit built its database.
 
 Where the plane inputs' window goes
 -----------------------------------
