@@ -327,8 +327,8 @@ of this build's top and closure build 3's slice:
   Verilator build ran past its 40-minute limit on the loaded machine. Run
   again afterwards (``build/sims/final2``, build 26 min), its two-state runs
   passed: all 80 macros pass, and the stuck bit in slice 5 gives macro 8,
-  address 100. Its four-state run was still going when this record was
-  written.
+  address 100. Its four-state run (Icarus, macros 8 and 9 of slice 5 and
+  macro 8 of slice 6, with the stuck bit) passed too: 3 runs in 69 min.
 * Flat timing across both levels missed in 9 of its 10 mode and corner
   results: setup -21.8 ps at SS on paths from the top into clock gate
   enables inside ``u_slice7``, ``u_slice4`` and ``u_slice6`` (input FIFO and

@@ -64,7 +64,7 @@ measured the figure yet.
 | slice outline | 3:2 at 52% | 130.032 x 194.940 um, 51.9% planned, 55.4% routed | runs/slice-route-2.rst |
 | SLVT share | at most 32% of cells | slice 12.3%, top 16.1%, top with its slices 12.9% | `scripts/slvt_share` in runs/closure-build-5.rst |
 | scan chains | 16 per slice and 8 at top, lengths within 2% | slice: 16 of 496 to 497 cells, shift passes on the final netlist; chip: all 136 chains of the final netlists shift (3,702 shifts), the longest 1,847 cells, and the STIL chain tests pass at both levels (chip: 3,697 vectors, 78,267 compares) | `make sim-scan-slice`, `make sim-scan-top`, `make sim-stil-shift` in runs/closure-build-5.rst |
-| MBIST, March C- on every macro | passes on the final netlist | slice: passes, and two injected faults give their macro and address; chip, final netlists of closure build 5: all 80 macros pass in two-state, an injected fault gives slice 5, macro 8, address 100, and the SVF sequence played through the TAP pins passes with the same result (the four-state run was not finished) | `make sim-mbist-slice`, `make sim-mbist-top`, `make sim-svf` in runs/closure-build-5.rst |
+| MBIST, March C- on every macro | passes on the final netlist | slice: passes, and two injected faults give their macro and address; chip, final netlists of closure build 5: all 80 macros pass in two-state, an injected fault gives slice 5, macro 8, address 100, the four-state run on three macros passes, and the SVF sequence played through the TAP pins passes with the same result | `make sim-mbist-slice`, `make sim-mbist-top`, `make sim-svf` in runs/closure-build-5.rst |
 | mutants caught, slice | 85% of 30, 70% of 20 | 96.7% of 30, 80% of 20 | runs/slice-route-2.rst |
 | mutants caught, top | 85% of 30, 70% of 20 | 26 of 30, 17 of 20 | `signoff run --only coverage,mutants` on commit c351d2e (runs/closure-build-5.rst) |
 | coverage, lines and branches | 90% | slice 100% of lines, 98.4% of branches; top 98.5% of lines, 97.0% of branches | runs/slice-route-2.rst; top: `signoff run --only coverage,mutants` on commit c351d2e |
