@@ -334,8 +334,14 @@ of this build's top and closure build 3's slice:
   enables inside ``u_slice7``, ``u_slice4`` and ``u_slice6`` (input FIFO and
   egress gates) and hold -12.2 ps at FF from ``eg_ready`` into
   ``u_slice0``'s and ``u_slice2``'s egress registers. Both are slice
-  inputs that the top's sign-off, timed by the slice's view, passes. The
-  first whole run read -397.7 and -231.3 ps.
+  inputs that the top's sign-off, timed by the slice's view, passes: the
+  worst setup path, from the lane tap register ``g_tap[7].g_east``'s
+  ``in_sop`` into ``u_slice7/in_sop``, reads +10.7 ps at the top in the
+  whole run and -21.8 ps flat, so the view is 32.5 ps optimistic on that
+  pin. Its launch register is clocked 177 ps after the core's mean, behind
+  ``clock_split_210337`` (114.7 ps at SS). Why the view reads the pin
+  better has not been traced. The first whole run read -397.7 and
+  -231.3 ps.
 * The STIL chain tests passed: slice 997 vectors; chip 3,697 vectors with
   78,267 compares, through all 136 chains (41 min, most of it the Verilator
   build). The SVF MBIST sequence played through tck, tms, tdi and tdo passed
