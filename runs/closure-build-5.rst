@@ -338,8 +338,9 @@ of this build's top and closure build 3's slice:
   worst setup path, from the lane tap register ``g_tap[7].g_east``'s
   ``in_sop`` into ``u_slice7/in_sop``, reads +10.7 ps at the top in the
   whole run and -21.8 ps flat, so the view is 32.5 ps optimistic on that
-  pin. Its launch register is clocked 177 ps after the core's mean, behind
-  ``clock_split_210337`` (114.7 ps at SS). Why the view reads the pin
+  pin. Its launch register's clock comes at 934.9 ps (SS, late derate),
+  about 130 ps after the core's mean before derating, behind
+  ``clock_split_210337`` (114.7 ps). Why the view reads the pin
   better has not been traced. The first whole run read -397.7 and
   -231.3 ps.
 * The STIL chain tests passed: slice 997 vectors; chip 3,697 vectors with
