@@ -425,6 +425,18 @@ and every sign-off figure in this record, come from the stage as it was
 Not run
 -------
 
+The ECO stage of commit e8c7687 was started on this build's routed top in
+``build/rsq_top`` at 13:52 and did not finish in this session. Its first
+repair session added two AXI leg buffers, 905 slew buffers and 849 SLVT
+hold buffers and left -5.8 ps of hold at FF on 143 endpoints by its
+estimate, and the four sessions left 3,487 nets for the route session. The
+router's 0th pass took 53 min (14,111 violations) and its 1st ended at
+1,268. In its 2nd pass it stopped with DRT-1231, a pin without an access
+point (the scan enable of ``g_plane[0].u_plane/g_entry[1].first_data[58]``),
+as in :doc:`closure-build-4`; the route session destroyed that net's wire
+and started the router again from its 0th pass, which was running when
+this record was written.
+
 No ``make signoff`` from an empty build was made, and the job graph is far
 from the 6.5 hours that such a run must fit in: the slice's detailed route
 alone took 3 h 52 min in :doc:`closure-build-2`, and the top's tree, global
