@@ -29,7 +29,9 @@ capture, port skew 50.9 against 47.15 ps), electrical (slew over 320 ps on
 slice (2.20% against 1.6%) while our check with the current spread along
 the slices' pins reads 0.86%. The ECO stage of commit e8c7687 aims at the
 first three (SLVT hold buffers, a clk leg step for the AXI registers, a 15%
-slew margin) and has been run only on copies of the routed top, not routed.
+slew margin). Its repair sessions ran on the routed top, and its route
+session, stopped once by a pin without an access point (DRT-1231), had not
+finished when this was written.
 No `make signoff` from an empty build has been made with these fixes, so
 the chip is not signed off. Every miss stands in signoff/pending with its
 figure.
