@@ -75,8 +75,9 @@ the four initial ``in_credit`` pulses           69, 70, 71 and 72
 Phase A falls in the even cycles from then on, and the time base counts one per
 cycle except in the cell times that hazard 4 holds. ``in_credit`` is low in
 every cycle that follows a cycle with ``bist_mode`` high. While CONTROL.skip_enable
-is 0 the age scanner holds its place, so it resumes with the flow that it would
-have read next.
+is 0 the age scanner reads no row and holds its place, so it resumes with the
+flow that it would have read next. A row that it read in the last two cycles
+before skip_enable fell has not been checked, so that flow is read first.
 
 Cell input
 ----------
@@ -381,6 +382,9 @@ copied                                             controller copies them six cy
 TAP reset during MBIST                             MBIST mode ends and the slices initialize again. A run in progress
                                                    is aborted and never reports done
 core reset during MBIST                            the engines stop and clear done. MBIST_RUN is still set, so the run
-                                                   starts again after the reset and the status reads not done until
-                                                   it ends
+                                                   starts again after the reset. MBIST_STATUS keeps the snapshot taken
+                                                   before the reset, and a snapshot taken after it reads not done
+                                                   until the run ends
+core reset during an MBIST_STATUS read             the capture reads the snapshot taken before the reset, which the
+                                                   reset does not change
 =================================================  ==================================================================

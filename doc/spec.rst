@@ -247,6 +247,12 @@ round meanwhile. A follow-on skip takes the pending place when no other flow's
 skip is pending, or when that skip issues in the same cycle. Otherwise it waits
 in a register of its own and becomes pending as soon as the other skip issues.
 
+While CONTROL.skip_enable is 0 the scanner reads no row and posts no skip. A
+row is checked two cycles after its read, and when skip_enable is 0 by then the
+check is dropped and that flow is the first one read when skips return. A skip
+posted before skip_enable falls still acts, and so do its follow-on skips. So
+turning skips off for a while never costs an expired flow a scanner round.
+
 A worked example: flow 9 has head 500, and cell 500 is lost while the flow
 keeps sending one cell every two cycles. Cell 501 arrives at now = 10,000 with
 o = 1, is buffered and starts the age at 10,000. Cells 502 to 531 fill bits 2
@@ -499,8 +505,18 @@ an acknowledge, which crosses back into TCK. The select bits and the holding
 register do not change while their toggle is crossing, so only the toggles need
 synchronizers. The round trip takes about 12 core cycles and three TCK cycles.
 
+The core side of this hand-over (the request synchronizer, the select, the
+holding register and the acknowledge) is reset by the TAP and not by the core
+reset. A flop of the TAP controller is set by ``trst_n`` and on every TCK edge in
+Test-Logic-Reset, and it reaches the core domain through a two-stage
+synchronizer. A core reset therefore never changes the status word while the
+TAP can take it as valid. For example, with the status of a failed macro read
+as valid, a core reset leaves MBIST_STATUS reading that same word until the
+next MBIST_SEL update.
+
 A core reset during MBIST stops the engines and clears their done bits. MBIST_RUN
-is still set in the TAP, so the run starts again after the reset. A TAP reset
+is still set in the TAP, so the run starts again after the reset, and a
+snapshot taken after the reset reads not done until the run ends. A TAP reset
 clears MBIST_RUN, which ends MBIST mode, and the slices initialize again.
 
 
@@ -584,7 +600,9 @@ Reset of each domain
 --------------------
 
 **Core reset alone.** The distributor, CSR bus master, BIST controller and all
-slices are reset, and every cell in flight is lost. No plane credit and no
+slices are reset, and every cell in flight is lost. The BIST controller's side
+of the MBIST status hand-over is the exception, because only a TAP reset clears
+it (see TAP and BIST controller). No plane credit and no
 ``in_credit`` is returned, ``eg_valid`` is low, and the slices answer no CSR
 access. The AXI domain keeps running. An access to CONTROL, PLANE_ERR or a slice
 window answers SLVERR at once, because these live in the core domain, while ID
@@ -604,7 +622,9 @@ completes in the core domain, and its response is discarded.
 instruction register to IDCODE, and MBIST_RUN, the select request toggle and
 ``tdo`` to 0, all asynchronously, so it acts with TCK stopped. The other TCK
 flops hold data, or are cleared synchronously while the controller is in
-Test-Logic-Reset. An MBIST run in progress stops, and the slices initialize
+Test-Logic-Reset. MBIST_SEL is cleared to 0 on a TCK edge in Test-Logic-Reset.
+The Test-Logic-Reset flag clears the core side of the status hand-over, so the
+next MBIST_SEL update starts a new snapshot. An MBIST run in progress stops, and the slices initialize
 again when ``bist_mode`` falls. Test-Logic-Reset reached through TMS has the same
 effect.
 

@@ -38,7 +38,7 @@ SLICE_THREADS ?= 8
 SLICE_ROUTE_THREADS ?= 10
 
 slice-stage:
-	$(MAKE) --no-print-directory BLOCK=rsq_slice THREADS=$(SLICE_THREADS) $(slice_view_stage)
+	$(MAKE) --no-print-directory BLOCK=rsq_slice THREADS=$(SLICE_THREADS) ROUTE_THREADS=$(SLICE_ROUTE_THREADS) $(slice_view_stage)
 
 slice-gds:
 	$(MAKE) --no-print-directory BLOCK=rsq_slice THREADS=$(SLICE_THREADS) ROUTE_THREADS=$(SLICE_ROUTE_THREADS) gds

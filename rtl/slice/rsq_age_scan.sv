@@ -6,6 +6,8 @@
 // finds another expired row while one is pending, it reads that flow again in the next cell time
 // instead of moving on, so no flow waits a second round. A skip that leaves cells behind a further gap
 // posts the next skip of its flow directly, ahead of the scanner, or right after the skip pending then.
+// While CONTROL.skip_enable is 0 the scanner reads no row. A row read before it fell whose check finds it
+// at 0 is read again first once it returns, and a follow-on skip is posted whatever its value.
 module rsq_age_scan
   import rsq_pkg::*;
 (
@@ -53,6 +55,7 @@ module rsq_age_scan
   logic                 look_valid;
   logic [FLOW_BITS-1:0] look_flow;
   logic                 retry;
+  logic                 rewind;
 
   assign scan_read = !phase_a && ready && skip_enable;
   assign scan_ren[0] = scan_read && !scan_flow[6];
@@ -73,8 +76,10 @@ module rsq_age_scan
       look_valid <= 1'b0;
       check_valid <= 1'b0;
     end else begin
-      if (scan_read) begin
-        scan_flow <= retry ? check_flow : scan_flow + 1'b1;
+      if (rewind) begin
+        scan_flow <= check_flow;
+      end else if (scan_read) begin
+        scan_flow <= scan_flow + 1'b1;
       end
       look_valid <= scan_read && !retry;
       check_valid <= look_valid;
@@ -104,6 +109,8 @@ module rsq_age_scan
 
   assign elapsed_enough = elapsed >= AGE_BITS'(timeout);
   assign expired = check_valid && skip_enable && check_age != '0 && elapsed_enough;
+  // the checked row is read next when it must be read again, or when its check is dropped
+  assign rewind = check_valid && (retry || !skip_enable);
 
   // follow-on skips
   // A follow-on skip that meets another flow's pending skip waits in its own register and becomes
@@ -115,8 +122,8 @@ module rsq_age_scan
   logic                 hold_again;
 
   assign promote_again = again_waiting && skip_issue;
-  assign take_again = skip_again && skip_enable && (!skip_pending || skip_issue) && !promote_again;
-  assign hold_again = skip_again && skip_enable && !take_again;
+  assign take_again = skip_again && (!skip_pending || skip_issue) && !promote_again;
+  assign hold_again = skip_again && !take_again;
   assign retry = expired && (skip_pending || skip_again || again_waiting);
 
   always_ff @(posedge clk) begin

@@ -3,7 +3,9 @@
 // rises. A new select request toggle loads the slice and macro select. Once the slices' status
 // outputs have settled we copy the selected {done, fail, address} into the holding register and
 // answer with the acknowledge toggle, so the select and the holding register never change while
-// their toggle crosses.
+// their toggle crosses. The hand-over (request synchronizer, select, holding register and
+// acknowledge) is reset by the TAP's Test-Logic-Reset flag and not by the core reset, so a core
+// reset never changes the status word while the TAP takes it as valid.
 module rsq_bist_control
   import rsq_pkg::*;
 (
@@ -11,6 +13,7 @@ module rsq_bist_control
   input  logic                    rst_n,
 
   input  logic                    tap_run,
+  input  logic                    tap_reset,
   input  logic                    tap_request,
   input  logic [6:0]              tap_select,
   output logic                    status_ack,
@@ -31,6 +34,17 @@ module rsq_bist_control
   // crossings from TCK
   logic run_synced;
   logic request_synced;
+  logic tap_reset_synced;
+  logic hand_rst_n;
+
+  rsq_sync_bit u_tap_reset_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (tap_reset),
+    .q     (tap_reset_synced)
+  );
+
+  assign hand_rst_n = !tap_reset_synced;
 
   rsq_sync_bit u_run_sync (
     .clk   (clk),
@@ -41,7 +55,7 @@ module rsq_bist_control
 
   rsq_sync_bit u_request_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (hand_rst_n),
     .d     (tap_request),
     .q     (request_synced)
   );
@@ -79,7 +93,7 @@ module rsq_bist_control
 
   // snapshot hand-over
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!hand_rst_n) begin
       request_seen <= 1'b0;
       snapshot_pending <= 1'b0;
       status_ack <= 1'b0;
@@ -105,7 +119,7 @@ module rsq_bist_control
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!hand_rst_n) begin
       status_hold <= '0;
     end else if (snapshot_pending && settle == '0) begin
       status_hold <= selected_status;

@@ -1,6 +1,8 @@
 // IEEE 1149.1 TAP with a 4-bit instruction register and the TCK side of the MBIST hand-over.
-// The controller state, the instruction, the MBIST run level, the select request toggle and TDO
-// sit in flops that trst_n resets asynchronously, so a reset with TCK stopped still stops MBIST.
+// The controller state, the instruction, the MBIST run level, the select request toggle, the
+// Test-Logic-Reset flag and TDO sit in flops that trst_n resets asynchronously, so a reset with TCK
+// stopped still stops MBIST. The flag is high from a TAP reset until the TCK edge after the controller
+// leaves Test-Logic-Reset, and it resets the core domain's side of the MBIST hand-over.
 // All data registers share one shift register whose length follows the instruction.
 module rsq_tap_controller (
   input  logic       tck,
@@ -14,6 +16,7 @@ module rsq_tap_controller (
   input  logic       scan_in,
 
   output logic       mbist_run,
+  output logic       tap_reset,
   output logic       select_request,
   output logic [6:0] select,
   input  logic       status_ack,
@@ -178,22 +181,24 @@ module rsq_tap_controller (
   assign tck_inverted = !tck;
 
   // asynchronously reset flops, chained for scan
-  logic [10:0] reset_d;
-  logic [10:0] reset_q;
-  logic [10:0] reset_scan_in;
+  logic [11:0] reset_d;
+  logic [11:0] reset_q;
+  logic [11:0] reset_scan_in;
 
-  assign reset_d = {tdo_next, select_request_next, mbist_run_next, instruction_next, next_state};
-  assign reset_scan_in = {reset_q[9:0], scan_in};
+  assign reset_d = {tdo_next, state == TEST_LOGIC_RESET, select_request_next, mbist_run_next, instruction_next,
+                    next_state};
+  assign reset_scan_in = {reset_q[10:0], scan_in};
   assign state = reset_q[3:0];
   assign instruction = reset_q[7:4];
   assign mbist_run = reset_q[8];
   assign select_request = reset_q[9];
-  assign tdo = reset_q[10];
+  assign tap_reset = reset_q[10];
+  assign tdo = reset_q[11];
 
-  // The instruction resets to IDCODE, the only flop that comes up set.
-  for (genvar index = 0; index < 10; index++) begin : g_reset_flop
+  // The instruction resets to IDCODE and the Test-Logic-Reset flag to 1, the only flops that come up set.
+  for (genvar index = 0; index < 11; index++) begin : g_reset_flop
     rsq_scan_dffr #(
-      .RESET_VALUE (index == 4)
+      .RESET_VALUE (index == 4 || index == 10)
     ) u_flop (
       .clk       (tck),
       .rst_n     (trst_n),
@@ -210,9 +215,9 @@ module rsq_tap_controller (
     .rst_n     (trst_n),
     .test_mode (test_mode),
     .scan_en   (scan_en),
-    .scan_in   (reset_scan_in[10]),
-    .d         (reset_d[10]),
-    .q         (reset_q[10])
+    .scan_in   (reset_scan_in[11]),
+    .d         (reset_d[11]),
+    .q         (reset_q[11])
   );
 
 endmodule

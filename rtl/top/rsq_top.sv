@@ -312,6 +312,7 @@ module rsq_top
 
   // TAP and MBIST
   logic       mbist_run;
+  logic       tap_reset;
   logic       select_request;
   logic [6:0] select;
   logic       status_ack;
@@ -327,6 +328,7 @@ module rsq_top
     .scan_en        (scan_en),
     .scan_in        (axi_reset_lockup),
     .mbist_run      (mbist_run),
+    .tap_reset      (tap_reset),
     .select_request (select_request),
     .select         (select),
     .status_ack     (status_ack),
@@ -337,6 +339,7 @@ module rsq_top
     .clk             (clk),
     .rst_n           (core_rst_n),
     .tap_run         (mbist_run),
+    .tap_reset       (tap_reset),
     .tap_request     (select_request),
     .tap_select      (select),
     .status_ack      (status_ack),
