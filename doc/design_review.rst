@@ -238,10 +238,15 @@ Protocol models
        resynchronization with no age running while its sender runs on, and
        its later cells can be dropped as late. Found by the message model.
      - medium
-     - None yet. The specification lists it as a known limit. No slot is free
-       only while the egress holds back at least 16 released cells.
-     - no test yet
-     - open
+     - None needed. The case cannot occur: below 17 free slots only cells at
+       offset 0 and resynchronizing cells are taken, and each takes one slot
+       and pushes one descriptor, while the read-out frees one slot per cell
+       and pops a descriptor only with the last cell of its run. At every
+       update's issue free slots plus waiting descriptors are therefore at
+       least 16, so free slots reach 0 only while 16 descriptors wait, and
+       hazard 4 then holds every update.
+     - the argument above, in the specification's Known limits
+     - closed
 
 Gate-level checks
 =================

@@ -29,7 +29,8 @@ clock             period      source
 ``axi_clk`` is ``clk`` divided by two inside the top, so the AXI master must
 take its clock from ``axi_clk_out`` and no other source. The divider stops
 ``axi_clk`` only while the core and AXI resets are both asserted, and it runs
-again within four ``clk`` cycles after either reset is released. In test mode
+again at the fifth ``clk`` edge after ``rst_n`` rises, or at the third after
+``axi_aresetn`` rises, whichever input is released first. In test mode
 (``test_mode`` = 1) a clock mux clocks the AXI domain from ``clk``, and
 ``axi_clk_out`` then carries ``clk`` itself (0.943 ns in capture, 10 ns in
 shift). In shift ``tck`` runs at 10 ns as well.

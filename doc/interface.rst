@@ -89,10 +89,9 @@ cell. The slice returns a credit with a one-cycle ``in_credit`` pulse whenever a
 cell gives up its place in the input FIFO, at most one per cycle.
 
 After reset the slice sends its four initial credits once the initialization is
-done. After ``bist_mode`` falls it initializes again but sends no initial
-credits, because the sender still holds the ones it had. The only credit it
-returns then is one still owed for a cell that gave up its place as
-``bist_mode`` rose. The slice ignores ``in_`` while it is in reset. A cell sent
+done. After ``bist_mode`` falls it initializes again and returns the credits
+it still owes: one for a cell that gave up its place as ``bist_mode`` rose, or
+its four initial credits when a core reset came while ``bist_mode`` was high. The slice ignores ``in_`` while it is in reset. A cell sent
 without a credit, or a beat 1 that does not follow its beat 0, is outside the
 protocol, and its outcome is not defined.
 
@@ -122,7 +121,9 @@ zero whenever ``csr_ack`` is low. The answer is an error (``csr_err`` = 1, no
 effect, read data 0) for an unmapped word, and for every word while the slice is
 not ready. That covers every request before cycle 67, every request in a cycle
 with ``bist_mode`` high, and every request until the initialization after MBIST
-mode has finished.
+mode has finished. After ``bist_mode`` falls, with m the first cycle in which it
+is low, a request in m + 63 or earlier answers ``csr_err`` and one in m + 64 or
+later is served.
 
 Registers
 ---------
@@ -139,9 +140,10 @@ word    name        access  reset    bits
                                      [1] clear counters, write 1 to clear all six, reads 0
 0x02    TIMEOUT     RW      2048     [11:0] age timeout in core cycles, 64 to 3800
 0x04    ACCEPTED    RO      0        cells accepted into the buffer
-0x05    SENT        RO      0        cells sent, counted at the beat-0 handshake
+0x05    SENT        RO      0        cells sent, counted at the beat-0 handshake (a beat-0
+                                     handshake in cycle h is in the value from cycle h + 2)
 0x06    LATE_DUP    RO      0        cells dropped as late (offset 2048 or more) or duplicate
-0x07    BEYOND      RO      0        cells dropped beyond the window (offset 32 to 2047)
+0x07    BEYOND      RO      0        cells dropped beyond the window (offset WINDOW (32) to 2047)
 0x08    NO_SLOT     RO      0        cells dropped for want of a slot
 0x09    SKIPPED     RO      0        sequence numbers skipped by timeouts and resynchronization
 ======  ==========  ======  =======  ==========================================================
@@ -174,7 +176,8 @@ start. A fall of ``bist_mode`` aborts a run, which then never reports done.
 ``bist_macro`` selects, one cycle after the select. A select above 9 reads as
 failed with address 0. The first failing address is the first address at which
 a read compare failed, zero-extended to 8 bits for the regfiles. Pass means
-``bist_done`` = 1 and ``bist_fail`` = 0.
+``bist_done`` = 1 and ``bist_fail`` = 0. MBIST mode leaves CONTROL, TIMEOUT and
+the six counters as they were.
 
 
 Top
@@ -256,6 +259,8 @@ by a cycle without ``plN_valid``
 
 Every sop beat received against a credit thus returns exactly one credit,
 whether its cell is forwarded or dropped, and beats without a credit return none.
+The credit of a dropped cell goes out within ten cycles of its sop beat, unless
+MBIST mode holds it.
 The error counter is PLANE_ERR of the plane, one count per dropped cell or stray
 beat, so a sop beat without a credit directly after an open cell counts two.
 
@@ -271,7 +276,8 @@ AXI4-Lite slave
 The slave handles one transaction at a time. It waits until both AW and W are
 valid and then raises ``awready`` and ``wready`` together for one cycle, or
 ``arready`` for one cycle for a read. When a write and a read are both presented
-in the same cycle the write is performed first. Address bits [1:0], ``awprot``
+in the same cycle the write is performed first. A read presented while a write
+has only one of AW and W valid is served first. Address bits [1:0], ``awprot``
 and ``arprot`` are ignored. The slave answers SLVERR, with no
 effect and read data 0, for
 
@@ -368,7 +374,8 @@ cycle at the slice
 slice credit return and a grant in the same cycle  the counter takes both, so it does not change
 ``plN_credit`` and a sop beat in the same cycle    the pulse counts for the beat (see Planes)
 two planes with heads for one slice                one plane is granted for the whole cell, in round-robin order,
-                                                   while the other's head waits. The order between them is free
+                                                   while the other's head waits. Each slice grants round robin from the
+                                                   plane after the one it granted last
 a skip and an arrival of one flow                  cells already in the slice input FIFO when the skip is posted go
                                                    first, then the skip, then later cells, and each sees the row left by
                                                    the one before (for example, a waiting cell that fills the gap

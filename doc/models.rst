@@ -260,9 +260,12 @@ The age does not start on a no-slot drop. When a flow's out-of-order cells are
 dropped for want of a slot, its age only starts at the first beyond-window drop,
 W numbers later. An earlier run with two flows, unlimited sender lead and a late
 limit of 8 reached the late limit this way, so the clamp must also leave W cell
-times (64 cycles) and the fabric skew. Resynchronization that finds no free slot
-leaves the flow in the resync state with no timer, while its sender runs on.
-Both are open and listed in the specification as known limits.
+times (64 cycles) and the fabric skew. This one is open and listed in the
+specification as a known limit. The model also reached a resynchronizing cell
+with no free slot, which left the flow in the resync state with no timer. Its
+reserve of one slot is smaller than its descriptor depth of two. At full size
+both are 16, and the specification's Known limits shows why the case then
+cannot occur.
 
 Decisions the plan left open, as modelled:
 

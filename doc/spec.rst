@@ -175,16 +175,15 @@ applies decides. The counters named are the slice registers of the same names.
 
 1. **Resynchronization.** The row is in the resync state (overrun = 1,
    bitmap = 0, age = 0). If o < 2048 the cell becomes the head. It is accepted
-   when a slot is free (with the reserve as for o = 0), released at once, SKIPPED
-   grows by o, head becomes seq + 1 and overrun is cleared. If no slot is free the
-   cell is dropped as in rule 5 and the row stays in the resync state (see
-   Known limits). If o >= 2048 the cell is dropped as late (LATE_DUP).
+   with a slot from the reserve as for o = 0, released at once, SKIPPED grows by
+   o, head becomes seq + 1 and overrun is cleared. A slot is always free for it
+   (see Known limits). If o >= 2048 the cell is dropped as late (LATE_DUP).
 2. **Late.** o >= 2048: dropped, LATE_DUP.
 3. **Beyond the window.** W <= o < 2048: dropped, BEYOND. The row gets
    overrun = 1, and the age starts (age = now) if it was not running.
 4. **Duplicate.** bitmap[o] = 1: dropped, LATE_DUP.
-5. **No slot.** The free count is 0, or o is not 0 and the free count is 16 or
-   less: dropped, NO_SLOT. The row is not changed and no pointer is written,
+5. **No slot.** o is not 0 and the free count is 16 or less: dropped, NO_SLOT.
+   The free count is never 0 when an update issues (see Known limits). The row is not changed and no pointer is written,
    so the drop starts no age (see Known limits).
 6. **Accept.** ACCEPTED grows by one, the cell takes a slot, its pointer is
    written at lane seq mod 32, and bit o is set. The run is the number of
@@ -331,7 +330,7 @@ ten more.
 Known limits
 ------------
 
-Two findings of the message model are open, and the rules above keep both.
+One finding of the message model is open, and the rules above keep it.
 
 A no-slot drop does not start the age. When a flow's head cell is lost and the
 cells behind it are dropped for want of a slot, no bit is set and no age runs.
@@ -339,12 +338,8 @@ The age starts with the first beyond-window drop, W numbers after the head,
 which at full rate is 64 cycles late. At the longest timeout that delay comes
 out of the 88 cycles of margin above.
 
-A resynchronizing cell that finds no free slot is dropped (NO_SLOT), and the
-flow stays in the resync state with no age running. The next cell below offset
-2048 resynchronizes it. But if the slots stay full while the sender runs 2048
-numbers on, every later cell is dropped as late until the flow's numbers come
-round again. No slot is free only while the egress holds back at least 16
-released cells, because out-of-order cells can hold at most 240 slots.
+A resynchronizing cell never finds the slots full: free slots reach 0 only
+while 16 descriptors wait, and hazard 4 then holds every update.
 
 A follow-on skip that meets another flow's pending skip waits for it in a
 register of its own, and becomes pending when that skip issues. The slice test
@@ -630,9 +625,10 @@ effect.
 
 **Joint reset.** When the core and AXI domain resets are both asserted, the
 divider holds ``axi_clk`` low, but only after the AXI domain has taken its reset
-on at least one ``axi_clk`` edge. The divider runs again within four ``clk``
-cycles after either reset input is released, so the AXI synchronizer always
-has a clock to release on. If the AXI input is released first, the AXI domain
+on at least one ``axi_clk`` edge. The divider runs again at the fifth ``clk``
+edge after ``rst_n`` rises, or at the third after ``axi_aresetn`` rises,
+whichever input is released first, so the AXI synchronizer always has a clock
+to release on. If the AXI input is released first, the AXI domain
 leaves reset four ``axi_clk`` cycles later while the core domain stays in reset,
 exactly as in a core reset alone. If the core input is released first, the core
 domain starts while the AXI domain stays in reset until its own input rises.
