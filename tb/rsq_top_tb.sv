@@ -2248,26 +2248,36 @@ module rsq_top_tb;
     return $sformatf("rsq_top_tb.dut.u_slice%0d.u_pointer%0d.u_macro", slice, macro - 6);
   endfunction
 
-  task automatic test_mbist_fail();
-    string pattern;
-    int stuck_address;
-    int colon;
-    int faulty_count;
-    bit faulty;
-    real start_ns;
+  string stuck_pattern = "";
+  int stuck_address = 0;
 
+  task automatic read_stuck_request(output bit found);
+    int colon;
     colon = -1;
     for (int index = 0; index < stuck_request.len() && colon < 0; index++) if (stuck_request.getc(index) == ":") colon = index;
-    if (colon <= 0) begin
+    found = colon > 0;
+    if (!found) begin
       report_error($sformatf("bench: +sram_stuck=%s gives no path and address", stuck_request));
       return;
     end
-    pattern = stuck_request.substr(0, colon - 1);
+    stuck_pattern = stuck_request.substr(0, colon - 1);
     stuck_address = stuck_request.substr(colon + 1, stuck_request.len() - 1).atoi();
+  endtask
+
+  function automatic bit stuck_macro(input int slice, input int macro);
+    return contains(macro_path(slice, macro), stuck_pattern) && stuck_address < (macro < 4 ? 256 : macro < 6 ? 64 : 128);
+  endfunction
+
+  task automatic test_mbist_fail();
+    int faulty_count;
+    bit found;
+    real start_ns;
+
+    read_stuck_request(found);
+    if (!found) return;
     faulty_count = 0;
     for (int slice = 0; slice < SLICES; slice++)
-      for (int macro = 0; macro < 10; macro++)
-        if (contains(macro_path(slice, macro), pattern) && stuck_address < (macro < 4 ? 256 : macro < 6 ? 64 : 128)) faulty_count++;
+      for (int macro = 0; macro < 10; macro++) if (stuck_macro(slice, macro)) faulty_count++;
     $display("mbist_fail: stuck bit at address %0d in %0d macros", stuck_address, faulty_count);
     if (faulty_count == 0) report_error($sformatf("bench: +sram_stuck=%s hits no macro", stuck_request));
 
@@ -2279,11 +2289,127 @@ module rsq_top_tb;
 
     pause_core_in_scans = 1'b1;
     for (int slice = 0; slice < SLICES; slice++)
-      for (int macro = 0; macro < 10; macro++) begin
-        faulty = contains(macro_path(slice, macro), pattern) && stuck_address < (macro < 4 ? 256 : macro < 6 ? 64 : 128);
-        check_macro(slice, macro, 1'b1, faulty, stuck_address, faulty ? "macro with the stuck bit" : "macro without a fault");
-      end
+      for (int macro = 0; macro < 10; macro++)
+        check_macro(slice, macro, 1'b1, stuck_macro(slice, macro), stuck_address,
+                    stuck_macro(slice, macro) ? "macro with the stuck bit" : "macro without a fault");
     pause_core_in_scans = 1'b0;
+    mbist_run(1'b0);
+    wait_cycles(20);
+    pulse_core_reset(8);
+    wait_for_credits("after MBIST");
+  endtask
+
+  // MBIST status across a core reset
+
+  localparam int LONG_RESET = 40;
+
+  real core_release_ns = 0.0;
+
+  function automatic string status_text(input logic [10:0] status);
+    return $sformatf("valid %0b done %0b fail %0b address %0d", status[10], status[9], status[8], status[7:0]);
+  endfunction
+
+  // Three MBIST_STATUS captures in a row, about 300 ns apart, around an rst_n pulse that falls lead_ns ahead of
+  // the first capture edge. The instruction must already be MBIST_STATUS.
+  task automatic captures_across_reset(input int low_cycles, input real lead_ns, input logic [10:0] want, input string what);
+    logic [63:0] out;
+    real capture_ns;
+    capture_ns = $realtime + 5.0 * TCK_HALF_NS;
+    fork
+      for (int capture = 0; capture < 3; capture++) begin
+        tap_dr(11, '0, out);
+        if (out[10:0] !== want)
+          report_error($sformatf("%s, capture %0d: %s, expected the word read before the reset, %s",
+                                 what, capture, status_text(out[10:0]), status_text(want)));
+      end
+      begin
+        #(capture_ns - lead_ns - $realtime);
+        if (trace) $display("tap: cycle %0d rst_n low for %0d cycles, first capture %0.3f ns after the fall", cycle, low_cycles, lead_ns);
+        rst_n = 1'b0;
+        #(low_cycles * period_ns);
+        rst_n = 1'b1;
+        core_release_ns = $realtime;
+      end
+    join
+  endtask
+
+  task automatic test_status_reset();
+    int faulty_slices [$];
+    int faulty_macros [$];
+    int pick;
+    int slice;
+    int macro;
+    int updates;
+    bit found;
+    string parity;
+    logic [10:0] want;
+    logic [10:0] status;
+    logic [10:0] held;
+    real start_ns;
+
+    read_stuck_request(found);
+    if (!found) return;
+    for (int each_slice = 0; each_slice < SLICES; each_slice++)
+      for (int each_macro = 0; each_macro < 10; each_macro++)
+        if (stuck_macro(each_slice, each_macro)) begin
+          faulty_slices.push_back(each_slice);
+          faulty_macros.push_back(each_macro);
+        end
+    if (faulty_slices.size() == 0) begin
+      report_error($sformatf("bench: +sram_stuck=%s hits no macro", stuck_request));
+      return;
+    end
+    pick = random_below(faulty_slices.size());
+    slice = faulty_slices[pick];
+    macro = faulty_macros[pick];
+    want = {3'b111, 8'(stuck_address)};
+    $display("status_reset: slice %0d macro %0d, stuck bit at address %0d", slice, macro, stuck_address);
+
+    power_on(16);
+    wait_for_credits("after reset");
+    mbist_run(1'b1);
+    start_ns = $realtime;
+    while (($realtime - start_ns) / period_ns < 1.1 * MARCH_CYCLES) wait_cycles(50);
+
+    // The TAP reset in power_on cleared the request toggle, so the count of MBIST_SEL updates gives its value.
+    // The first round resets the core after an odd count and the second after an even one.
+    updates = 0;
+    for (int round = 0; round < 2; round++) begin
+      parity = round == 0 ? "odd" : "even";
+      do begin
+        mbist_status(slice, macro, status);
+        updates++;
+        if (status !== want)
+          report_error($sformatf("select %0d, after the march: %s, expected %s", updates, status_text(status), status_text(want)));
+      end while (updates % 2 != (round == 0 ? 1 : 0));
+      held = status;
+
+      captures_across_reset(RESET_MIN_CORE, RESET_MIN_CORE * period_ns - 0.4, held,
+                            $sformatf("%s select count, minimum core reset, first capture 0.4 ns before its end", parity));
+      captures_across_reset(RESET_MIN_CORE, (RESET_MIN_CORE + 5) * period_ns, held,
+                            $sformatf("%s select count, minimum core reset, first capture 5 cycles after it", parity));
+      captures_across_reset(LONG_RESET, LONG_RESET / 2 * period_ns, held,
+                            $sformatf("%s select count, %0d-cycle core reset, first capture in its middle", parity, LONG_RESET));
+      captures_across_reset(LONG_RESET, (LONG_RESET + 5) * period_ns, held,
+                            $sformatf("%s select count, %0d-cycle core reset, first capture 5 cycles after it", parity, LONG_RESET));
+
+      // MBIST_RUN is still set, so the reset started the march again and a new snapshot is not done
+      mbist_status(slice, macro, status);
+      updates++;
+      if ((status_capture_ns - core_release_ns) / period_ns >= MARCH_CYCLES)
+        report_error("bench: the status read after the core reset came after the shortest march");
+      if (status[10] === 1'b1 && status[9] !== 1'b0)
+        report_error($sformatf("select %0d, in the march started again by the core reset: %s, expected valid 0 or done 0",
+                               updates, status_text(status)));
+      while (($realtime - core_release_ns) / period_ns < 1.1 * MARCH_CYCLES) wait_cycles(50);
+    end
+
+    mbist_status(slice, macro, status);
+    updates++;
+    if (status !== want)
+      report_error($sformatf("select %0d, after the march started again by the core reset: %s, expected %s",
+                             updates, status_text(status), status_text(want)));
+
     mbist_run(1'b0);
     wait_cycles(20);
     pulse_core_reset(8);
@@ -2292,6 +2418,22 @@ module rsq_top_tb;
 
   // Main
 
+  // A run may chain tests, +test=first,second
+  typedef string name_list_t [$];
+
+  function automatic name_list_t split_names(input string text);
+    name_list_t names;
+    int start;
+    start = 0;
+    for (int index = 0; index <= text.len(); index++)
+      if (index == text.len() || text.getc(index) == ",") begin
+        names.push_back(text.substr(start, index - 1));
+        start = index + 1;
+      end
+    return names;
+  endfunction
+
+  name_list_t test_names;
   real watchdog_ns;
 
   initial begin
@@ -2318,35 +2460,43 @@ module rsq_top_tb;
     payload_salt = random32();
     $display("test %s, seed %0d", test_name, seed);
 
-    case (test_name)
-      "workload": test_workload();
-      "traffic": test_traffic();
-      "credits": test_credits();
-      "plane_errors": test_plane_errors();
-      "axi": test_axi();
-      "resets": test_resets();
-      "reset_sweep": test_reset_sweep();
-      "tap": test_tap();
-      "mbist": test_mbist();
-      "mbist_fail": test_mbist_fail();
-      "buffer": test_buffer();
-      default: report_error($sformatf("bench: no test named %s", test_name));
-    endcase
+    test_names = split_names(test_name);
+    foreach (test_names[index])
+      case (test_names[index])
+        "workload": test_workload();
+        "traffic": test_traffic();
+        "credits": test_credits();
+        "plane_errors": test_plane_errors();
+        "axi": test_axi();
+        "resets": test_resets();
+        "reset_sweep": test_reset_sweep();
+        "tap": test_tap();
+        "mbist": test_mbist();
+        "mbist_fail": test_mbist_fail();
+        "status_reset": test_status_reset();
+        "buffer": test_buffer();
+        default: report_error($sformatf("bench: no test named %s", test_names[index]));
+      endcase
     finish_bench();
   end
 
   // Watchdog, at two to three times the length of each test
   initial begin
     string name;
+    name_list_t names;
     name = "workload";
     void'($value$plusargs("test=%s", name));
-    case (name)
-      "credits", "plane_errors": watchdog_ns = 5_000.0;
-      "workload", "axi", "resets": watchdog_ns = 10_000.0;
-      "traffic", "buffer": watchdog_ns = 20_000.0;
-      "reset_sweep", "tap": watchdog_ns = 30_000.0;
-      default: watchdog_ns = 250_000.0;
-    endcase
+    names = split_names(name);
+    watchdog_ns = 0.0;
+    foreach (names[index])
+      case (names[index])
+        "credits", "plane_errors": watchdog_ns += 5_000.0;
+        "workload", "axi", "resets": watchdog_ns += 10_000.0;
+        "traffic", "buffer": watchdog_ns += 20_000.0;
+        "reset_sweep", "tap": watchdog_ns += 30_000.0;
+        "status_reset": watchdog_ns += 50_000.0;
+        default: watchdog_ns += 250_000.0;
+      endcase
     #(watchdog_ns);
     $display("BENCH FAIL: watchdog, test %s has no verdict after %0.0f ns", test_name, watchdog_ns);
     $finish;
