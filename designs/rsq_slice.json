@@ -48,7 +48,7 @@
       "+test=workload",
       "+test=order",
       "+test=slots",
-      "+test=timeout,aging",
+      "+test=timeout,aging,skip_pause",
       "+test=backpressure",
       "+test=csr,reset",
       "+test=mbist",

@@ -1129,19 +1129,27 @@ module rsq_slice_tb;
   endtask
 
   // While skips are off the scanner holds its place, so its visits come later by the time it was off.
+  // The writes take effect two cycles after their requests, so skip_enable is 0 from paused_at + 2 for
+  // pause cycles. The row read in paused_at or paused_at + 1, whichever is phase B, is due for its check
+  // inside the pause. That check is dropped and the row is read again first, which adds one read.
   task automatic scanner_pause(int flow, output longint phase);
     int pause;
+    int expected;
     longint earlier;
     longint paused_at;
+    longint moved;
     pause = 122;
+    expected = pause + 2;
     scanner_phase(flow, earlier);
     paused_at = cycle;
     set_skip(1'b0);
     while (cycle < paused_at + pause) tick();
     set_skip(1'b1);
     scanner_phase(flow, phase);
-    if (((phase - earlier - pause) % SCAN_ROUND + SCAN_ROUND) % SCAN_ROUND != 0) begin
-      fail($sformatf("scanner visits moved by %0d cycles after skips were off for %0d", (phase - earlier + SCAN_ROUND) % SCAN_ROUND, pause));
+    moved = ((phase - earlier) % SCAN_ROUND + SCAN_ROUND) % SCAN_ROUND;
+    $display("scanner pause: visits moved by %0d cycles after skips were off for %0d", moved, pause);
+    if (moved != expected) begin
+      fail($sformatf("scanner visits moved by %0d cycles after skips were off for %0d, expected %0d", moved, pause, expected));
     end
   endtask
 
@@ -1255,6 +1263,100 @@ module rsq_slice_tb;
     carry_gaps(phase);
     quiet();
     check_balance("aging");
+    csr_write(W_TIMEOUT, TIMEOUT_RESET);
+  endtask
+
+  // skips turned off around a scanner visit
+
+  // A row read in cycle t is checked in t + 2, its skip issues in t + 3 when no cell waits and its
+  // first cell is on eg_ 8 cycles after that.
+  localparam int READ_TO_EGRESS = 11;
+
+  // Flows f and f + 1 expire together, and skips go off just as the scanner reads f and moves on to
+  // f + 1. With the request lead cycles before the read, skip_enable is 0 from one or two cycles after
+  // the read, so the check of f is dropped either way. When skips return, f must be read first and not
+  // a round later, so both gaps go within a few cell times.
+  task automatic check_at_fall(int flow, int lead);
+    int ids [2];
+    longint phase;
+    longint read_at;
+    longint back;
+    longint took [2];
+    scanner_phase(flow, phase);
+    read_at = next_visit(phase, cycle + 300) - READ_TO_EGRESS;
+    tick(int'(read_at - 120 - cycle));
+    send(flow, flow_head[flow] + 1, ids[0]);
+    send(flow + 1, flow_head[flow + 1] + 1, ids[1]);
+    tick(int'(read_at - lead - cycle));
+    set_skip(1'b0);
+    tick(int'(read_at - lead + 400 - cycle));
+    for (int index = 0; index < 2; index++) begin
+      if (cell_state[ids[index]] == CELL_OUT) fail($sformatf("check at the fall: flow %0d skipped with skips off", flow + index));
+    end
+
+    back = cycle;
+    set_skip(1'b1);
+    for (int index = 0; index < 2; index++) begin
+      wait_out(ids[index], SCAN_ROUND + 100, "check at the fall");
+      took[index] = cell_out_cycle[ids[index]] - back;
+    end
+    $display("check at the fall, request %0d before the read: flow %0d out %0d and flow %0d out %0d cycles after skips were turned on",
+             lead, flow, took[0], flow + 1, took[1]);
+    for (int index = 0; index < 2; index++) begin
+      if (took[index] > 24) begin
+        fail($sformatf("check at the fall: flow %0d's gap went %0d cycles after skips were turned on", flow + index, took[index]));
+      end
+    end
+  endtask
+
+  // Cells 1 and 3 are buffered, so the skip of the head leaves a gap behind it and posts a follow-on
+  // skip at its write-back. With the request lag cycles after the read, skip_enable falls in the skip's
+  // issue cycle, between its issue and write-back, or in the write-back cycle. Both skips must act with
+  // skips off, the second about two cell times after the first.
+  task automatic follow_on_at_fall(int flow, int lag);
+    int head;
+    int ids [4];
+    longint phase;
+    longint read_at;
+    longint back;
+    longint between;
+    scanner_phase(flow, phase);
+    head = flow_head[flow];
+    read_at = next_visit(phase, cycle + 300) - READ_TO_EGRESS;
+    tick(int'(read_at - 120 - cycle));
+    send(flow, head + 1, ids[1]);
+    send(flow, head + 3, ids[3]);
+    tick(int'(read_at + lag - cycle));
+    set_skip(1'b0);
+    tick(int'(read_at + lag + 400 - cycle));
+    expect_out(ids[1], "skip posted before skips went off");
+
+    // The first skip keeps the read's own schedule, which places the read where the test meant it.
+    if (cell_state[ids[1]] == CELL_OUT && cell_out_cycle[ids[1]] != read_at + READ_TO_EGRESS) begin
+      fail($sformatf("follow-on at the fall: first skip on eg_ %0d cycles after the read, expected %0d",
+                     cell_out_cycle[ids[1]] - read_at, READ_TO_EGRESS));
+    end
+
+    back = cycle;
+    set_skip(1'b1);
+    wait_out(ids[3], SCAN_ROUND + 100, "follow-on at the fall");
+    between = cell_out_cycle[ids[3]] - cell_out_cycle[ids[1]];
+    $display("follow-on at the fall, request %0d after the read: second gap %0d cycles after the first, %0d cycles from skips turned on",
+             lag, between, cell_out_cycle[ids[3]] - back);
+    if (cell_out_cycle[ids[3]] >= back || between > 16) begin
+      fail($sformatf("follow-on at the fall: flow %0d's second gap went %0d cycles after its first", flow, between));
+    end
+  endtask
+
+  task automatic test_skip_pause();
+    cycle_limit = cycle + 12000;
+    quiet();
+    clear_counters();
+    csr_write(W_TIMEOUT, TIMEOUT_MIN);
+    for (int lead = 1; lead >= 0; lead--) check_at_fall(68, lead);
+    for (int lag = 1; lag <= 3; lag++) follow_on_at_fall(72, lag);
+    quiet();
+    check_balance("skip pause");
     csr_write(W_TIMEOUT, TIMEOUT_RESET);
   endtask
 
@@ -2053,6 +2155,7 @@ module rsq_slice_tb;
         "slots": run_case("slots");
         "timeout": test_timeout();
         "aging": test_aging();
+        "skip_pause": test_skip_pause();
         "backpressure": test_backpressure();
         "csr": test_csr();
         "reset": test_reset();
