@@ -116,10 +116,8 @@ not after it: in the balancing trial on the first-pass database, 7.5 ps
 before it at SS and 31.1 ps at FF (an estimate). Nothing outside the top may
 compare ``axi_clk_out`` with ``clk``.
 
-The AXI budget is 0.943 ns in the func, mbist and tap modes, 0.10 ns in
-capture and 5 ns in shift. In capture the AXI ports are test ports, driven
-and strobed by the tester like ``test_mode`` and ``scan_en``, and get their
-0.10 ns. The TAP budget is 8 ns, and 4 ns in shift. TDO
+The AXI budget is 0.943 ns in the func, mbist and tap modes, 0.4715 ns in
+capture and 5 ns in shift. The TAP budget is 8 ns, and 4 ns in shift. TDO
 leaves on the falling edge of ``tck`` and is taken on the rising one. Every
 top input is driven by a BUFx4 and every output loaded with 10 fF.
 
@@ -323,8 +321,9 @@ A macro passes when valid = 1, done = 1 and fail = 0. Anything else fails,
 including done = 0, so an aborted or unrun test never passes. On a fail,
 fail_addr is the first failing row. A core reset during step 4 stops the march,
 and since MBIST_RUN is still set the march starts again from the beginning once
-the reset ends, so the wait of step 4 counts from the end of the reset. The
-top's STATUS[7:0] reads the slices as ready again as soon as step 6 ends MBIST
+the reset ends, so the wait of step 4 counts from the end of the reset. A core
+reset does not change MBIST_STATUS, which keeps the last snapshot until the
+next MBIST_SEL update of step 5. The top's STATUS[7:0] reads the slices as ready again as soon as step 6 ends MBIST
 mode, while the slices still initialize, which is one more reason for step 7.
 The macro numbers are
 

@@ -50,6 +50,14 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
 
+# The AXI ports in capture, where the AXI domain runs on clk: the
+# specification's half period, as in the other modes
+[[timing.port]]
+name = ["s_axi_*"]
+modes = ["capture"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
 # Ports that the locked budgets leave out: test, resets and the forwarded clock
 [[timing.port]]
 name = ["*"]
@@ -108,7 +116,13 @@ reason = "in capture test_mode holds every reset synchronizer's asynchronous cle
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_tap_controller.g_reset_flop[8].u_flop.g_clear.u_flop", "u_tap_controller.g_reset_flop[9].u_flop.g_clear.u_flop"]
-reason = "the TAP's MBIST run level and its select request toggle (TCK) enter the clk domain through the BIST controller's two-stage synchronizers u_run_sync and u_request_sync"
+gated_by = ["u_bist_control.u_tap_reset_sync.q"]
+reason = "the TAP's MBIST run level and its select request toggle (TCK) enter the clk domain through the BIST controller's two-stage synchronizers u_run_sync and u_request_sync; the synchronized Test-Logic-Reset flag clears u_request_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap_controller.g_reset_flop[10].u_flop.g_set.u_flop"]
+reason = "the TAP's Test-Logic-Reset flag (TCK) enters the clk domain through the BIST controller's two-stage synchronizer u_tap_reset_sync, whose output resets the core side of the MBIST status hand-over"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -124,7 +138,7 @@ reason = "the MBIST slice and macro select (TCK) is held from UPDATE-DR until th
 [[crossing]]
 scheme = "qualified"
 from = ["u_bist_control.status_hold"]
-reason = "the BIST status word (clk) is held from the acknowledge toggle until the next select request; the TAP captures it only while the synchronized acknowledge equals its request toggle, and captures zeros otherwise"
+reason = "the BIST status word (clk) changes only in the cycle in which the acknowledge toggle turns to the request, and while the TAP's Test-Logic-Reset flag holds the hand-over in reset; the core reset leaves it. The TAP captures it only while the synchronized acknowledge equals its request toggle (zeros otherwise), and the flag falls two TCK edges before the earliest Capture-DR after Test-Logic-Reset, which leaves the synchronizer and the reset many core cycles"
 
 [[crossing]]
 scheme = "other"

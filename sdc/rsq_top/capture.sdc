@@ -2,7 +2,6 @@
 set clock_period 943
 set tck_period 20000
 set axi_divided 0
-set axi_capture 1
 source sdc/rsq_top/clocks.tcl
 
 # Test clock mux passes clk to the AXI domain, clock gates open, reset clears held off

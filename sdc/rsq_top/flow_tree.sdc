@@ -9,7 +9,6 @@
 set clock_period 943
 set tck_period 20000
 set axi_divided 0
-set axi_capture 1
 source sdc/rsq_top/clocks.tcl
 source sdc/rsq_top/ports.tcl
 

@@ -22,23 +22,11 @@ set_output_delay {*}$core -max 420 $egress_outputs
 set_output_delay {*}$core -min 0 $egress_outputs
 
 # AXI4-Lite, half the AXI period against the forwarded clock, which carries
-# clk itself in the scan modes
+# clk itself in the scan modes, so half of 0.943 ns in capture
 set axi_inputs [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_awprot[*] s_axi_wvalid s_axi_wdata[*]
   s_axi_wstrb[*] s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_arprot[*] s_axi_rready}]
 set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid s_axi_rdata[*] s_axi_rresp[*]}]
-# In at-speed capture the AXI domain runs on clk, and the AXI ports are test
-# ports that the tester drives and strobes, as it does test_mode and
-# scan_en. They get the same 0.10 ns, the least that sign-off's general port
-# entry allows: the specification's AXI budget of half the AXI period holds
-# in the func, mbist and tap modes. With half of the 0.943 ns capture period
-# instead, the path from s_axi_araddr through the read-data decode to the
-# read-data register missed by 133 ps at SS (closure build 3). The flow's
-# tree constraints time the AXI domain on clk in the same way (axi_capture).
-if {[info exists axi_capture] && $axi_capture} {
-  set axi_budget 100
-} else {
-  set axi_budget [expr {($axi_divided ? 2 : 1) * 0.5 * $clock_period}]
-}
+set axi_budget [expr {($axi_divided ? 2 : 1) * 0.5 * $clock_period}]
 set_input_delay -clock axi_clk_out -max $axi_budget $axi_inputs
 set_input_delay -clock axi_clk_out -min 0 $axi_inputs
 set_output_delay -clock axi_clk_out -max $axi_budget $axi_outputs
@@ -76,8 +64,9 @@ set_input_delay -clock tck 0 [get_ports trst_n]
 set_max_delay -ignore_clock_latency $tck_period -from [get_ports trst_n]
 set_false_path -hold -from [get_ports trst_n]
 
-# TCK and core crossings. The MBIST run level and the select toggle cross
-# into clk through two-flop synchronizers, the status acknowledge back into
+# TCK and core crossings. The MBIST run level, the select toggle and the
+# Test-Logic-Reset flag cross into clk through two-flop synchronizers, the
+# status acknowledge back into
 # TCK; the select bits and the holding register stay still while their toggle
 # crosses. Each crossing is bounded to one core period, without hold.
 set_max_delay -ignore_clock_latency $clock_period -from [get_clocks tck] -to [get_clocks clk]
