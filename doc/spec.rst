@@ -1032,8 +1032,12 @@ d = 1.1 um (south row, VDD) or 2.0 um (north row, VDD) from the nearest via
 of its net, and the strip alone drops I r d (p - d) / p, 7.1 or 10.9 mV. No
 mesh that fits the bump array puts a strap of both nets over the middles of
 both rows of slices, so the top is also checked with each slice's current spread along its pins
-(``scripts/spread_drop``), which cuts every pin into pieces of about 2.7 um
-and gives each piece an equal share.
+(``scripts/spread_drop``), which cuts every pin into pieces of about 2.7 um.
+Each piece draws the current of the slice's instances nearest to it, from the
+slice's own per-instance powers and places (a macro's power spread over its
+area), so the regfiles along the spine edge load the pieces beside the spine.
+The figures below came from an earlier version of the script, which gave
+every piece an equal share.
 
 A rail between two via stacks drops i r L\ :sup:`2` / 8. The top's cells draw
 about 0.6 uA per um2, and each rail feeds two half rows (0.54 um), so a rail

@@ -42,15 +42,19 @@ scan-in-paths:
 	  $(checks_top)/6_final.v $(checks_slice)/6_final.v
 
 # The top's drop with each slice's current along its pins, at the powers and
-# slice power of the sign-off runs and the top's drop limit. It reads the
-# whole runs' outputs, so it runs after them.
+# slice power of the sign-off runs and the top's drop limit. Each pin piece
+# draws the power of the slice's instances nearest to it. It reads the whole
+# runs' outputs, so it runs after them.
 spread_power = build/signoff/rsq_top/power/instances.tsv
+spread_slice_power = build/signoff/rsq_slice/power/instances.tsv
+spread_bumps = flow/rsq_top/bumps.toml
 spread_slice_mw = $(shell python3 -c 'import json; print(json.load(open("build/signoff/rsq_slice/report.json"))["figures"]["power_mw"])')
 spread_limit = $(shell python3 -c 'import tomllib; print(tomllib.load(open("signoff/rsq_top.limits.toml", "rb"))["limits"]["ir_drop_pct"])')
 
 spread-drop:
-	scripts/spread_drop --out $(checks_out)/spread-drop --threads 3 $(checks_top)/6_final.odb \
-	  $(spread_power) flow/rsq_top/bumps.toml $(spread_slice_mw) $(spread_limit)
+	scripts/spread_drop --out $(checks_out)/spread-drop --threads 3 \
+	  --slice $(checks_slice)/6_final.odb --slice-powers $(spread_slice_power) $(checks_top)/6_final.odb \
+	  $(spread_power) $(spread_bumps) $(spread_slice_mw) $(spread_limit)
 
 # Planted faults. Each script must fail and print every line of its
 # expected file.
@@ -99,13 +103,21 @@ channel-widths-faults:
 	  > $(checks_out)/faults/channel_widths.log 2>&1
 	$(call checks_expect,$(checks_out)/faults/channel_widths.log,channel_widths,tests/cases/channel_widths_faults.expected)
 
-# VSS straps cut away under a bump
+# VSS straps cut away under a bump, and a slice power file without the
+# first pointer regfile, which sits in the band along the spine edge
 spread-drop-faults:
 	mkdir -p $(checks_out)/faults
-	! scripts/spread_drop --out $(checks_out)/faults/spread-drop $(checks_top)/6_final.odb \
-	  $(spread_power) flow/rsq_top/bumps.toml $(spread_slice_mw) $(spread_limit) \
+	! scripts/spread_drop --out $(checks_out)/faults/spread-drop \
+	  --slice $(checks_slice)/6_final.odb --slice-powers $(spread_slice_power) $(checks_top)/6_final.odb \
+	  $(spread_power) $(spread_bumps) $(spread_slice_mw) $(spread_limit) \
 	  tests/cases/spread_drop_faults.tcl > $(checks_out)/faults/spread_drop.log 2>&1
 	$(call checks_expect,$(checks_out)/faults/spread_drop.log,spread_drop,tests/cases/spread_drop_faults.expected)
+	awk -F '\t' '$$1 != "u_pointer0.u_macro"' $(spread_slice_power) > $(checks_out)/faults/slice_powers_cut.tsv
+	! scripts/spread_drop --out $(checks_out)/faults/spread-drop-slice \
+	  --slice $(checks_slice)/6_final.odb --slice-powers $(checks_out)/faults/slice_powers_cut.tsv \
+	  $(checks_top)/6_final.odb $(spread_power) $(spread_bumps) $(spread_slice_mw) $(spread_limit) \
+	  > $(checks_out)/faults/spread_drop_slice.log 2>&1
+	$(call checks_expect,$(checks_out)/faults/spread_drop_slice.log,spread_drop,tests/cases/spread_drop_faults_slice.expected)
 
 # The clean pair of small netlists passes first. Then a scan input on a
 # functional D pin, a scan enable through a gate, a synchronizer mux that
