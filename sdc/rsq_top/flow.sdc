@@ -6,6 +6,15 @@ set axi_divided 1
 source sdc/rsq_top/clocks.tcl
 source sdc/rsq_top/ports.tcl
 
+# In capture the AXI domain runs on clk, and half of its 0.943 ns lies
+# outside the top, so the AXI port paths have half as long inside as in func.
+# Placement is timed in func, so the AXI ports get the rest of the divided
+# period here, which leaves them the capture window. Without it the placer
+# spread the read-data decode toward the CSR return bus, and the paths from
+# s_axi_araddr missed by 100 ps in capture at global route.
+set_input_delay -clock axi_clk_out -max [expr {1.5 * $clock_period}] $axi_inputs
+set_output_delay -clock axi_clk_out -max [expr {1.5 * $clock_period}] $axi_outputs
+
 # The test inputs change only between shift and capture, and the chains
 # shift at 100 MHz, so their paths get ten core periods here, as in the
 # shift mode, with the hold check left on the launch edge
