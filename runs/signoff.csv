@@ -1,19 +1,19 @@
 name,figure,value
 rsq_slice,bench_latency_cycles,10
 rsq_slice,bench_slice_gbps,271
-rsq_slice,cell_area_um2,6139.89
-rsq_slice,core_area_um2,24651.2
-rsq_slice,die_area_um2,25348.4
+rsq_slice,cell_area_um2,6162.3
+rsq_slice,core_area_um2,24567.9
+rsq_slice,die_area_um2,25264.2
 rsq_slice,excepted_endpoints,12
 rsq_slice,exceptions,12
-rsq_slice,hold_slack_ns,6.1e-05
+rsq_slice,hold_slack_ns,-0.003126
 rsq_slice,max_delays_ns,10.943
 rsq_slice,period_ns,0.943
-rsq_slice,power_mw,81.4023
-rsq_slice,setup_slack_ns,0.009625
-rsq_slice,synth_cells,35691
-rsq_slice,timed_endpoints,72351
-rsq_slice,wire_length_um,295851
+rsq_slice,power_mw,81.6584
+rsq_slice,setup_slack_ns,0.004887
+rsq_slice,synth_cells,35595
+rsq_slice,timed_endpoints,72315
+rsq_slice,wire_length_um,298336
 rsq_top,bench_planes_gbps,1085
 rsq_top,bench_steady_end_ns,2187.29
 rsq_top,bench_steady_start_ns,301.289

@@ -78,14 +78,19 @@ proc setup_slack_through {inst} {
   return $worst
 }
 
-# Whether any path misses setup at any corner
+# Endpoints that miss setup, over every corner, and the worst slack among
+# them (0 when none misses)
 proc setup_misses {} {
+  set count 0
+  set worst 0.0
   foreach corner $::env(CORNERS) {
-    if {[llength [find_timing_paths -path_delay max -scenes $corner -slack_max 0 -group_path_count 1]]} {
-      return 1
+    foreach path [find_timing_paths -path_delay max -scenes $corner -slack_max 0 \
+                    -group_path_count 100000 -endpoint_path_count 1] {
+      incr count
+      set worst [expr {min($worst, [get_property $path slack])}]
     }
   }
-  return 0
+  return [list $count $worst]
 }
 
 # Slew
@@ -171,9 +176,13 @@ foreach pin $slew_left {
   puts "eco_swap: slew still over the limit at $pin, [dict get $::slew_of $pin]"
 }
 
-# Hold
+# Hold. A swap stands only if it adds no setup miss and leaves the worst
+# setup slack where it was: the routed slice can carry misses of a few ps
+# by the flow's margins, and a swap may not add to them.
 set hold_swaps 0
 set hold_reverted 0
+lassign [setup_misses] setup_count setup_worst
+puts [format "eco_swap: before the hold swaps %d setup misses, worst %.1f ps" $setup_count $setup_worst]
 set tried {}
 for {set round 1} {$round <= 30} {incr round} {
   set candidates {}
@@ -200,7 +209,8 @@ for {set round 1} {$round <= 30} {incr round} {
     set slack_before [setup_slack_through $inst]
     swap_to $inst [vt_twin $before L]
     set slack_after [setup_slack_through $inst]
-    if {$slack_after < 0 || [setup_misses]} {
+    lassign [setup_misses] count_after worst_after
+    if {$slack_after < 0 || $count_after > $setup_count || $worst_after < $setup_worst} {
       if {$hold_reverted < 10} {
         puts "eco_swap: $name back to $before, setup through it $slack_before to $slack_after ps"
       }
