@@ -32,7 +32,7 @@ stage = scripts/stage
 common = flow/$(BLOCK)/config.mk
 constraints = $(wildcard sdc/$(BLOCK)/*)
 
-.PHONY: help synth floorplan place cts grt route eco final gds check-floorplan check-design image \
+.PHONY: help synth floorplan place cts grt route eco final gds check-floorplan check-design image image-final \
 	ci ci-function ci-mutants ci-flow ci-early model top-netlist clean-block
 
 help:
@@ -41,6 +41,7 @@ help:
 	@echo "make check-floorplan            hold the placed block to the floorplan and scan targets"
 	@echo "make check-design               the flow's constraint, macro and supply checks on the placed block"
 	@echo "make image                      picture of the placed block in runs/"
+	@echo "make image-final                picture of the final block in runs/"
 	@echo "make ci                         the checks that CI runs"
 	@echo "make signoff                    both levels to GDS, the sign-off command and the own checks"
 
@@ -101,6 +102,12 @@ image: place
 	echo 'read_db $(results)/3_place.odb; write_def $(work)/3_place.def' > $(work)/write_def.tcl
 	openroad -exit -no_splash $(work)/write_def.tcl
 	$(PYTHON_EXE) scripts/layout_image.py $(work)/3_place.def runs/$(BLOCK)_place.png
+
+# Picture of the final block for runs/
+image-final: final
+	echo 'read_db $(results)/6_final.odb; write_def $(work)/6_final.def' > $(work)/write_def_final.tcl
+	openroad -exit -no_splash $(work)/write_def_final.tcl
+	$(PYTHON_EXE) scripts/layout_image.py $(work)/6_final.def runs/$(BLOCK)_final.png
 
 clean-block:
 	rm -rf $(work)
