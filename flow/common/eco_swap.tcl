@@ -223,6 +223,60 @@ for {set round 1} {$round <= 30} {incr round} {
 }
 puts "eco_swap: $hold_swaps hold swaps, $hold_reverted reverted for setup"
 
+# Hold at macro pins. A macro's data paths can be all LVT already and still
+# short of the macro's hold time, 50 ps in the fakeram views. The buffers
+# that drive the macro's clock pin alone, one after another, go from LVT to
+# SLVT instead, which brings that macro's clock earlier. Each such buffer
+# serves one macro and no register, so only that macro's own paths move,
+# and a swap stands only under the same rule as above.
+set clock_swaps 0
+set macros {}
+foreach corner $::env(CORNERS) {
+  foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max 0 \
+                  -group_path_count 100000 -endpoint_path_count 1] {
+    set pin_name [get_full_name [get_property $path endpoint]]
+    set inst [[ord::get_db_block] findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
+    if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+      dict set macros [$inst getName] $inst
+    }
+  }
+}
+foreach {name macro} $macros {
+  set clock_iterm [$macro findITerm clk]
+  if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} {
+    puts "eco_swap: $name has no clk pin on a net, left as it is"
+    continue
+  }
+  set net [$clock_iterm getNet]
+  while {[llength [$net getITerms]] == 2} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} break
+    set twin [vt_twin [[$driver getMaster] getName] SL]
+    if {$twin ne ""} {
+      set before [[$driver getMaster] getName]
+      swap_to $driver $twin
+      lassign [setup_misses] count_after worst_after
+      if {$count_after > $setup_count || $worst_after < $setup_worst} {
+        swap_to $driver $before
+        puts "eco_swap: clock buffer [$driver getName] of $name back to $before for setup"
+        break
+      }
+      puts "eco_swap: clock buffer [$driver getName] of $name to $twin"
+      incr clock_swaps
+    }
+    set input ""
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set input [$iterm getNet] }
+    }
+    if {$input eq ""} break
+    set net $input
+  }
+}
+puts "eco_swap: $clock_swaps macro clock buffer swaps"
+
 report_figures repaired
 foreach corner $::env(CORNERS) {
   foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max $hold_margin \
