@@ -87,6 +87,10 @@ export TOP_PORT_REGION_REACH = 15.0
 # that its nets run across the spine on vertical layers (macro_place.tcl)
 export TOP_PLANE_CELLS = ^u_distributor\.g_plane\[(\d+)\]\.u_plane\.
 export TOP_PLANE_UTILIZATION = 0.25
+# The AXI register block's column at the spine's east end (macro_place.tcl),
+# about 6 um wide for its 72 um2 of cells over the spine's height
+export TOP_EAST_CELLS = ^u_axi_regs\.
+export TOP_EAST_UTILIZATION = 0.1
 
 # Placement. At a density of 0.45 the plane FIFOs still filled the spine's
 # west end (x 20 to 130 um) to 50-67% of every 10 um bin once the tree and

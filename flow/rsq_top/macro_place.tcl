@@ -120,6 +120,8 @@ foreach inst [$block getInsts] {
     set side west
   } elseif {[regexp $::env(TOP_PLANE_CELLS) [string map {/ . \\ {}} [$inst getName]] -> plane]} {
     set side plane$plane
+  } elseif {[regexp $::env(TOP_EAST_CELLS) [string map {/ . \\ {}} [$inst getName]]]} {
+    set side east
   } else {
     set side spine
   }
@@ -142,7 +144,18 @@ foreach plane $planes {
   lappend boxes $plane [list $x $spine_y0 [expr {$x + $width}] $spine_y1]
   set x [expr {$x + $width}]
 }
-lappend boxes spine [list $x $spine_y0 $spine_x1 $spine_y1]
+# The AXI register block gets a column of its own at the spine's east end,
+# beside its pins, as wide as its cells need at TOP_EAST_UTILIZATION. In the
+# spine at large the placer put the read-data mux beside the CSR return bus,
+# 140 um from both the address decode at the pins and the read-data
+# registers, and in capture, where the AXI ports have half of 0.943 ns
+# outside the top, that path missed by 58 ps at global route
+# (runs/closure-build-6.rst).
+set east_width [expr {[dict get $area east] / $height_um / $::env(TOP_EAST_UTILIZATION)}]
+set east_width [expr {int(ceil($east_width * $dbu / $::geometry(x_grid))) * $::geometry(x_grid)}]
+set east_x0 [expr {$spine_x1 - $east_width}]
+lappend boxes east [list $east_x0 $spine_y0 $spine_x1 $spine_y1]
+lappend boxes spine [list $x $spine_y0 $east_x0 $spine_y1]
 
 set group_of [dict create]
 foreach {side box} $boxes {
