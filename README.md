@@ -8,43 +8,39 @@ ten SRAMs. The top level (`rsq_top`) holds the distributor that steers the
 planes' 256-bit beats to the slices, an AXI4-Lite register block, an
 IEEE 1149.1 TAP and the MBIST controller. It is built in ASAP7 at 1.06 GHz.
 
-**Status: the slice is signed off; the top is not.** The slice's whole
-sign-off run (`make signoff-run-slice`, runs/closure-build-3.rst, commit
-92d6801) ended SIGNOFF PASS with 28 checks passing, on the routed slice of
-runs/closure-build-2.rst taken through the slice's ECO stage, which swaps
-threshold voltages and keeps every wire. The top of closure build 5
-(runs/closure-build-5.rst, the flow of commit 0881aed) was routed without a
-violation, taken through its ECO stage and final stages, and judged by a
-whole sign-off run of the top (`signoff run signoff/rsq_top.toml`, 3 h
-11 min). That run ended SIGNOFF FAIL with 19 checks passing. Routing, DRC,
-LVS, exceptions and levels passed their items and failed only on pending
-rows that nothing failed under any more, which are now gone. Gatesim failed
-on the bench, which read test data on the credit pins during the scan shift
-of its tap test as functional credits; with the bench fixed (commit
-c351d2e) gatesim passes 24 of 24 on the same netlist. Four checks stay
-open: slack (every miss a plane input, setup -1.0 ps at SS on 3 endpoints
-and hold -8.4 ps at FF on 385), clocks (the AXI registers 51 ps early in
-capture, port skew 50.9 against 47.15 ps), electrical (slew over 320 ps on
-4 pins) and ir, where the command's model puts each slice's current at the
-slice (2.20% against 1.6%) while our check with the current spread along
-the slices' pins reads 0.86%. The ECO stage of commit e8c7687 aims at the
-first three (SLVT hold buffers, a clk leg step for the AXI registers, a 15%
-slew margin). Its repair sessions ran on the routed top, and its route
-session, stopped once by a pin without an access point (DRT-1231), had not
-finished when this was written.
-No `make signoff` from an empty build has been made with these fixes, so
-the chip is not signed off. Every miss stands in signoff/pending with its
-figure.
+**Status: neither level is signed off.** The RTL of commit bccdf42 mends
+the age scanner, which lost the work in flight when CONTROL.skip_enable
+fell, and the MBIST status hand-over, which a core reset could change while
+the TAP took it as valid. Both levels are being laid out again for it from
+an empty build (runs/closure-build-6.rst). The new slice was routed without
+a violation, taken through its ECO stage, which swaps threshold voltages
+and keeps every wire, and judged by whole sign-off runs
+(`make signoff-run-slice`). Slack now passes every item (setup +4.9 ps,
+hold +0.25 ps), and two checks stay open by small margins: two port
+registers come 54.8 ps early against 47.15 ps (clocks), and one input pin's
+net reaches 321.9 ps of slew against 320 ps (electrical), because its port
+buffer was placed 116 um from the pin. The ECO stage cannot mend either. The new top had not finished its flow when this
+was written. Its last sign-off figures are those of closure build 5
+(runs/closure-build-5.rst, RTL before commit bccdf42): 19 checks passed,
+and slack (every miss a plane input, setup -1.0 ps at SS, hold -8.4 ps at
+FF), clocks (the AXI registers 51 ps early in capture), electrical (slew
+over 320 ps on 4 pins) and ir stayed open. In ir the command's model puts
+each slice's current at the slice. Our check `make spread-drop` stands in
+for it, and now draws each slice's current by the slice's own current map.
+It has not yet run on a final top. Every miss stands in signoff/pending
+with its figure, keyed by the items that fail.
 
 **RTL freeze.** The RTL has been frozen since the slice's first routed run
-(slice-route-2), except for one change with reasons from sign-off findings
-(commit a3fb3b1): dedicated output port registers and two lockup latches in
-the top's RTL scan segment. The final slice of runs/slice-route-3.rst has 44,283
-standard cells (tap and fill cells aside) and 6,407.7 um2 of cell area
-beside 7,209.7 um2 of macros, at 55.9% of its outline, which is fixed at
-130.032 x 194.940 um (sign-off figure cell_area_um2 and `scripts/check_floorplan`
-in the whole run of commit 305829f). An RTL change needs a reason from a
-report, a review or a failing test, and CI runs coverage at both levels.
+(slice-route-2), except for changes with reasons from sign-off findings and
+failing tests: dedicated output port registers and two lockup latches in
+the top's RTL scan segment (commit a3fb3b1), and the two mends of commit
+bccdf42, each with the tests that fail without it (slice `skip_pause`, top
+`status_reset`). The slice of closure build 6 has 35,595 cells synthesized
+and 40,569 placed, 6,162.3 um2 of cell area and 55.0% utilization in its
+outline of 129.600 x 194.940 um, which the flow derives from the cell area
+(sign-off figures of `make signoff-run-slice` in runs/closure-build-6.rst).
+An RTL change needs a reason from a report, a review or a failing test, and
+CI runs coverage at both levels.
 
 ![routed slice](runs/rsq_slice_final.png) ![final top level, closure build 5](runs/rsq_top_final.png)
 
@@ -56,26 +52,26 @@ measured the figure yet.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| slice throughput, sustained | at least 271 Gb/s | 271 Gb/s | slice bench `+test=workload`, in the whole run of runs/slice-route-2.rst |
+| slice throughput, sustained | at least 271 Gb/s | 271 Gb/s | slice bench `+test=workload`, in the whole slice run of runs/closure-build-6.rst |
 | first beat in to first beat out, in-order cell | at most 12 cycles | 10 cycles | same run |
 | four planes at full rate, all slices | at least 1085 Gb/s | 1085 Gb/s | top bench `+test=workload +seed=1`, RTL (commit 2048666) |
-| slice size | about 22,000 cells (bar 66,000) | 35,681 cells synthesized, 42,573 placed and routed | runs/slice-route-2.rst |
+| slice size | about 22,000 cells (bar 66,000) | 35,595 cells synthesized, 40,569 placed and routed | whole slice run of runs/closure-build-6.rst |
 | top's own size | about 15,000 cells (bar 45,000) | 35,722 cells, 27,147 without buffers, inverters and ties | top synthesis of commit a3fb3b1 (`scripts/cell_count.py`) |
-| slice setup and hold, every mode, SS and FF, extracted | no negative slack | setup +9.6 ps at SS; hold +0.06 ps at FF; SIGNOFF PASS | whole run in runs/closure-build-3.rst (`make signoff-run-slice`, commit 92d6801) |
+| slice setup and hold, every mode, SS and FF, extracted | no negative slack | setup +4.9 ps at SS; hold +0.25 ps at FF | whole slice run of runs/closure-build-6.rst (`make signoff-run-slice`) |
 | top setup and hold, extracted | no negative slack | every mode: setup -1.0 ps at SS on 3 plane inputs, hold -8.4 ps at FF on 385 plane inputs (-8.8 ps on 413 in shift and capture); 75 of 84 slack items pass, and every miss is a plane input. Flat across both levels: setup -21.8 ps at SS and hold -12.2 ps at FF on slice inputs that the slice's view passes (not met) | whole run and `make flat-timing` in runs/closure-build-5.rst (final top of commit 0881aed's flow) |
-| slice outline | 3:2 at 52% | 130.032 x 194.940 um, 51.9% planned, 55.4% routed | runs/slice-route-2.rst |
-| SLVT share | at most 32% of cells | slice 12.3%, top 16.1%, top with its slices 12.9% | `scripts/slvt_share` in runs/closure-build-5.rst |
-| scan chains | 16 per slice and 8 at top, lengths within 2% | slice: 16 of 496 to 497 cells, shift passes on the final netlist; chip: all 136 chains of the final netlists shift (3,702 shifts), the longest 1,847 cells, and the STIL chain tests pass at both levels (chip: 3,697 vectors, 78,267 compares) | `make sim-scan-slice`, `make sim-scan-top`, `make sim-stil-shift` in runs/closure-build-5.rst |
-| MBIST, March C- on every macro | passes on the final netlist | slice: passes, and two injected faults give their macro and address; chip, final netlists of closure build 5: all 80 macros pass in two-state, an injected fault gives slice 5, macro 8, address 100, the four-state run on three macros passes, and the SVF sequence played through the TAP pins passes with the same result | `make sim-mbist-slice`, `make sim-mbist-top`, `make sim-svf` in runs/closure-build-5.rst |
-| mutants caught, slice | 85% of 30, 70% of 20 | 96.7% of 30, 80% of 20 | runs/slice-route-2.rst |
+| slice outline | 3:2 at 52% | 129.600 x 194.940 um, 52.0% planned, 55.0% routed | runs/closure-build-6.rst |
+| SLVT share | at most 32% of cells | slice 12.1% (closure build 6); top 16.1%, top with its slices 12.9% (closure build 5) | `scripts/slvt_share` in runs/closure-build-6.rst and runs/closure-build-5.rst |
+| scan chains | 16 per slice and 8 at top, lengths within 2% | slice: 16 of 496 to 497 cells, shift passes on the final netlist; chip: all 136 chains of the final netlists shift (3,702 shifts), the longest 1,847 cells, and the STIL chain tests pass at both levels (chip: 3,697 vectors, 78,267 compares) | `make sim-scan-slice` in runs/closure-build-6.rst (slice); `make sim-scan-top` and `make sim-stil-shift` in runs/closure-build-5.rst |
+| MBIST, March C- on every macro | passes on the final netlist | slice: passes, and two injected faults give their macro and address; chip, final netlists of closure build 5: all 80 macros pass in two-state, an injected fault gives slice 5, macro 8, address 100, the four-state run on three macros passes, and the SVF sequence played through the TAP pins passes with the same result | `make sim-mbist-slice` in runs/closure-build-6.rst (slice); `make sim-mbist-top` and `make sim-svf` in runs/closure-build-5.rst |
+| mutants caught, slice | 85% of 30, 70% of 20 | 96.7% of 30, 80% of 20 | whole slice run of runs/closure-build-6.rst |
 | mutants caught, top | 85% of 30, 70% of 20 | 26 of 30, 17 of 20 | `signoff run --only coverage,mutants` on commit c351d2e (runs/closure-build-5.rst) |
-| coverage, lines and branches | 90% | slice 100% of lines, 98.4% of branches; top 98.5% of lines, 97.0% of branches | runs/slice-route-2.rst; top: `signoff run --only coverage,mutants` on commit c351d2e |
-| clock tree, skew at port registers | 5% or 30 ps | slice 37.3 ps at SS against 47.15 ps; top 35.2 ps at SS in func (`scripts/clock_measure`), but 50.9 ps in capture on the AXI registers (not met) | slice: runs/closure-build-3.rst; top: runs/closure-build-5.rst |
-| clock-pin slew at TT | at most 60 ps | slice 26.0 ps by sign-off and `scripts/clock_measure`; top 39.5 ps on clk and 12.4 ps on tck by `scripts/clock_measure`, and every clock-pin slew item of sign-off passes | slice: runs/closure-build-3.rst; top: runs/closure-build-5.rst |
-| static IR drop | 0.8% slice, 1.6% top | slice 0.49% (3.10 mV, an estimate); top 0.86% on VSS and 0.85% on VDD with each slice's current spread along its pins (`make spread-drop`, an estimate); the sign-off command reads 2.17% and 2.20% at the slices, where its model puts each slice's current (tool row, see signoff/pending) | slice: runs/closure-build-3.rst; top: runs/closure-build-5.rst |
-| slice power on the workload | estimate | 81.4 mW at SS | runs/closure-build-3.rst |
+| coverage, lines and branches | 90% | slice 100% of lines, 98.4% of branches; top 98.5% of lines, 97.0% of branches | slice: runs/closure-build-6.rst; top: `signoff run --only coverage,mutants` on commit c351d2e |
+| clock tree, skew at port registers | 5% or 30 ps | slice 54.8 ps at SS against 47.15 ps on 2 of 2,663 port registers (not met); top 35.2 ps at SS in func (`scripts/clock_measure`), but 50.9 ps in capture on the AXI registers (not met) | slice: runs/closure-build-6.rst; top: runs/closure-build-5.rst |
+| clock-pin slew at TT | at most 60 ps | slice 24.3 ps by sign-off; top 39.5 ps on clk and 12.4 ps on tck by `scripts/clock_measure`, and every clock-pin slew item of sign-off passes | slice: runs/closure-build-6.rst; top: runs/closure-build-5.rst |
+| static IR drop | 0.8% slice, 1.6% top | slice 0.53% (3.34 mV, an estimate); top 0.86% on VSS and 0.85% on VDD with each slice's current shared evenly along its pins (`make spread-drop` before it took the slice's current map, an estimate; not run with the map); the sign-off command reads 2.17% and 2.20% at the slices, where its model puts each slice's current (tool row, see signoff/pending) | slice: runs/closure-build-6.rst; top: runs/closure-build-5.rst |
+| slice power on the workload | estimate | 81.7 mW at SS | runs/closure-build-6.rst |
 | MBIST power against traffic | estimate | top 533.2 mW in all-slice MBIST against 627.4 mW at full traffic (ratio 0.850), TT, on the final netlists of closure build 5 with parasitics | `make mbist-power`, runs/closure-build-5.rst |
-| DRC and LVS | no class beyond a stock block's | slice: passes (runs/closure-build-3.rst); top: no marker beyond the stock classes in the 627 of 3,132 windows that the deck drew, LVS passes (trace), routing check passes | whole run in runs/closure-build-5.rst |
+| DRC and LVS | no class beyond a stock block's | slice: passes (runs/closure-build-6.rst); top: no marker beyond the stock classes in the 627 of 3,132 windows that the deck drew, LVS passes (trace), routing check passes | whole run in runs/closure-build-5.rst |
 
 ## Using the repository
 
@@ -92,12 +88,11 @@ Sign-off, outside CI because it takes hours:
 
     make signoff
 
-It builds the slice to global route, and then runs two branches side by
-side: the slice's detailed route, ECO stage and GDS, its views (abstract and
-SS, TT and FF timing, each corner in a session of its own) and its whole
-`signoff run`, and the top's flow to its detailed route on the slice's views
-from global route, which carry the same abstract. The top's ECO stage and
-everything after it read the routed slice's views. The top's whole
+It builds the slice to its final stage, and then runs two branches side by
+side: the slice's GDS, views (abstract and SS, TT and FF timing, each corner
+in a session of its own) and whole `signoff run`, and the top's flow to its
+detailed route on the routed slice's views. The top's ECO stage and
+everything after it read the slice's final views. The top's whole
 `signoff run` then runs beside the project's own checks, and `make handoff`
 writes the hand-off views last. Flow stages run at pinned thread counts
 (`SLICE_THREADS` and `TOP_THREADS` 8, the slice's detailed route 10 and the
@@ -115,10 +110,10 @@ wall time and peak memory of each flow step from a level's logs.
 | MBIST power | `make mbist-power` | all-slice MBIST draws less than full traffic |
 | flat timing | `make flat-timing` | setup and hold across both levels, every mode, SS and FF |
 | clock tree | `make clock-measure` | insertion delay, skew, clock-pin slew and port-register spread |
-| SLVT share | at most 32% of cells | slice 12.3%, top 16.1%, top with its slices 12.9% | `scripts/slvt_share` in runs/closure-build-5.rst |
+| SLVT share | `make slvt-share` | SLVT cells at most 32% of the cells of each level |
 | channels | `make channel-widths` | every channel at most 12 um, slice outline and utilization |
 | scan inputs | `make scan-in-paths` | every scan_in reaches only scan data pins, and every such flop's scan enable comes from scan_en, the proof behind the top's scan_in false path outside shift |
-| top drop, current along the slice pins | `make spread-drop` | the top's static drop with each slice's current spread along its M7 pins, after the whole runs |
+| top drop, current along the slice pins | `make spread-drop` | the top's static drop with each piece of a slice's M7 pins drawing the current of the slice's instances nearest to it, from the slice's own sign-off powers, after the whole runs |
 | test program | `make test-program sim-svf sim-stil-shift` | the STIL chain description and the SVF MBIST sequence, played through the ports of the final netlists |
 
 `make checks-faults`, `make sim-faults`, `make spread-drop-faults` and `make sim-test-faults` run each of these on a planted bad
