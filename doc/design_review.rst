@@ -731,3 +731,48 @@ the database we could not tell which registers those are.
        keeps about half a period plus the hop.
      - none beyond the same sign-off hold check
      - fixed in the step's comment
+
+Findings on the laid-out design
+===============================
+
+Two design faults came to light after both levels had been laid out. The
+mends changed the RTL (commit bccdf42), so both levels were laid out again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 7 22 25 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - L1
+     - With TIMEOUT 64, flows 68 and 69 expire together, and CONTROL is
+       written 0 as the scanner reads flow 68's row. The check of that row
+       two cycles later finds skip_enable at 0 and is dropped, but the scan
+       pointer has already moved to 69. When skips return, flow 68 waits a
+       whole scanner round (267 cycles). A follow-on skip asked for after
+       skip_enable fell was dropped the same way. Near TIMEOUT 3800 the
+       extra round exceeds the timeout range's 88 cycles of margin.
+     - medium
+     - A dropped check rewinds the scan pointer to its row, and a follow-on
+       skip is taken whatever skip_enable is.
+     - slice ``+test=timeout,aging,skip_pause`` (``check_at_fall``,
+       ``follow_on_at_fall`` and the exact ``scanner_pause`` figure), which
+       fails on the RTL before the fix
+     - fixed; bench in CI
+   * - L2
+     - A failed macro's status is read as valid through MBIST_STATUS. A core
+       reset then clears the holding register at a clk edge while the TAP
+       still takes the word as valid, and a capture near that edge can read
+       done 1 and fail 0, a pass.
+     - high
+     - Only the TAP resets the core side of the hand-over, through a
+       Test-Logic-Reset flag and a synchronizer, so a core reset leaves the
+       status word as it was.
+     - top ``+test=mbist_fail,status_reset``, which fails on the RTL before
+       the fix (24 of 24 captures)
+     - fixed; bench in CI; the top's layout with the fix had not reached
+       sign-off at this writing
