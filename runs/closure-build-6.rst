@@ -141,3 +141,26 @@ against -72.9 ps in the first trial and -1.3 ps with only the new placement
 constraints. The detailed route of the top without the column was stopped
 in its first pass (27,352 violations after the 0th, 21 min 32 s) and the
 top's flow started again from its floorplan at 03:33 with the column.
+
+Top drop with the slice's current map
+-------------------------------------
+
+``scripts/spread_drop`` now weights each piece of a slice's pins by the
+slice's own current map (commit 3aa4869). With no final top of this build,
+it ran on the first trial placement of the top (slice views from global
+route, the grid as committed, the bump list written from that floorplan),
+with the top's standard cells given 42.3 mW by cell area (a stand-in, not
+sign-off data) and the slice of this build with the instance powers of its
+third whole run (81.7 mW)::
+
+   spread_drop: VDD taps within 38.99 um of the spine edge (20% of the slice's height) draw 60.9% of the slice's power
+   spread_drop: VDD worst at the standard cells 8.00 mV (1.27%) at u_distributor/g_plane\[0\].u_plane/error_count\[23\]$_SDFF_PP0_ (63.5850, 328.0500)
+   spread_drop: VDD worst at the slices 11.48 mV (1.82%) at spread_tap_VDD_u_slice0_710 (86.0320, 332.0980)
+   spread_drop: VSS worst at the standard cells 7.50 mV (1.19%) at wire4893 (112.5900, 208.4400)
+   spread_drop: VSS worst at the slices 11.15 mV (1.77%) at spread_tap_VSS_u_slice1_2634 (68.7440, 185.3830)
+   spread_drop: 2 failed
+
+With an even share per piece the same band drew 19.7%. The slices' pins
+beside the spine miss the 1.6% limit by about 0.2 points, on estimated
+powers, and the miss stands in ``signoff/pending`` under ``spread_drop``. It
+has not run on a final top.

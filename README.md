@@ -27,7 +27,9 @@ FF), clocks (the AXI registers 51 ps early in capture), electrical (slew
 over 320 ps on 4 pins) and ir stayed open. In ir the command's model puts
 each slice's current at the slice. Our check `make spread-drop` stands in
 for it, and now draws each slice's current by the slice's own current map.
-It has not yet run on a final top. Every miss stands in signoff/pending
+On a trial placement of the new top, with stand-in powers for the top's
+cells, it reads 1.82% at the slice pins beside the spine against 1.6%, an
+estimate that has not yet been made on a final top. Every miss stands in signoff/pending
 with its figure, keyed by the items that fail.
 
 **RTL freeze.** The RTL has been frozen since the slice's first routed run
@@ -68,7 +70,7 @@ measured the figure yet.
 | coverage, lines and branches | 90% | slice 100% of lines, 98.4% of branches; top 98.5% of lines, 97.0% of branches | slice: runs/closure-build-6.rst; top: `signoff run --only coverage,mutants` on commit c351d2e |
 | clock tree, skew at port registers | 5% or 30 ps | slice 54.8 ps at SS against 47.15 ps on 2 of 2,663 port registers (not met); top 35.2 ps at SS in func (`scripts/clock_measure`), but 50.9 ps in capture on the AXI registers (not met) | slice: runs/closure-build-6.rst; top: runs/closure-build-5.rst |
 | clock-pin slew at TT | at most 60 ps | slice 24.3 ps by sign-off; top 39.5 ps on clk and 12.4 ps on tck by `scripts/clock_measure`, and every clock-pin slew item of sign-off passes | slice: runs/closure-build-6.rst; top: runs/closure-build-5.rst |
-| static IR drop | 0.8% slice, 1.6% top | slice 0.53% (3.34 mV, an estimate); top 0.86% on VSS and 0.85% on VDD with each slice's current shared evenly along its pins (`make spread-drop` before it took the slice's current map, an estimate; not run with the map); the sign-off command reads 2.17% and 2.20% at the slices, where its model puts each slice's current (tool row, see signoff/pending) | slice: runs/closure-build-6.rst; top: runs/closure-build-5.rst |
+| static IR drop | 0.8% slice, 1.6% top | slice 0.53% (3.34 mV, an estimate); top 0.86% on VSS and 0.85% on VDD with each slice's current shared evenly along its pins (closure build 5's final top, an estimate); with the slice's own current map 1.82% on VDD and 1.77% on VSS at the slice pins beside the spine (not met, an estimate on a trial placement of this build's top with stand-in top powers; not run on a final top); the sign-off command reads 2.17% and 2.20% at the slices, where its model puts each slice's current (tool row, see signoff/pending) | slice: runs/closure-build-6.rst; top: runs/closure-build-5.rst and runs/closure-build-6.rst |
 | slice power on the workload | estimate | 81.7 mW at SS | runs/closure-build-6.rst |
 | MBIST power against traffic | estimate | top 533.2 mW in all-slice MBIST against 627.4 mW at full traffic (ratio 0.850), TT, on the final netlists of closure build 5 with parasitics | `make mbist-power`, runs/closure-build-5.rst |
 | DRC and LVS | no class beyond a stock block's | slice: passes (runs/closure-build-6.rst); top: no marker beyond the stock classes in the 627 of 3,132 windows that the deck drew, LVS passes (trace), routing check passes | whole run in runs/closure-build-5.rst |
