@@ -76,6 +76,11 @@ which were then removed::
 
    SIGNOFF FAIL rsq_slice (not signed off): 25 passed; failed: slack; open: clocks, electrical
 
+The fourth whole run on the same layout, with those rows gone and
+``--record`` (03:39 to 04:10, ``build/signoff/rsq_slice``), ended::
+
+   SIGNOFF OPEN rsq_slice (not signed off): 26 passed; open: clocks, electrical
+
 ``input305`` is the port buffer of ``in_data[199]``, which the placer put
 116 um from its pin on the spine edge, so the pin's net is that long and
 the sign-off driver (BUFx2) gives it 321.9 ps of slew. The two port

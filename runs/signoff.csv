@@ -6,10 +6,10 @@ rsq_slice,core_area_um2,24567.9
 rsq_slice,die_area_um2,25264.2
 rsq_slice,excepted_endpoints,12
 rsq_slice,exceptions,12
-rsq_slice,hold_slack_ns,-0.003126
+rsq_slice,hold_slack_ns,0.000252
 rsq_slice,max_delays_ns,10.943
 rsq_slice,period_ns,0.943
-rsq_slice,power_mw,81.6584
+rsq_slice,power_mw,81.6779
 rsq_slice,setup_slack_ns,0.004887
 rsq_slice,synth_cells,35595
 rsq_slice,timed_endpoints,72315

@@ -15,8 +15,9 @@ the TAP took it as valid. Both levels are being laid out again for it from
 an empty build (runs/closure-build-6.rst). The new slice was routed without
 a violation, taken through its ECO stage, which swaps threshold voltages
 and keeps every wire, and judged by whole sign-off runs
-(`make signoff-run-slice`). Slack now passes every item (setup +4.9 ps,
-hold +0.25 ps), and two checks stay open by small margins: two port
+(`make signoff-run-slice`). The last run ended SIGNOFF OPEN with 26 checks
+passing: slack passes every item (setup +4.9 ps, hold +0.25 ps), and two
+checks stay open by small margins: two port
 registers come 54.8 ps early against 47.15 ps (clocks), and one input pin's
 net reaches 321.9 ps of slew against 320 ps (electrical), because its port
 buffer was placed 116 um from the pin. The ECO stage cannot mend either. The new top had not finished its flow when this
