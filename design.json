@@ -63,7 +63,7 @@
     "data": [],
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=traffic +seed=2",
+      "+test=traffic,skips +seed=2",
       "+test=credits",
       "+test=plane_errors +seed=3",
       "+test=axi",

@@ -143,7 +143,10 @@ threads (``build/top_t2``), placed the 463 cells of ``u_axi_regs`` in a column
 5.7 um wide (x 559.4 to 565.1 um, 9.2% full), and the path from
 ``s_axi_araddr[11]`` read +157.5 ps after placement with ideal clocks,
 against -72.9 ps in the first trial and -1.3 ps with only the new placement
-constraints. The detailed route of the top without the column was stopped
+constraints. Its global route ended without overflow (15.2% of the
+resources used), and the path read +139.3 ps there with propagated clocks
+and the global-route estimate, against -57.7 ps on the first start of the
+top. The detailed route of the top without the column was stopped
 in its first pass (27,352 violations after the 0th, 21 min 32 s) and the
 top's flow started again from its floorplan at 03:33 with the column.
 

@@ -302,6 +302,15 @@ module rsq_top_tb;
   int egress_beats = 0;
   int no_slot_expected [SLICES];
 
+  // Flows with deliberate gaps: the first cell behind each of up to two gaps, when it was sent and when it left
+  bit gap_tracked [SLICES][FLOWS];
+  bit second_gap [SLICES][FLOWS];
+  logic [11:0] first_behind [SLICES][FLOWS];
+  logic [11:0] second_behind [SLICES][FLOWS];
+  int first_sent [SLICES][FLOWS];
+  int first_left [SLICES][FLOWS];
+  int second_left [SLICES][FLOWS];
+
   // Loop bounds held in variables. Verilator unrolls loops with constant bounds, and the unrolled loops that
   // fill the plane queues made the bench slow to compile.
   int slice_total = SLICES;
@@ -343,6 +352,7 @@ module rsq_top_tb;
         last_sent_ok[slice][flow] = 1'b0;
         reserved[slice][flow] = 1'b0;
         watch_cycle[slice][flow] = -1;
+        gap_tracked[slice][flow] = 1'b0;
       end
       pending_cells[slice] = 0;
       delivered[slice] = 0;
@@ -395,6 +405,7 @@ module rsq_top_tb;
       sent_map[slice][flow][seq] = 1'b1;
       pending_cells[slice]++;
     end
+    if (gap_tracked[slice][flow] && seq == first_behind[slice][flow]) first_sent[slice][flow] = cycle;
     if (timed) begin
       watch_cycle[slice][flow] = cycle;
       watch_seq[slice][flow] = seq;
@@ -599,6 +610,10 @@ module rsq_top_tb;
       skipped_seen[slice]++;
     end
     if (watch_cycle[slice][flow] >= 0 && watch_seq[slice][flow] == seq) check_skip_time(slice, flow, seq);
+    if (gap_tracked[slice][flow]) begin
+      if (seq == first_behind[slice][flow]) first_left[slice][flow] = cycle;
+      if (second_gap[slice][flow] && seq == second_behind[slice][flow]) second_left[slice][flow] = cycle;
+    end
     sent_map[slice][flow][seq] = 1'b0;
     expect_seq[slice][flow] = seq + 12'd1;
     if (lost_map[slice][flow][seq]) begin
@@ -2416,6 +2431,196 @@ module rsq_top_tb;
     wait_for_credits("after MBIST");
   endtask
 
+  // Lost cells at the shortest timeout, first with skips on, then with skips turned off and on while flows are expired
+  localparam int SHORTEST_TIMEOUT = 64;
+  localparam int FOLLOW_LIMIT = 64;
+  localparam int NEIGHBOUR_LIMIT = 64;
+  localparam int HOLD_PER_FLOW = 8;
+
+  int gapped_flows [SLICES];
+  int skip_off_cycle [SLICES];
+  int skip_back_cycle [SLICES];
+  int gap_latency_low = 1 << 30;
+  int gap_latency_high = 0;
+  int follow_high = 0;
+  int neighbour_high = 0;
+
+  // One flow on one plane, so that its cells arrive in order: lost numbers, a run, and optionally a second gap and run
+  task automatic queue_gapped_flow(input int plane, input int slice, input int flow, input int first_gap, input int first_run,
+                                   input int next_gap, input int next_run);
+    logic [11:0] seq;
+    seq = next_seq[slice][flow];
+    gap_tracked[slice][flow] = 1'b1;
+    second_gap[slice][flow] = next_gap > 0;
+    first_sent[slice][flow] = -1;
+    first_left[slice][flow] = -1;
+    second_left[slice][flow] = -1;
+    gapped_flows[slice]++;
+    for (int index = 0; index < first_gap; index++) begin
+      lost_map[slice][flow][seq] = 1'b1;
+      seq++;
+    end
+    first_behind[slice][flow] = seq;
+    for (int index = 0; index < first_run; index++) begin
+      plane_queue[plane].push_back(explicit_item(slice, flow, int'(seq), 1'b0));
+      seq++;
+    end
+    for (int index = 0; index < next_gap; index++) begin
+      lost_map[slice][flow][seq] = 1'b1;
+      seq++;
+    end
+    second_behind[slice][flow] = seq;
+    for (int index = 0; index < next_run; index++) begin
+      plane_queue[plane].push_back(explicit_item(slice, flow, int'(seq), 1'b0));
+      seq++;
+    end
+    next_seq[slice][flow] = seq;
+  endtask
+
+  function automatic int off_between(input int slice, input int from, input int to);
+    int start;
+    int stop;
+    start = from > skip_off_cycle[slice] ? from : skip_off_cycle[slice];
+    stop = to < skip_back_cycle[slice] ? to : skip_back_cycle[slice];
+    return stop > start ? stop - start : 0;
+  endfunction
+
+  task automatic forget_gapped_flows();
+    for (int slice = 0; slice < SLICES; slice++) begin
+      gapped_flows[slice] = 0;
+      skip_off_cycle[slice] = 0;
+      skip_back_cycle[slice] = 0;
+      for (int flow = 0; flow < FLOWS; flow++) gap_tracked[slice][flow] = 1'b0;
+    end
+  endtask
+
+  task automatic set_skip_enable(input int slice, input bit enable, input string what);
+    check_write(slice_address(slice, WORD_CONTROL), {31'd0, enable}, 4'hF, OKAY, what);
+    check_read(slice_address(slice, WORD_CONTROL), OKAY, {31'd0, enable}, '1, what);
+  endtask
+
+  // A follow-on skip is posted at once and waits at most for another flow's pending skip, never for the scanner's
+  // next round. The cell behind a lost one leaves within the timeout, a scanner round, the skip margin and a few
+  // cell times for each other flow of the slice that expires with it.
+  task automatic check_gapped_flows(input int slice, input bit from_send, input string what);
+    int latency;
+    int limit;
+    int spacing;
+    limit = timeout_cycles[slice] + SCAN_ROUND + SKIP_MARGIN + HOLD_PER_FLOW * (gapped_flows[slice] - 1);
+    for (int flow = 0; flow < flow_total; flow++) begin
+      if (!gap_tracked[slice][flow]) continue;
+      if (first_left[slice][flow] < 0) begin
+        report_error($sformatf("%s: slice %0d flow %0d: seq %0d behind a gap never left", what, slice, flow, first_behind[slice][flow]));
+        continue;
+      end
+      if (from_send) begin
+        latency = first_left[slice][flow] - first_sent[slice][flow];
+        if (latency < gap_latency_low) gap_latency_low = latency;
+        if (latency > gap_latency_high) gap_latency_high = latency;
+        if (latency < timeout_cycles[slice] || latency > limit)
+          report_error($sformatf("%s: slice %0d flow %0d: seq %0d behind a gap left %0d cycles after it was sent, outside %0d to %0d",
+                                 what, slice, flow, first_behind[slice][flow], latency, timeout_cycles[slice], limit));
+      end
+      if (second_gap[slice][flow]) begin
+        spacing = second_left[slice][flow] - first_left[slice][flow];
+        if (spacing - off_between(slice, first_left[slice][flow], second_left[slice][flow]) > follow_high)
+          follow_high = spacing - off_between(slice, first_left[slice][flow], second_left[slice][flow]);
+        if (second_left[slice][flow] < 0 || spacing > FOLLOW_LIMIT + off_between(slice, first_left[slice][flow], second_left[slice][flow]))
+          report_error($sformatf("%s: slice %0d flow %0d: seq %0d behind the second gap left %0d cycles after seq %0d, so its follow-on skip waited",
+                                 what, slice, flow, second_behind[slice][flow], spacing, first_behind[slice][flow]));
+      end
+    end
+  endtask
+
+  task automatic test_skips();
+    int groups [4];
+    int spacing;
+    int limit;
+    groups = '{16, 48, 80, 112};
+    power_on(16);
+    wait_for_credits("after reset");
+    for (int slice = 0; slice < SLICES; slice++) begin
+      check_write(slice_address(slice, WORD_CONTROL), 32'h3, 4'hF, OKAY, "counter clear");
+      check_write(slice_address(slice, WORD_TIMEOUT), SHORTEST_TIMEOUT, 4'hF, OKAY, "shortest timeout");
+      check_read(slice_address(slice, WORD_TIMEOUT), OKAY, SHORTEST_TIMEOUT, '1, "shortest timeout");
+      timeout_cycles[slice] = SHORTEST_TIMEOUT;
+    end
+
+    // Skips on: four groups of adjacent flows with two gaps, one lost cell, three lost in a row, and two double gaps
+    forget_gapped_flows();
+    for (int group = 0; group < 4; group++)
+      for (int member = 0; member < 4; member++)
+        for (int slice = 0; slice < SLICES; slice++)
+          queue_gapped_flow((slice + member + group) % PLANES, slice, groups[group] + member, 1, 2, 1, 2);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      queue_gapped_flow(slice % PLANES, slice, 0, 1, 3, 0, 0);
+      queue_gapped_flow((slice + 1) % PLANES, slice, 1, 3, 2, 0, 0);
+      queue_gapped_flow((slice + 2) % PLANES, slice, 64, 2, 2, 2, 1);
+    end
+    while (!senders_idle()) wait_cycles(10);
+    drain(3000, "skips on");
+    for (int slice = 0; slice < SLICES; slice++) begin
+      check_gapped_flows(slice, 1'b1, "skips on");
+      check_slice_counters(slice, "skips on");
+    end
+
+    // Skips off while the next groups arrive and expire
+    forget_gapped_flows();
+    for (int slice = 0; slice < SLICES; slice++) set_skip_enable(slice, 1'b0, "skips off");
+    for (int group = 0; group < 4; group++)
+      for (int member = 0; member < 4; member++)
+        for (int slice = 0; slice < SLICES; slice++)
+          queue_gapped_flow((slice + member) % PLANES, slice, groups[group] + 4 + member, 1, 2, 1, 2);
+    while (!senders_idle()) wait_cycles(10);
+    wait_cycles(SHORTEST_TIMEOUT + 100);
+    for (int slice = 0; slice < SLICES; slice++)
+      for (int flow = 0; flow < flow_total; flow++)
+        if (gap_tracked[slice][flow] && first_left[slice][flow] >= 0)
+          report_error($sformatf("slice %0d flow %0d: seq %0d behind a gap left while skips were off", slice, flow, first_behind[slice][flow]));
+
+    // On, off for a while in mid-round, and on again
+    for (int slice = 0; slice < SLICES; slice++) set_skip_enable(slice, 1'b1, "skips on again");
+    for (int slice = 0; slice < SLICES; slice++) begin
+      set_skip_enable(slice, 1'b0, "skips off in mid-round");
+      skip_off_cycle[slice] = cycle;
+    end
+    wait_cycles(100);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      set_skip_enable(slice, 1'b1, "skips back on");
+      skip_back_cycle[slice] = cycle;
+    end
+    drain(3000, "skips toggled");
+
+    // The scanner meets adjacent expired flows one after the other, so none of them waits a round for its neighbour
+    for (int slice = 0; slice < SLICES; slice++) begin
+      check_gapped_flows(slice, 1'b0, "skips toggled");
+      limit = SCAN_ROUND + SKIP_MARGIN + HOLD_PER_FLOW * (gapped_flows[slice] - 1);
+      for (int group = 0; group < 4; group++)
+        for (int member = 0; member < 4; member++) begin
+          int flow;
+          flow = groups[group] + 4 + member;
+          if (first_left[slice][flow] - skip_back_cycle[slice] > limit)
+            report_error($sformatf("slice %0d flow %0d: seq %0d left %0d cycles after skips were back on, more than %0d",
+                                   slice, flow, first_behind[slice][flow], first_left[slice][flow] - skip_back_cycle[slice], limit));
+          if (member == 0) continue;
+          spacing = first_left[slice][flow] - first_left[slice][flow - 1] - off_between(slice, first_left[slice][flow - 1], first_left[slice][flow]);
+          if (spacing > neighbour_high) neighbour_high = spacing;
+          if (spacing > NEIGHBOUR_LIMIT)
+            report_error($sformatf("slice %0d flow %0d: seq %0d left %0d cycles with skips on after its neighbour flow %0d, so the scanner passed it over",
+                                   slice, flow, first_behind[slice][flow], spacing, flow - 1));
+        end
+      check_slice_counters(slice, "skips toggled");
+    end
+    $display("skips: behind a gap with skips on %0d to %0d cycles, follow-on runs up to %0d and neighbour flows up to %0d cycles apart with skips on",
+             gap_latency_low, gap_latency_high, follow_high, neighbour_high);
+    if (trace)
+      for (int slice = 0; slice < SLICES; slice++)
+        for (int flow = 0; flow < flow_total; flow++)
+          if (gap_tracked[slice][flow])
+            $display("skips: slice %0d flow %0d left %0d and %0d, back on %0d", slice, flow, first_left[slice][flow],
+                     second_left[slice][flow], skip_back_cycle[slice]);
+  endtask
+
   // Main
 
   // A run may chain tests, +test=first,second
@@ -2475,6 +2680,7 @@ module rsq_top_tb;
         "mbist_fail": test_mbist_fail();
         "status_reset": test_status_reset();
         "buffer": test_buffer();
+        "skips": test_skips();
         default: report_error($sformatf("bench: no test named %s", test_names[index]));
       endcase
     finish_bench();
@@ -2492,7 +2698,7 @@ module rsq_top_tb;
       case (names[index])
         "credits", "plane_errors": watchdog_ns += 5_000.0;
         "workload", "axi", "resets": watchdog_ns += 10_000.0;
-        "traffic", "buffer": watchdog_ns += 20_000.0;
+        "traffic", "buffer", "skips": watchdog_ns += 20_000.0;
         "reset_sweep", "tap": watchdog_ns += 30_000.0;
         "status_reset": watchdog_ns += 50_000.0;
         default: watchdog_ns += 250_000.0;
