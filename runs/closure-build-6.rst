@@ -172,3 +172,20 @@ With an even share per piece the same band drew 19.7%. The slices' pins
 beside the spine miss the 1.6% limit by about 0.2 points, on estimated
 powers, and the miss stands in ``signoff/pending`` under ``spread_drop``. It
 has not run on a final top.
+
+Benches and mutants
+-------------------
+
+The slice bench gained ``skip_pause`` and the top bench ``status_reset``
+and ``skips``. ``signoff run --only design,bench,coverage,mutants`` on the
+top before ``skips`` (``build/so_top_mut``) passed 26 of 30 and 17 of 20
+mutants with 98.5% of lines and 97.2% of branches. The survivors included
+two on the slice's skip path (9, ``again_flow`` bit 4 stuck at 0, and 90,
+``check_valid`` inverted in the scanner's new rewind), because the top bench
+never lost a cell. With ``skips`` (``+test=traffic,skips +seed=2``) the same
+check caught both: 27 of 30 and 18 of 20. Still surviving are 96 and 98 on
+the arrival stage's skip read (``go`` inverted and ``read_skip`` stuck at 0
+in flops that are read only in the cycle after ``go``, so they may change
+no output; this was reasoned, not proved) and three on the MBIST side (2, 5
+and 14). The slice's own draw passed 96.7% of 30 and 80% of 20 in every
+whole run of this build.
