@@ -68,7 +68,7 @@ measured the figure yet.
 | MBIST, March C- on every macro | passes on the final netlist | slice: passes, and two injected faults give their macro and address; chip, final netlists of closure build 5: all 80 macros pass in two-state, an injected fault gives slice 5, macro 8, address 100, the four-state run on three macros passes, and the SVF sequence played through the TAP pins passes with the same result | `make sim-mbist-slice` in runs/closure-build-6.rst (slice); `make sim-mbist-top` and `make sim-svf` in runs/closure-build-5.rst |
 | mutants caught, slice | 85% of 30, 70% of 20 | 96.7% of 30, 80% of 20 | whole slice run of runs/closure-build-6.rst |
 | mutants caught, top | 85% of 30, 70% of 20 | 27 of 30, 18 of 20 | `signoff run --only design,bench,mutants` on commit ca3963c (runs/closure-build-6.rst) |
-| coverage, lines and branches | 90% | slice 100% of lines, 98.4% of branches; top 98.5% of lines, 97.2% of branches | slice: runs/closure-build-6.rst; top: `signoff run --only coverage,mutants` on commit 76ff101 |
+| coverage, lines and branches | 90% | slice 100% of lines, 98.4% of branches; top 98.5% of lines, 97.2% of branches | slice: runs/closure-build-6.rst; top: `signoff run --only coverage,mutants` on commit 12a8722 (runs/closure-build-6.rst) |
 | clock tree, skew at port registers | 5% or 30 ps | slice 54.8 ps at SS against 47.15 ps on 2 of 2,663 port registers (not met); top 35.2 ps at SS in func (`scripts/clock_measure`), but 50.9 ps in capture on the AXI registers (not met) | slice: runs/closure-build-6.rst; top: runs/closure-build-5.rst |
 | clock-pin slew at TT | at most 60 ps | slice 24.3 ps by sign-off; top 39.5 ps on clk and 12.4 ps on tck by `scripts/clock_measure`, and every clock-pin slew item of sign-off passes | slice: runs/closure-build-6.rst; top: runs/closure-build-5.rst |
 | static IR drop | 0.8% slice, 1.6% top | slice 0.53% (3.34 mV, an estimate); top 0.86% on VSS and 0.85% on VDD with each slice's current shared evenly along its pins (closure build 5's final top, an estimate); with the slice's own current map 1.82% on VDD and 1.77% on VSS at the slice pins beside the spine (not met, an estimate on a trial placement of this build's top with stand-in top powers; not run on a final top); the sign-off command reads 2.17% and 2.20% at the slices, where its model puts each slice's current (tool row, see signoff/pending) | slice: runs/closure-build-6.rst; top: runs/closure-build-5.rst and runs/closure-build-6.rst |
