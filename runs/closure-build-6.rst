@@ -189,3 +189,20 @@ in flops that are read only in the cycle after ``go``, so they may change
 no output; this was reasoned, not proved) and three on the MBIST side (2, 5
 and 14). The slice's own draw passed 96.7% of 30 and 80% of 20 in every
 whole run of this build.
+
+Second start of the top
+-----------------------
+
+The top's flow, started again at 03:33 with the column at 8 threads,
+reached the end of global route at 04:55 (23 min for the stage) without
+overflow (15.2% of the resources used). Its repairs at global route met
+688 setup endpoints to start with and left the plane inputs' hold at
+-24.9 ps in the flow's view (1,515 endpoints short of the 5 ps margin at the
+start), against -15.2 ps on the first start. An own timer session on its
+database with the capture constraints read +139.3 ps on the AXI path from
+``s_axi_araddr[11]`` and -14.6 ps as the worst setup slack of the capture
+mode. The detailed route started at 04:55 and was in its 0th pass when this
+record was written, so this build has no routed or final top, no top
+sign-off run, and none of the chip-level own checks (flat timing, chip scan
+and MBIST simulations, STIL and SVF, MBIST power, clock measure) on its
+layouts.

@@ -20,8 +20,10 @@ passing: slack passes every item (setup +4.9 ps, hold +0.25 ps), and two
 checks stay open by small margins: two port
 registers come 54.8 ps early against 47.15 ps (clocks), and one input pin's
 net reaches 321.9 ps of slew against 320 ps (electrical), because its port
-buffer was placed 116 um from the pin. The ECO stage cannot mend either. The new top had not finished its flow when this
-was written. Its last sign-off figures are those of closure build 5
+buffer was placed 116 um from the pin. The ECO stage cannot mend either. The new top reached global route
+without overflow, with the AXI path in capture at +139.3 ps (an own timer
+session at SS), and its detailed route had not finished when this was
+written. Its last sign-off figures are those of closure build 5
 (runs/closure-build-5.rst, RTL before commit bccdf42): 19 checks passed,
 and slack (every miss a plane input, setup -1.0 ps at SS, hold -8.4 ps at
 FF), clocks (the AXI registers 51 ps early in capture), electrical (slew
