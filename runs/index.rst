@@ -291,6 +291,38 @@ recorded" means that the record does not give the figure.
      - 0
      - not routed
      - not recorded
+   * - :doc:`closure-build-6`, slice of commit bccdf42 from an empty build
+     - detailed route to 0 violations, ECO stage, final, GDS, views; whole run: SIGNOFF OPEN, 26 checks pass
+     - +4.9 at SS, extracted, sign-off
+     - 0
+     - +0.25 at FF (first run -5.2, second -3.1)
+     - 0
+     - 0 (router and sign-off deck)
+     - 40,569 cells / 55.0%
+   * - :doc:`closure-build-6`, top trial on the slice's early views
+     - global route (4 threads)
+     - AXI capture path -72.9 after placement, -100.4 at global route (own session, SS)
+     - not recorded
+     - not recorded
+     - not recorded
+     - not routed
+     - 35,736 cells synthesized
+   * - :doc:`closure-build-6`, top, first start
+     - global route, detailed route stopped in its 1st pass (27,352 violations after the 0th)
+     - AXI capture path -57.7 at global route (own session, SS)
+     - not recorded
+     - -15.2 at global route, flow's view
+     - 0
+     - 27,352 (router, after the 0th pass)
+     - not recorded
+   * - :doc:`closure-build-6`, top with the AXI column (``build/top_t2`` and the second start)
+     - global route; detailed route not finished
+     - AXI capture path +139.3, capture worst -14.6 at global route (own session, SS)
+     - not recorded
+     - -24.9 at global route, flow's view
+     - 0
+     - not routed
+     - not recorded
    * - :doc:`closure-trials`, top placement
      - detailed placement on the routed slice's views, density 0.35 with padding
      - +1.1 ideal clocks
@@ -326,4 +358,7 @@ of the committed flow, splits its ECO stage into repair sessions and one
 route session, and finds that the plane inputs' window follows how late the
 port registers' clock comes at FF. Its whole sign-off run passes routing,
 DRC and LVS for the first time, and its ECO trials give the stage that the
-next build routes.
+next build routes. :doc:`closure-build-6` lays both levels out again
+from an empty build for the age scanner and MBIST hand-over mends: the
+slice reaches SIGNOFF OPEN, and the top gains a column for the AXI register
+block and reaches global route.
