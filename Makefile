@@ -117,11 +117,14 @@ clean-block:
 # layouts. A failing step does not stop the rest, and the target fails at
 # the end if any did. Outside CI: it takes hours.
 #
-# Job graph. The slice is built to the stage whose views the top's flow
-# reads (TOP_FLOW_VIEW_SOURCE, the routed slice by default). Its GDS, views
-# and sign-off run then go on beside the top's flow. The top's ECO stage and
-# everything after it read the routed slice's views. The top's sign-off run
-# reads the slice's, so it goes last, beside the own checks.
+# Job graph. The slice is built to the stage whose views the top's
+# floorplan and placement read (TOP_PLACE_VIEW_SOURCE, the slice's global
+# route by default). The slice's detailed route and GDS then go on beside
+# the top's placement. The top's tree and everything after it read the
+# routed slice's views (TOP_FLOW_VIEW_SOURCE), and the slice's sign-off run
+# goes on beside them. The top's sign-off run reads the slice's, so it goes
+# last, beside the own checks. No two jobs of a step run a stage of the same
+# block.
 slice_final = build/rsq_slice/results/asap7/rsq_slice/base
 top_final = build/rsq_top/results/asap7/rsq_top/base
 own_checks = own-slice-floorplan own-reset-x sims sim-faults checks checks-faults test-program sim-svf \
@@ -132,8 +135,10 @@ own_checks = own-slice-floorplan own-reset-x sims sim-faults checks checks-fault
 
 signoff:
 	status=0; \
-	$(MAKE) --no-print-directory slice-stage SLICE_VIEW_SOURCE=$(TOP_FLOW_VIEW_SOURCE) || status=1; \
-	$(MAKE) --no-print-directory -j2 -k signoff-slice top-route || status=1; \
+	$(MAKE) --no-print-directory slice-stage SLICE_VIEW_SOURCE=$(TOP_PLACE_VIEW_SOURCE) || status=1; \
+	$(MAKE) --no-print-directory -j2 -k slice-gds top-place || status=1; \
+	$(MAKE) --no-print-directory slice-views || status=1; \
+	$(MAKE) --no-print-directory -j2 -k signoff-run-slice top-route || status=1; \
 	$(MAKE) --no-print-directory top-gds || status=1; \
 	$(MAKE) --no-print-directory -j2 -k signoff-run-top own-checks || status=1; \
 	$(MAKE) --no-print-directory -k spread-drop spread-drop-faults || status=1; \
@@ -142,8 +147,8 @@ signoff:
 
 # Both levels to GDS, without the checks
 signoff-build:
-	$(MAKE) --no-print-directory slice-stage SLICE_VIEW_SOURCE=$(TOP_FLOW_VIEW_SOURCE)
-	$(MAKE) --no-print-directory -j2 slice-gds top-route
+	$(MAKE) --no-print-directory slice-stage SLICE_VIEW_SOURCE=$(TOP_PLACE_VIEW_SOURCE)
+	$(MAKE) --no-print-directory -j2 slice-gds top-place
 	$(MAKE) --no-print-directory slice-views
 	$(MAKE) --no-print-directory top-gds
 

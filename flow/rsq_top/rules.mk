@@ -65,31 +65,42 @@ rsq_top_logs = $(rsq_top_work)/logs/asap7/rsq_top/base
 rsq_top_stamps = $(rsq_top_work)/stamps
 rsq_top_rtl = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-# The top's flow is built on the routed slice's views. Views from the
-# slice's global route would let the top start beside the slice's detailed
-# route, but they gave the slice's clock 285 ps of insertion at SS against
-# 371 ps in the routed slice's views (closure build 3): a top whose tree was
-# balanced to them reached the slices' clock pins 86 ps late, and the slices'
-# input hold requirement rose from 183 to 272 ps. TOP_FLOW_VIEW_SOURCE =
-# 5_1_grt still gives that early start, for trials.
+# The top's tree and everything after it are built on the routed slice's
+# views. Views from the slice's global route gave the slice's clock 285 ps of
+# insertion at SS against 371 ps in the routed slice's views (closure build
+# 3): a top whose tree was balanced to them reached the slices' clock pins
+# 86 ps late, and the slices' input hold requirement rose from 183 to 272 ps.
+# The floorplan and placement are not balanced to the views, and the
+# global-route abstract equals the routed one, so they run on the slice's
+# global-route views beside its detailed route (TOP_PLACE_VIEW_SOURCE). The
+# setup repair after placement then reads the slice's arcs from before its
+# route, and the tree stage repairs again on the routed views.
+# TOP_FLOW_VIEW_SOURCE = 5_1_grt starts the tree on them too, for trials.
 TOP_FLOW_VIEW_SOURCE ?= 6_final
 views_of = build/rsq_slice/views$(if $(filter 6_final,$(1)),,_$(1))
 top_flow_views = $(call views_of,$(TOP_FLOW_VIEW_SOURCE))
 final_views = $(call views_of,6_final)
 rsq_top_views = $(addprefix $(top_flow_views)/,rsq_slice.lef rsq_slice_SS.lib rsq_slice_FF.lib)
+TOP_PLACE_VIEW_SOURCE ?= 5_1_grt
+top_place_views = $(call views_of,$(TOP_PLACE_VIEW_SOURCE))
+rsq_top_place_views = $(addprefix $(top_place_views)/,rsq_slice.lef rsq_slice_SS.lib rsq_slice_FF.lib)
 
 # The top's stages pin their thread count like the slice's, so THREADS sets
 # only the sign-off and check jobs
 TOP_THREADS ?= 8
 rsq_top_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/rsq_top/config.mk \
 	WORK_HOME=$(rsq_top_work) NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS='$(dont_use)'
+rsq_top_orfs_place = $(rsq_top_make) SLICE_VIEWS=$(top_place_views)
 rsq_top_orfs = $(rsq_top_make) SLICE_VIEWS=$(top_flow_views)
 rsq_top_orfs_final = $(rsq_top_make) SLICE_VIEWS=$(final_views)
 
-.PHONY: top-flow-views
+.PHONY: top-flow-views top-place-views
 
 top-flow-views:
 	$(MAKE) --no-print-directory slice-views SLICE_VIEW_SOURCE=$(TOP_FLOW_VIEW_SOURCE)
+
+top-place-views:
+	$(MAKE) --no-print-directory slice-views SLICE_VIEW_SOURCE=$(TOP_PLACE_VIEW_SOURCE)
 
 .PHONY: top-synth top-floorplan top-place top-route-trial top-image top-image-final top-early
 
@@ -104,40 +115,41 @@ top-synth:
 	  --planned $$(sed -n 's/^cells *= *\([0-9]*\).*/\1/p' signoff/rsq_top.limits.toml)
 
 rsq_top_floorplan_inputs = flow/common/scan_swap.tcl $(addprefix flow/rsq_top/,floorplan.tcl pins.tcl \
-	macro_place.tcl pdn.tcl bump_pins.tcl geometry.tcl channels.tcl) $(rsq_top_views)
+	macro_place.tcl pdn.tcl bump_pins.tcl geometry.tcl channels.tcl) $(rsq_top_place_views)
 
 # The flow reads only its own constraints, and the sign-off modes' files
 # may change without a new layout
 rsq_top_flow_sdc = sdc/rsq_top/flow.sdc sdc/rsq_top/clocks.tcl sdc/rsq_top/ports.tcl
 
-top-floorplan: top-synth top-flow-views
+top-floorplan: top-synth top-place-views
 	cp sdc/rsq_top/flow.sdc $(rsq_top_results)/1_2_yosys.sdc
 	$(stage) $(rsq_top_stamps)/floorplan $(rsq_top_results)/2_floorplan.odb \
 	  $(rsq_top_results)/1_2_yosys.v flow/rsq_top/config.mk $(rsq_top_flow_sdc) $(rsq_top_floorplan_inputs) -- \
-	  $(rsq_top_orfs) do-1_synth do-floorplan
+	  $(rsq_top_orfs_place) do-1_synth do-floorplan
 
 top-place: top-floorplan
 	$(stage) $(rsq_top_stamps)/place $(rsq_top_results)/3_place.odb \
 	  $(rsq_top_results)/2_floorplan.odb $(rsq_top_results)/2_floorplan.sdc flow/rsq_top/config.mk \
 	  $(wildcard flow/common/*place*.tcl) flow/common/check_design.tcl flow/common/scan_stitch.tcl \
 	  flow/rsq_top/region_members.tcl flow/rsq_top/post_detail_place.tcl -- \
-	  $(rsq_top_orfs) do-place
+	  $(rsq_top_orfs_place) do-place
 
 # Global route of the placed top, without detailed routing, for the spine's
 # congestion picture
 top-route-trial: top-place
 	$(stage) $(rsq_top_stamps)/route_trial $(rsq_top_reports)/route_trial.txt \
 	  $(rsq_top_results)/3_place.odb flow/rsq_top/route_trial.tcl -- \
-	  $(rsq_top_orfs) run RUN_SCRIPT=flow/rsq_top/route_trial.tcl RUN_LOG_NAME_STEM=route_trial
+	  $(rsq_top_orfs_place) run RUN_SCRIPT=flow/rsq_top/route_trial.tcl RUN_LOG_NAME_STEM=route_trial
 
 top-early: top-place
 	signoff run signoff/rsq_top.toml --early $(rsq_top_results)/3_place.odb --out build/top_flow/early -j 4
 
-top-cts: top-place
+top-cts: top-place top-flow-views
+	cmp $(top_place_views)/rsq_slice.lef $(top_flow_views)/rsq_slice.lef
 	$(stage) $(rsq_top_stamps)/cts $(rsq_top_results)/4_cts.odb \
 	  $(rsq_top_results)/3_place.odb flow/rsq_top/config.mk flow/rsq_top/clock.tcl flow/rsq_top/post_cts.tcl \
 	  flow/rsq_top/clock_balance.tcl $(rsq_top_flow_sdc) sdc/rsq_top/flow_tree.sdc \
-	  $(top_flow_views)/rsq_slice_SS_clock.txt -- \
+	  $(rsq_top_views) $(top_flow_views)/rsq_slice_SS_clock.txt -- \
 	  $(rsq_top_orfs) BLOCK_SDC=sdc/rsq_top/flow_tree.sdc do-cts
 
 # The global route must end without overflow, and the stage stops if it
@@ -239,7 +251,7 @@ top-gds: top-final slice-gds
 top-image: top-place
 	echo 'read_db $(rsq_top_results)/3_place.odb; write_def $(rsq_top_work)/image/3_place.def' > $(rsq_top_work)/write_def.tcl
 	mkdir -p $(rsq_top_work)/image
-	cp $(top_flow_views)/rsq_slice.lef $(rsq_top_work)/image/
+	cp $(top_place_views)/rsq_slice.lef $(rsq_top_work)/image/
 	openroad -exit -no_splash $(rsq_top_work)/write_def.tcl
 	$(PYTHON_EXE) scripts/layout_image.py $(rsq_top_work)/image/3_place.def runs/rsq_top_place.png
 
