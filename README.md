@@ -93,11 +93,13 @@ Sign-off, outside CI because it takes hours:
 
     make signoff
 
-It builds the slice to its final stage, and then runs two branches side by
-side: the slice's GDS, views (abstract and SS, TT and FF timing, each corner
-in a session of its own) and whole `signoff run`, and the top's flow to its
-detailed route on the routed slice's views. The top's ECO stage and
-everything after it read the slice's final views. The top's whole
+It builds the slice to its global route, and then runs the slice's detailed
+route, ECO stage and GDS beside the top's floorplan and placement, which
+read the slice's global-route views (their abstract is the routed slice's).
+The slice's views (abstract and SS, TT and FF timing, each corner in a
+session of its own) follow, and then the slice's whole `signoff run` beside
+the top's tree, global and detailed route, which read the routed slice's
+views, as do the top's ECO stage and everything after it. The top's whole
 `signoff run` then runs beside the project's own checks, and `make handoff`
 writes the hand-off views last. Flow stages run at pinned thread counts
 (`SLICE_THREADS` and `TOP_THREADS` 8, the slice's detailed route 10 and the
