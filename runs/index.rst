@@ -323,6 +323,22 @@ recorded" means that the record does not give the figure.
      - 0
      - not routed
      - not recorded
+   * - :doc:`closure-build-7`, slice from an empty build (same flow as closure build 6)
+     - detailed route to 0 violations, ECO stage, final, GDS, views; whole run: SIGNOFF OPEN, 26 checks pass
+     - +4.9 at SS, extracted, sign-off
+     - 0
+     - +0.25 at FF
+     - 0
+     - 0 (router and sign-off deck)
+     - 40,569 cells / 55.0%
+   * - :doc:`closure-build-7`, top placed on the slice's global-route views, tree onward on the routed views
+     - global route; detailed route not finished when recorded
+     - -2.8 at global route, flow's view
+     - -135.4 at global route, flow's view
+     - -100.1 at global route, flow's view
+     - 0
+     - 27,540 (router, after the 0th pass)
+     - 62,791 cells at global route (the placement check's count)
    * - :doc:`closure-trials`, top placement
      - detailed placement on the routed slice's views, density 0.35 with padding
      - +1.1 ideal clocks
@@ -361,4 +377,5 @@ DRC and LVS for the first time, and its ECO trials give the stage that the
 next build routes. :doc:`closure-build-6` lays both levels out again
 from an empty build for the age scanner and MBIST hand-over mends: the
 slice reaches SIGNOFF OPEN, and the top gains a column for the AXI register
-block and reaches global route.
+block and reaches global route. :doc:`closure-build-7` repeats that build
+on a new machine, with the top's placement beside the slice's route.

@@ -12,28 +12,31 @@ IEEE 1149.1 TAP and the MBIST controller. It is built in ASAP7 at 1.06 GHz.
 the age scanner, which lost the work in flight when CONTROL.skip_enable
 fell, and the MBIST status hand-over, which a core reset could change while
 the TAP took it as valid. Both levels are being laid out again for it from
-an empty build (runs/closure-build-6.rst). The new slice was routed without
-a violation, taken through its ECO stage, which swaps threshold voltages
-and keeps every wire, and judged by whole sign-off runs
-(`make signoff-run-slice`). The last run ended SIGNOFF OPEN with 26 checks
-passing: slack passes every item (setup +4.9 ps, hold +0.25 ps), and two
-checks stay open by small margins: two port
-registers come 54.8 ps early against 47.15 ps (clocks), and one input pin's
-net reaches 321.9 ps of slew against 320 ps (electrical), because its port
-buffer was placed 116 um from the pin. The ECO stage cannot mend either. The new top reached global route
+an empty build (runs/closure-build-7.rst, after runs/closure-build-6.rst,
+whose machine was replaced before its top was routed). The slice was
+routed without a violation, taken through its ECO stage, which swaps
+threshold voltages and keeps every wire, and judged by a whole sign-off run
+(`make signoff-run-slice`). It ended SIGNOFF OPEN with 26 checks passing:
+slack passes every item (setup +4.9 ps, hold +0.25 ps), and two checks stay
+open by small margins. Two port registers come 54.8 ps early against
+47.15 ps (clocks), and one input pin's net reaches 321.9 ps of slew against
+320 ps (electrical), because its port buffer was placed 116 um from the
+pin. The ECO stage cannot mend either. The new top reached global route
 without overflow, with the AXI path in capture at +139.3 ps (an own timer
-session at SS), and its detailed route had not finished when this was
-written. Its last sign-off figures are those of closure build 5
-(runs/closure-build-5.rst, RTL before commit bccdf42): 19 checks passed,
-and slack (every miss a plane input, setup -1.0 ps at SS, hold -8.4 ps at
-FF), clocks (the AXI registers 51 ps early in capture), electrical (slew
-over 320 ps on 4 pins) and ir stayed open. In ir the command's model puts
-each slice's current at the slice. Our check `make spread-drop` stands in
-for it, and now draws each slice's current by the slice's own current map.
-On a trial placement of the new top, with stand-in powers for the top's
-cells, it reads 1.82% at the slice pins beside the spine against 1.6%, an
-estimate that has not yet been made on a final top. Every miss stands in signoff/pending
-with its figure, keyed by the items that fail.
+session at SS on a trial of the same placement), and its detailed route
+had not finished when this was written, so the new top has no ECO stage,
+final database or sign-off run yet. Its last sign-off figures are those of
+closure build 5 (runs/closure-build-5.rst, RTL before commit bccdf42): 19
+checks passed, and slack (every miss a plane input, setup -1.0 ps at SS,
+hold -8.4 ps at FF), clocks (the AXI registers 51 ps early in capture),
+electrical (slew over 320 ps on 4 pins) and ir stayed open. In ir the
+command's model puts each slice's current at the slice. Our check
+`make spread-drop` stands in for it, and now draws each slice's current by
+the slice's own current map. On a trial placement of closure build 6's
+top, with stand-in powers for the top's cells, it reads 1.82% at the slice
+pins beside the spine against 1.6%, an estimate that has not yet been made
+on a final top. Every miss stands in signoff/pending with its figure, keyed
+by the items that fail.
 
 **RTL freeze.** The RTL has been frozen since the slice's first routed run
 (slice-route-2), except for changes with reasons from sign-off findings and
@@ -62,7 +65,7 @@ measured the figure yet.
 | four planes at full rate, all slices | at least 1085 Gb/s | 1085 Gb/s | top bench `+test=workload +seed=1`, RTL (commit 2048666) |
 | slice size | about 22,000 cells (bar 66,000) | 35,595 cells synthesized, 40,569 placed and routed | whole slice run of runs/closure-build-6.rst |
 | top's own size | about 15,000 cells (bar 45,000) | 35,722 cells, 27,147 without buffers, inverters and ties | top synthesis of commit a3fb3b1 (`scripts/cell_count.py`) |
-| slice setup and hold, every mode, SS and FF, extracted | no negative slack | setup +4.9 ps at SS; hold +0.25 ps at FF | whole slice run of runs/closure-build-6.rst (`make signoff-run-slice`) |
+| slice setup and hold, every mode, SS and FF, extracted | no negative slack | setup +4.9 ps at SS; hold +0.25 ps at FF | whole slice run of runs/closure-build-6.rst (`make signoff-run-slice`), the same figures in runs/closure-build-7.rst |
 | top setup and hold, extracted | no negative slack | every mode: setup -1.0 ps at SS on 3 plane inputs, hold -8.4 ps at FF on 385 plane inputs (-8.8 ps on 413 in shift and capture); 75 of 84 slack items pass, and every miss is a plane input. Flat across both levels: setup -21.8 ps at SS and hold -12.2 ps at FF on slice inputs that the slice's view passes (not met) | whole run and `make flat-timing` in runs/closure-build-5.rst (final top of commit 0881aed's flow) |
 | slice outline | 3:2 at 52% | 129.600 x 194.940 um, 52.0% planned, 55.0% routed | runs/closure-build-6.rst |
 | SLVT share | at most 32% of cells | slice 12.1% (closure build 6); top 16.1%, top with its slices 12.9% (closure build 5) | `scripts/slvt_share` in runs/closure-build-6.rst and runs/closure-build-5.rst |
@@ -73,7 +76,7 @@ measured the figure yet.
 | coverage, lines and branches | 90% | slice 100% of lines, 98.4% of branches; top 98.5% of lines, 97.2% of branches | slice: runs/closure-build-6.rst; top: `signoff run --only coverage,mutants` on commit 12a8722 (runs/closure-build-6.rst) |
 | clock tree, skew at port registers | 5% or 30 ps | slice 54.8 ps at SS against 47.15 ps on 2 of 2,663 port registers (not met); top 35.2 ps at SS in func (`scripts/clock_measure`), but 50.9 ps in capture on the AXI registers (not met) | slice: runs/closure-build-6.rst; top: runs/closure-build-5.rst |
 | clock-pin slew at TT | at most 60 ps | slice 24.3 ps by sign-off; top 39.5 ps on clk and 12.4 ps on tck by `scripts/clock_measure`, and every clock-pin slew item of sign-off passes | slice: runs/closure-build-6.rst; top: runs/closure-build-5.rst |
-| static IR drop | 0.8% slice, 1.6% top | slice 0.53% (3.34 mV, an estimate); top 0.86% on VSS and 0.85% on VDD with each slice's current shared evenly along its pins (closure build 5's final top, an estimate); with the slice's own current map 1.82% on VDD and 1.77% on VSS at the slice pins beside the spine (not met, an estimate on a trial placement of this build's top with stand-in top powers; not run on a final top); the sign-off command reads 2.17% and 2.20% at the slices, where its model puts each slice's current (tool row, see signoff/pending) | slice: runs/closure-build-6.rst; top: runs/closure-build-5.rst and runs/closure-build-6.rst |
+| static IR drop | 0.8% slice, 1.6% top | slice 0.53% (3.34 mV, an estimate); top 0.86% on VSS and 0.85% on VDD with each slice's current shared evenly along its pins (closure build 5's final top, an estimate); with the slice's own current map 1.82% on VDD and 1.77% on VSS at the slice pins beside the spine (not met, an estimate on a trial placement of closure build 6's top with stand-in top powers; not run on a final top); the sign-off command reads 2.17% and 2.20% at the slices, where its model puts each slice's current (tool row, see signoff/pending) | slice: runs/closure-build-6.rst; top: runs/closure-build-5.rst and runs/closure-build-6.rst |
 | slice power on the workload | estimate | 81.7 mW at SS | runs/closure-build-6.rst |
 | MBIST power against traffic | estimate | top 533.2 mW in all-slice MBIST against 627.4 mW at full traffic (ratio 0.850), TT, on the final netlists of closure build 5 with parasitics | `make mbist-power`, runs/closure-build-5.rst |
 | DRC and LVS | no class beyond a stock block's | slice: passes (runs/closure-build-6.rst); top: no marker beyond the stock classes in the 627 of 3,132 windows that the deck drew, LVS passes (trace), routing check passes | whole run in runs/closure-build-5.rst |
