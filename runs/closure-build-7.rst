@@ -81,3 +81,41 @@ Top: detailed route
 
 The detailed route started at 09:52 at the pinned 12 threads. After its
 0th pass it had 27,540 violations.
+The route ended at 11:11 without a violation, in 1 h 19 min at 22.6 GB
+peak::
+
+   iteration   violations
+   0th         27,540
+   1st         4,831
+   2nd         3,097
+   3rd         250
+   4th         17
+   5th, 6th    4
+   7th         0
+
+ECO stage
+---------
+
+The four repair sessions of ``make top-eco`` ran on the routed top at once
+after the route. The first, with both corners, repaired to::
+
+   eco repaired: slow min worst -67.2 ps, 21 endpoints
+   eco repaired: fast min worst -105.6 ps, 1121 endpoints
+   eco repaired: slew misses 2, capacitance misses 0
+   eco: 2422 cells new, resized or moved, 4367 nets to reroute
+
+The slow and fast sessions found nothing to repair, and the func session
+put 13 hold buffers on 13 endpoints, so 4,393 nets went to the route
+session. Its router had 15,759 violations after its 0th pass and was still
+running when this record was written. The hold figures above are the
+repair sessions' own, with the placement estimate on the nets without
+wire, and not sign-off's.
+
+Not run
+-------
+
+The route session's end, the port window step, the top's final stage and
+GDS, its whole sign-off run with the restored AXI budget in capture, the
+weighted drop check (``make spread-drop``) on a final top, flat timing,
+the crossings check of the TAP reset flag and the chip-level own checks.
+None of them has run on this build's top.
