@@ -332,12 +332,12 @@ recorded" means that the record does not give the figure.
      - 0 (router and sign-off deck)
      - 40,569 cells / 55.0%
    * - :doc:`closure-build-7`, top placed on the slice's global-route views, tree onward on the routed views
-     - global route; detailed route not finished when recorded
+     - detailed route to 0 violations; ECO route session not finished when recorded
      - -2.8 at global route, flow's view
      - -135.4 at global route, flow's view
-     - -100.1 at global route, flow's view
+     - -100.1 at global route, flow's view; -105.6 at FF after the first ECO repair session, its own estimate
      - 0
-     - 27,540 (router, after the 0th pass)
+     - 0 (router)
      - 62,791 cells at global route (the placement check's count)
    * - :doc:`closure-trials`, top placement
      - detailed placement on the routed slice's views, density 0.35 with padding
