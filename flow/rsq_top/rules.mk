@@ -203,8 +203,16 @@ top_eco_inputs = $(rsq_top_results)/5_route.sdc $(rsq_top_reports)/5_route_drc.r
 	  flow/rsq_top/eco.tcl flow/rsq_top/eco_axi_leg.tcl flow/common/eco.tcl flow/common/eco_setup.tcl flow/common/eco_extract.tcl $(rsq_top_flow_sdc) sdc/rsq_top/flow_tree.sdc \
 	  $(addprefix $(final_views)/,rsq_slice_SS.lib rsq_slice_FF.lib)
 
+# The repair and route sessions are off by default, and the window step
+# reads the routed database itself: on the top of closure build 7 the route
+# session's router stayed at 2,077 violations from its 4th pass to its 64th
+# (runs/closure-build-7.rst). TOP_ECO_REROUTE=1 runs them.
+TOP_ECO_REROUTE ?= 0
+top_window_source = $(if $(filter 1,$(TOP_ECO_REROUTE)),5_8_eco_route,5_route)
+
 top-eco: top-route slice-views
 	cmp $(top_flow_views)/rsq_slice.lef $(final_views)/rsq_slice.lef
+ifeq ($(TOP_ECO_REROUTE),1)
 	$(stage) $(rsq_top_stamps)/eco $(rsq_top_results)/5_4_eco.odb $(rsq_top_results)/5_route.odb \
 	  $(top_eco_inputs) -- \
 	  $(rsq_top_orfs_final) NUM_CORES=$(TOP_ROUTE_THREADS) BLOCK_SDC=sdc/rsq_top/flow_tree.sdc \
@@ -228,9 +236,10 @@ top-eco: top-route slice-views
 	  $(rsq_top_reports)/5_route_drc.rpt flow/rsq_top/config.mk flow/common/eco_route.tcl -- \
 	  $(rsq_top_orfs_final) NUM_CORES=$(TOP_ROUTE_THREADS) ECO_SOURCE=5_7_eco_func ECO_OUTPUT=5_8_eco_route \
 	  run RUN_SCRIPT=flow/common/eco_route.tcl RUN_LOG_NAME_STEM=5_8_eco_route
-	$(stage) $(rsq_top_stamps)/eco_window $(rsq_top_results)/6_1_fill.odb $(rsq_top_results)/5_8_eco_route.odb \
+endif
+	$(stage) $(rsq_top_stamps)/eco_window $(rsq_top_results)/6_1_fill.odb $(rsq_top_results)/$(top_window_source).odb \
 	  $(top_eco_inputs) flow/rsq_top/eco_window.tcl flow/rsq_top/eco_window_time.tcl -- \
-	  $(rsq_top_orfs_final) BLOCK_SDC=sdc/rsq_top/flow_tree.sdc ECO_SOURCE=5_8_eco_route ECO_OUTPUT=6_1_fill \
+	  $(rsq_top_orfs_final) BLOCK_SDC=sdc/rsq_top/flow_tree.sdc ECO_SOURCE=$(top_window_source) ECO_OUTPUT=6_1_fill \
 	  run RUN_SCRIPT=flow/rsq_top/eco_window.tcl RUN_LOG_NAME_STEM=5_9_eco_window
 
 top-final: top-eco
