@@ -72,7 +72,7 @@
       "+test=tap",
       "+test=mbist",
       "+test=mbist_fail,status_reset +sram_stuck=u_macro:77:37:1",
-      "+test=mbist_fail +sram_stuck=u_flow_state:45:50:0",
+      "+test=mbist_fail,mbist_abort +sram_stuck=u_flow_state:45:50:0",
       "+test=buffer +seed=6"
     ],
     "timescale": "1ns/1ps"

@@ -51,7 +51,7 @@
       "+test=timeout,aging,skip_pause",
       "+test=backpressure",
       "+test=csr,reset",
-      "+test=mbist",
+      "+test=mbist,mbist_scanner",
       "+test=mbist_fault +sram_stuck=u_payload2:77:5:1",
       "+test=mbist_fault +sram_stuck=u_payload1:200:100:0",
       "+test=mbist_fault +sram_stuck=u_pointer1:100:63:0",

@@ -2029,6 +2029,10 @@ module rsq_slice_tb;
     logic [7:0] first;
     string pattern;
     string field;
+    bit stuck_value;
+    int rows;
+    int first_op;
+    longint fail_cycle;
 
     if (!$value$plusargs("sram_stuck=%s", request)) begin
       fail("mbist_fault needs +sram_stuck=<instance>:<addr>:<bit>:<value>");
@@ -2043,6 +2047,8 @@ module rsq_slice_tb;
     pattern = request.substr(0, colons[0] - 1);
     field = request.substr(colons[0] + 1, colons[1] - 1);
     address = field.atoi();
+    field = request.substr(colons[2] + 1, request.len() - 1);
+    stuck_value = field.atoi() != 0;
     macro = -1;
     for (int index = 0; index < SLICE_MACROS; index++) if (pattern == macro_names[index]) macro = index;
     if (macro < 0) begin
@@ -2050,9 +2056,30 @@ module rsq_slice_tb;
       return;
     end
 
+    // A bit stuck at 1 first fails the r0 of element 1, and one stuck at 0 the r1 of element 2.
+    rows = macro < 4 ? 256 : macro < 6 ? 64 : 128;
+    first_op = stuck_value ? rows + 2 * address : 3 * rows + 2 * address;
+
+    bist_macro = 4'(macro);
     enter_mbist();
     start_march();
-    wait_march(took);
+    fail_cycle = 0;
+    fork
+      wait_march(took);
+      while (!bist_done) begin
+        if (bist_fail && fail_cycle == 0 && cycle > march_start + 1) fail_cycle = cycle;
+        tick();
+      end
+    join
+
+    // Operation k of every sequencer is in cycle n + 1 + k for bist_start in n, and its compare reaches
+    // bist_fail four cycles later, as the last one reaches bist_done.
+    if (fail_cycle == 0) begin
+      fail($sformatf("bist_fail of macro %0d never rose in the march", macro));
+    end else if (fail_cycle - march_start != first_op + 5) begin
+      fail($sformatf("bist_fail of macro %0d rose %0d cycles after bist_start, expected %0d for operation %0d",
+                     macro, fail_cycle - march_start, first_op + 5, first_op));
+    end
     for (int index = 0; index < SLICE_MACROS; index++) begin
       read_macro(index, done, failed, first);
       if (!done) fail($sformatf("macro %0d not done", index));
@@ -2066,6 +2093,41 @@ module rsq_slice_tb;
     end
     bist_mode = 1'b0;
     tick(200);
+  endtask
+
+  // The scanner stops from the first cycle of the registered bist_mode until the initialization after
+  // MBIST mode is done (m + 64 for bist_mode low from cycle m), and then goes on where it stopped. We
+  // raise bist_mode in a phase-A cycle, so the first stopped cycle is a phase B, in which a scanner
+  // that saw the slice ready one cycle too long would take one more row.
+  task automatic test_mbist_scanner();
+    int stay;
+    longint earlier;
+    longint later;
+    longint moved;
+    longint expected;
+
+    csr_write(W_TIMEOUT, TIMEOUT_MIN);
+    scanner_phase(30, earlier);
+
+    stay = 100;
+    while ((cycle - release_cycle) % 2 != 0) tick();
+    bist_mode = 1'b1;
+    tick(stay);
+    bist_mode = 1'b0;
+    tick(70);
+    expect_read(W_STATUS, 32'h0100_0001, "STATUS after MBIST mode");
+
+    // initialization after MBIST mode cleared every row
+    forget_cells();
+    scanner_phase(30, later);
+    moved = ((later - earlier) % SCAN_ROUND + SCAN_ROUND) % SCAN_ROUND;
+    expected = (stay + 64) % SCAN_ROUND;
+    $display("scanner across MBIST mode: visits moved by %0d cycles after %0d cycles in MBIST mode", moved, stay);
+    if (moved != expected) begin
+      fail($sformatf("scanner visits moved by %0d cycles across %0d cycles of MBIST mode, expected %0d", moved, stay, expected));
+    end
+    clear_counters();
+    csr_write(W_TIMEOUT, TIMEOUT_RESET);
   endtask
 
   // random traffic with losses, duplicates, late and beyond cells, and backpressure
@@ -2161,6 +2223,7 @@ module rsq_slice_tb;
         "reset": test_reset();
         "mbist": test_mbist();
         "mbist_fault": test_mbist_fault();
+        "mbist_scanner": test_mbist_scanner();
         "random": test_random();
         default: fail($sformatf("unknown test %s", test_name));
       endcase

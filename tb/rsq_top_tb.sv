@@ -2314,6 +2314,73 @@ module rsq_top_tb;
     wait_for_credits("after MBIST");
   endtask
 
+  // MBIST runs cut at a chosen core cycle
+
+  // Both MBIST_RUN updates cross through the same synchronizer, so with the second one K core cycles after
+  // the first, each slice's registered bist_mode is high for exactly K cycles. The first of them carries the
+  // start, and operation k of the march comes in the (k + 2)th, so operations 0 to K - 2 reach the macros.
+  // A read that fails as operation k therefore leaves its fail record when K >= k + 2 and not otherwise.
+  // The fall of bist_mode keeps the fail records, so we read them after the cut. The updates come half a
+  // core cycle after a clk edge, and the second needs about 160 ns of TAP states after the first.
+  task automatic test_mbist_abort();
+    bit found;
+    bit stuck_value;
+    int rows;
+    int first_read [SLICES][10];
+    int earliest;
+    int cut;
+    real start_ns;
+
+    read_stuck_request(found);
+    if (!found) return;
+    stuck_value = stuck_request.substr(stuck_request.len() - 1, stuck_request.len() - 1).atoi() != 0;
+
+    // A bit stuck at 1 first fails the r0 of element 1, and one stuck at 0 the r1 of element 2.
+    earliest = -1;
+    for (int slice = 0; slice < SLICES; slice++)
+      for (int macro = 0; macro < 10; macro++) begin
+        first_read[slice][macro] = -1;
+        if (stuck_macro(slice, macro)) begin
+          rows = macro < 4 ? 256 : macro < 6 ? 64 : 128;
+          first_read[slice][macro] = (stuck_value ? rows : 3 * rows) + 2 * stuck_address;
+          if (earliest < 0 || first_read[slice][macro] < earliest) earliest = first_read[slice][macro];
+        end
+      end
+    if (earliest < 0) begin
+      report_error($sformatf("bench: +sram_stuck=%s hits no macro", stuck_request));
+      return;
+    end
+
+    power_on(16);
+    wait_for_credits("after reset");
+
+    // cut just after and just before the earliest failing read
+    for (int trial = 0; trial < 2; trial++) begin
+      cut = earliest + 2 - trial;
+      tap_instruction(IR_MBIST_RUN);
+      @(posedge clk);
+      start_ns = $realtime + ($ceil(200.0 / period_ns) + 0.5) * period_ns;
+      mbist_active = 1'b1;
+      tap_dr_update_at(1, 64'd1, start_ns);
+      tap_dr_update_at(1, 64'd0, start_ns + cut * period_ns);
+      mbist_active = 1'b0;
+      if (trace) $display("tap: MBIST_RUN high for %0d core cycles from %0.3f ns", cut, start_ns);
+      wait_cycles(100);
+
+      pause_core_in_scans = 1'b1;
+      for (int slice = 0; slice < SLICES; slice++)
+        for (int macro = 0; macro < 10; macro++)
+          if (first_read[slice][macro] >= 0)
+            check_macro(slice, macro, 1'b0, first_read[slice][macro] + 2 <= cut, stuck_address,
+                        $sformatf("march cut %0d cycles after its start, first failing read is operation %0d",
+                                  cut, first_read[slice][macro]));
+      pause_core_in_scans = 1'b0;
+    end
+
+    pulse_core_reset(8);
+    wait_for_credits("after MBIST");
+  endtask
+
   // MBIST status across a core reset
 
   localparam int LONG_RESET = 40;
@@ -2678,6 +2745,7 @@ module rsq_top_tb;
         "tap": test_tap();
         "mbist": test_mbist();
         "mbist_fail": test_mbist_fail();
+        "mbist_abort": test_mbist_abort();
         "status_reset": test_status_reset();
         "buffer": test_buffer();
         "skips": test_skips();
