@@ -1894,14 +1894,15 @@ module rsq_top_tb;
 
     // The RTL scan segment, ahead of the reset that clears what it leaves. A single 1 goes in at
     // scan_in[128], through both reset synchronizers and their lockup latches on clk, then through
-    // the eleven TAP flops, and reaches TDO eleven TCK cycles later.
+    // the eleven TAP flops, and reaches TDO eleven TCK cycles later. TDO shows only shifted-in bits
+    // from shift 11 on, since before that it reads what the flops held at power-up.
     test_mode = 1'b1;
     scan_en = 1'b1;
     for (int shift = 0; shift < 24; shift++) begin
       scan_in[128] = (shift == 4);
       wait_cycles(8);
       tck_cycle(1'b1, 1'b0, scanned);
-      if (shift >= 10 && scanned !== (shift == 15))
+      if (shift >= 11 && scanned !== (shift == 15))
         report_error($sformatf("scan segment: TDO is %b after shift %0d", scanned, shift));
     end
     test_mode = 1'b0;
