@@ -11,32 +11,39 @@ IEEE 1149.1 TAP and the MBIST controller. It is built in ASAP7 at 1.06 GHz.
 **Status: neither level is signed off.** The RTL of commit bccdf42 mends
 the age scanner, which lost the work in flight when CONTROL.skip_enable
 fell, and the MBIST status hand-over, which a core reset could change while
-the TAP took it as valid. Both levels are being laid out again for it from
-an empty build (runs/closure-build-7.rst, after runs/closure-build-6.rst,
-whose machine was replaced before its top was routed). The slice was
-routed without a violation, taken through its ECO stage, which swaps
-threshold voltages and keeps every wire, and judged by a whole sign-off run
-(`make signoff-run-slice`). It ended SIGNOFF OPEN with 26 checks passing:
-slack passes every item (setup +4.9 ps, hold +0.25 ps), and two checks stay
-open by small margins. Two port registers come 54.8 ps early against
-47.15 ps (clocks), and one input pin's net reaches 321.9 ps of slew against
-320 ps (electrical), because its port buffer was placed 116 um from the
-pin. The ECO stage cannot mend either. The new top reached global route
-without overflow, with the AXI path in capture at +139.3 ps (an own timer
-session at SS on a trial of the same placement), and its detailed route
-had not finished when this was written, so the new top has no ECO stage,
-final database or sign-off run yet. Its last sign-off figures are those of
-closure build 5 (runs/closure-build-5.rst, RTL before commit bccdf42): 19
-checks passed, and slack (every miss a plane input, setup -1.0 ps at SS,
-hold -8.4 ps at FF), clocks (the AXI registers 51 ps early in capture),
-electrical (slew over 320 ps on 4 pins) and ir stayed open. In ir the
-command's model puts each slice's current at the slice. Our check
-`make spread-drop` stands in for it, and now draws each slice's current by
-the slice's own current map. On a trial placement of closure build 6's
-top, with stand-in powers for the top's cells, it reads 1.82% at the slice
-pins beside the spine against 1.6%, an estimate that has not yet been made
-on a final top. Every miss stands in signoff/pending with its figure, keyed
-by the items that fail.
+the TAP took it as valid. Both levels were laid out again for it from an
+empty build in closure build 7 (runs/closure-build-7.rst).
+
+The slice was routed without a violation, taken through its ECO stage,
+which swaps threshold voltages and keeps every wire, and judged by a whole
+sign-off run (`make signoff-run-slice`). It ended SIGNOFF OPEN with 26
+checks passing: slack passes every item (setup +4.9 ps, hold +0.25 ps), and
+two checks stay open by small margins. Two port registers come 54.8 ps
+early against 47.15 ps (clocks), and one input pin's net reaches 321.9 ps
+of slew against 320 ps (electrical), because its port buffer was placed
+116 um from the pin. The ECO stage cannot mend either.
+
+The top was routed without a violation, but the route session of its
+rerouting ECO stalled at 2,077 violations and wrote no database, so the
+final top is the routed database with threshold-voltage swaps only
+(`TOP_ECO_REROUTE` defaults to 0 since commit 6c13c1c; the repair and
+route sessions ran in full on closure build 5 at commit 0881aed). Its whole
+sign-off run (`make signoff-run-top`, --record) fails slack, electrical and
+gatesim, with ir open on its 'tool:' rows. Hold misses on the plane inputs
+at every corner, worst -104.5 ps at FF on `pl3_data`, whose capture
+registers hang from a leaf fed over about 270 um of unbuffered clock wire
+that the tree stage's slew split left (107.7 ps at FF). Setup misses by
+1.9 ps at SS on 22 plane inputs. Slew is over 320 ps on 548 pins at SS,
+because the repair sessions' buffers are not in this top. Gatesim failed on
+a bench check that read the scan segment one shift early. The check was
+mended (commit 424b04f) and `signoff run --only gatesim` on the same top
+passes 24 of 24. The AXI ports have half the period in capture again, and
+no AXI path is among the worst of the clk group (setup -0.5 ps in capture
+is a plane input). Our drop check `make spread-drop`, which stands in for
+the ir item and weights each slice pin by the slice's own current map,
+reads 1.81% on VDD and 1.77% on VSS at the slice pins beside the spine
+against 1.6%, an estimate on typical-only SRAM power. Every miss stands in
+signoff/pending with its figure, keyed by the items that fail.
 
 **RTL freeze.** The RTL has been frozen since the slice's first routed run
 (slice-route-2), except for changes with reasons from sign-off findings and
@@ -50,7 +57,7 @@ outline of 129.600 x 194.940 um, which the flow derives from the cell area
 An RTL change needs a reason from a report, a review or a failing test, and
 CI runs coverage at both levels.
 
-![routed slice](runs/rsq_slice_final.png) ![final top level, closure build 5](runs/rsq_top_final.png)
+![routed slice](runs/rsq_slice_final.png) ![final top level, closure build 7](runs/rsq_top_final.png)
 
 ## Targets and results
 
@@ -66,17 +73,17 @@ measured the figure yet.
 | slice size | about 22,000 cells (bar 66,000) | 35,595 cells synthesized, 40,569 placed and routed | whole slice run of runs/closure-build-6.rst |
 | top's own size | about 15,000 cells (bar 45,000) | 35,722 cells, 27,147 without buffers, inverters and ties | top synthesis of commit a3fb3b1 (`scripts/cell_count.py`) |
 | slice setup and hold, every mode, SS and FF, extracted | no negative slack | setup +4.9 ps at SS; hold +0.25 ps at FF | whole slice run of runs/closure-build-6.rst (`make signoff-run-slice`), the same figures in runs/closure-build-7.rst |
-| top setup and hold, extracted | no negative slack | every mode: setup -1.0 ps at SS on 3 plane inputs, hold -8.4 ps at FF on 385 plane inputs (-8.8 ps on 413 in shift and capture); 75 of 84 slack items pass, and every miss is a plane input. Flat across both levels: setup -21.8 ps at SS and hold -12.2 ps at FF on slice inputs that the slice's view passes (not met) | whole run and `make flat-timing` in runs/closure-build-5.rst (final top of commit 0881aed's flow) |
+| top setup and hold, extracted | no negative slack | setup -1.9 ps at SS on 22 plane inputs (-0.5 ps in capture); hold misses at every corner on the plane inputs, worst -104.5 ps at FF (1,127 endpoints in func), -67.5 ps at SS; 65 of 84 slack items pass. Flat across both levels: setup -13.0 ps at SS (-25.4 ps in capture) into the slices' egress clock gates and hold -101.1 ps at FF (not met) | whole top run and `make flat-timing` in runs/closure-build-7.rst |
 | slice outline | 3:2 at 52% | 129.600 x 194.940 um, 52.0% planned, 55.0% routed | runs/closure-build-6.rst |
-| SLVT share | at most 32% of cells | slice 12.1% (closure build 6); top 16.1%, top with its slices 12.9% (closure build 5) | `scripts/slvt_share` in runs/closure-build-6.rst and runs/closure-build-5.rst |
+| SLVT share | at most 32% of cells | slice 12.1%; top 13.3%, top with its slices 12.3% | `make slvt-share` in runs/closure-build-7.rst |
 | scan chains | 16 per slice and 8 at top, lengths within 2% | slice: 16 of 496 to 497 cells, shift passes on the final netlist; chip: all 136 chains of the final netlists shift (3,702 shifts), the longest 1,847 cells, and the STIL chain tests pass at both levels (chip: 3,697 vectors, 78,267 compares) | `make sim-scan-slice` in runs/closure-build-6.rst (slice); `make sim-scan-top` and `make sim-stil-shift` in runs/closure-build-5.rst |
-| MBIST, March C- on every macro | passes on the final netlist | slice: passes, and two injected faults give their macro and address; chip, final netlists of closure build 5: all 80 macros pass in two-state, an injected fault gives slice 5, macro 8, address 100, the four-state run on three macros passes, and the SVF sequence played through the TAP pins passes with the same result | `make sim-mbist-slice` in runs/closure-build-6.rst (slice); `make sim-mbist-top` and `make sim-svf` in runs/closure-build-5.rst |
-| mutants caught, slice | 85% of 30, 70% of 20 | 96.7% of 30, 80% of 20 | whole slice run of runs/closure-build-6.rst |
-| mutants caught, top | 85% of 30, 70% of 20 | 27 of 30, 18 of 20 | `signoff run --only design,bench,mutants` on commit ca3963c (runs/closure-build-6.rst) |
+| MBIST, March C- on every macro | passes on the final netlist | slice: passes, and two injected faults give their macro and address; chip, final netlists of closure build 7: all 80 macros pass in two-state, an injected fault gives slice 5, macro 8, address 100, and the four-state run on three macros passes; the SVF sequence played through the TAP pins passed on closure build 5's netlists | `make sim-mbist-slice` and `make sim-mbist-top` in runs/closure-build-7.rst; `make sim-svf` in runs/closure-build-5.rst |
+| mutants caught, slice | 85% of 30, 70% of 20 | 96.7% of 30, 85% of 20 | `signoff run --only design,bench,mutants` on the benches of commit 6ed534e (runs/closure-build-7.rst) |
+| mutants caught, top | 85% of 30, 70% of 20 | 28 of 30, 18 of 20 | whole top run of runs/closure-build-7.rst |
 | coverage, lines and branches | 90% | slice 100% of lines, 98.4% of branches; top 98.5% of lines, 97.2% of branches | slice: runs/closure-build-6.rst; top: `signoff run --only coverage,mutants` on commit 12a8722 (runs/closure-build-6.rst) |
-| clock tree, skew at port registers | 5% or 30 ps | slice 54.8 ps at SS against 47.15 ps on 2 of 2,663 port registers (not met); top 35.2 ps at SS in func (`scripts/clock_measure`), but 50.9 ps in capture on the AXI registers (not met) | slice: runs/closure-build-6.rst; top: runs/closure-build-5.rst |
+| clock tree, skew at port registers | 5% or 30 ps | slice 54.8 ps at SS against 47.15 ps on 2 of 2,663 port registers (not met); top 64.7 ps at SS and 83.1 ps at FF on 22 of 1,131 port registers, the capture registers of pl3_data behind an unbuffered clock wire (not met) | `make clock-measure` in runs/closure-build-7.rst |
 | clock-pin slew at TT | at most 60 ps | slice 24.3 ps by sign-off; top 39.5 ps on clk and 12.4 ps on tck by `scripts/clock_measure`, and every clock-pin slew item of sign-off passes | slice: runs/closure-build-6.rst; top: runs/closure-build-5.rst |
-| static IR drop | 0.8% slice, 1.6% top | slice 0.53% (3.34 mV, an estimate); top 0.86% on VSS and 0.85% on VDD with each slice's current shared evenly along its pins (closure build 5's final top, an estimate); with the slice's own current map 1.82% on VDD and 1.77% on VSS at the slice pins beside the spine (not met, an estimate on a trial placement of closure build 6's top with stand-in top powers; not run on a final top); the sign-off command reads 2.17% and 2.20% at the slices, where its model puts each slice's current (tool row, see signoff/pending) | slice: runs/closure-build-6.rst; top: runs/closure-build-5.rst and runs/closure-build-6.rst |
+| static IR drop | 0.8% slice, 1.6% top | slice 0.53% (3.34 mV, an estimate); top, with each slice pin drawing by the slice's own current map, 1.81% on VDD and 1.77% on VSS at the slice pins beside the spine and 1.30% and 1.37% at the top's cells (not met, an estimate); the sign-off command reads 2.18% and 2.21% at the slices, where its model puts each slice's current (tool row, see signoff/pending) | slice: runs/closure-build-6.rst; top: `make spread-drop` and the whole top run in runs/closure-build-7.rst |
 | slice power on the workload | estimate | 81.7 mW at SS | runs/closure-build-6.rst |
 | MBIST power against traffic | estimate | top 533.2 mW in all-slice MBIST against 627.4 mW at full traffic (ratio 0.850), TT, on the final netlists of closure build 5 with parasitics | `make mbist-power`, runs/closure-build-5.rst |
 | DRC and LVS | no class beyond a stock block's | slice: passes (runs/closure-build-6.rst); top: no marker beyond the stock classes in the 627 of 3,132 windows that the deck drew, LVS passes (trace), routing check passes | whole run in runs/closure-build-5.rst |
@@ -102,7 +109,11 @@ read the slice's global-route views (their abstract is the routed slice's).
 The slice's views (abstract and SS, TT and FF timing, each corner in a
 session of its own) follow, and then the slice's whole `signoff run` beside
 the top's tree, global and detailed route, which read the routed slice's
-views, as do the top's ECO stage and everything after it. The top's whole
+views, as do the top's ECO stage and everything after it. The top's ECO stage
+runs its port window step, which swaps threshold voltages and keeps every
+wire, on the routed database. `TOP_ECO_REROUTE=1` puts its four repair
+sessions and their route session ahead of it, as they ran in full on closure
+build 5 (commit 0881aed); on closure build 7 their route session stalled. The top's whole
 `signoff run` then runs beside the project's own checks, and `make handoff`
 writes the hand-off views last. Flow stages run at pinned thread counts
 (`SLICE_THREADS` and `TOP_THREADS` 8, the slice's detailed route 10 and the
