@@ -191,6 +191,8 @@ checks ended as follows (seconds into the run)::
    FAIL  electrical   16 of 31 items passed, 1300 s
    FAIL  slack        65 of 84 items passed, 1310 s
    OPEN  ir           0 of 2 items passed, 2322 s
+   PASS  exceptions (3 of 3), constrained (40 of 40), sdc (48 of 48)
+   FAIL  clocks       37 of 49 items passed, 4614 s
 
 The worst item of each kind::
 
@@ -200,9 +202,13 @@ The worst item of each kind::
    slew/func/SS: 548 pins over; worst u_distributor/g_tap[5].g_east.u_tap/_0719_/A 0.4516 ns
    slew/func/FF: 11 pins over; worst clock_split_109897/A 0.3239 ns
    drop/VDD: 2.2083 % (at most 1.6), 13.9 mV at u_slice2
+   port_skew/func/FF/clk: 0.083125 ns (at most 0.04715), g_plane[3].u_plane/beat_data[55] at 0.5984, mean 0.5153; 21 of 1131 port registers over
 
 Every slack miss is a plane input, and the hold misses at every corner come
-from the late leaf of the section above. The setup item in capture, which
+from the late leaf of the section above, and so do the 12 port skew items
+that fail (func, capture, mbist and tap at each corner). The AXI registers
+no longer miss in capture: they sit 1.6 ps from their mean (``make
+clock-measure``). The setup item in capture, which
 now times the AXI ports with half the period, fails at -0.5 ps on a plane
 input. The five worst paths of the clk group in capture at SS, which holds
 the AXI registers in that mode, are all plane inputs, so no AXI path is

@@ -28,12 +28,13 @@ rerouting ECO stalled at 2,077 violations and wrote no database, so the
 final top is the routed database with threshold-voltage swaps only
 (`TOP_ECO_REROUTE` defaults to 0 since commit 6c13c1c; the repair and
 route sessions ran in full on closure build 5 at commit 0881aed). Its whole
-sign-off run (`make signoff-run-top`, --record) fails slack, electrical and
-gatesim, with ir open on its 'tool:' rows. Hold misses on the plane inputs
+sign-off run (`make signoff-run-top`, --record) fails slack, clocks,
+electrical and gatesim, with ir open on its 'tool:' rows, and passes LVS. Hold misses on the plane inputs
 at every corner, worst -104.5 ps at FF on `pl3_data`, whose capture
 registers hang from a leaf fed over about 270 um of unbuffered clock wire
-that the tree stage's slew split left (107.7 ps at FF). Setup misses by
-1.9 ps at SS on 22 plane inputs. Slew is over 320 ps on 548 pins at SS,
+that the tree stage's slew split left (107.7 ps at FF). The same 22 registers come up to 83.1 ps late against
+the 47.15 ps port skew limit. Setup misses by 1.9 ps at SS on 22 plane
+inputs. Slew is over 320 ps on 548 pins at SS,
 because the repair sessions' buffers are not in this top. Gatesim failed on
 a bench check that read the scan segment one shift early. The check was
 mended (commit 424b04f) and `signoff run --only gatesim` on the same top
