@@ -193,6 +193,11 @@ checks ended as follows (seconds into the run)::
    OPEN  ir           0 of 2 items passed, 2322 s
    PASS  exceptions (3 of 3), constrained (40 of 40), sdc (48 of 48)
    FAIL  clocks       37 of 49 items passed, 4614 s
+   PASS  routing      6 of 6 items passed, 5836 s
+   PASS  drc          3 of 3 items passed, 6126 s
+   OPEN  levels       0 of 1 items passed (the slice's own run is OPEN)
+   SIGNOFF FAIL rsq_top (not signed off): 23 passed; failed: gatesim, slack, clocks, electrical; open: ir, levels; not applicable: frozen, antenna, rebuilt, faults, record
+   figures: ... power_mw=695.25 setup_slack_ns=-0.001856 hold_slack_ns=-0.10454 timed_endpoints=1.7331e+05 exceptions=23 wire_length_um=1.3711e+06
 
 The worst item of each kind::
 
@@ -210,9 +215,12 @@ that fail (func, capture, mbist and tap at each corner). The AXI registers
 no longer miss in capture: they sit 1.6 ps from their mean (``make
 clock-measure``). The setup item in capture, which
 now times the AXI ports with half the period, fails at -0.5 ps on a plane
-input. The five worst paths of the clk group in capture at SS, which holds
-the AXI registers in that mode, are all plane inputs, so no AXI path is
-worse than -0.1 ps. The slew misses at SS are those that the first repair
+input. That item has 5 failing endpoints, and the five worst paths of the
+clk group in capture at SS, which holds the AXI registers in that mode, are
+all plane inputs, so every AXI path meets the half-period budget. The deck
+ran on 627 of the 3,132 windows and found no marker beyond the 19 rules
+that stock blocks break too (769,223 markers). The run ended at 20:25 and
+wrote its 16 figures to ``runs/signoff.csv``. The slew misses at SS are those that the first repair
 session had repaired (650) and that the stalled route session dropped with
 its database. The ir items stand on their 'tool:' rows, read again in this
 run at 2.18% and 2.21% at the slices.
@@ -248,6 +256,8 @@ These ran beside the whole run on the final netlists of both levels:
   (997 vectors) pass. Chip MBIST passes: all 80 macros in two-state, the
   stuck bit in slice 5 gives macro 8, address 100, and the four-state run
   on three macros passes.
+* ``make mbist-power``: all-slice MBIST 540.9 mW against 635.0 mW at full
+  traffic (ratio 0.852, TT, with parasitics), so MBIST is the lighter case.
 
 Benches and mutants
 -------------------
@@ -262,3 +272,16 @@ survivors are slice 12, 94, 104 and 110 and top 5, 14, 96 and 98. No test
 was written for them: 12, 94, 5, 14, 96 and 98 change no port in operation
 (reasoned from the RTL, not proved), and 104 and 110 need counter values
 that take about 268 million and 2.1 million cycles.
+The top's coverage in its whole run was 99.6% of lines and 98.0% of
+branches, and the slice's in ``signoff run --only coverage`` on the same
+benches 100% and 98.4%.
+
+Not run
+-------
+
+The chip's scan shift (``make sim-scan-top``), the SVF MBIST sequence
+(``make sim-svf``) and the simulation faults (``make sim-faults
+sim-test-faults``) had not ended when this record was written. The chip's
+STIL shift passed (3,697 vectors, 78,270 compares). No new layout was made
+for the late leaf, and the stall of the route session was not traced
+further.

@@ -332,13 +332,13 @@ recorded" means that the record does not give the figure.
      - 0 (router and sign-off deck)
      - 40,569 cells / 55.0%
    * - :doc:`closure-build-7`, top placed on the slice's global-route views, tree onward on the routed views
-     - detailed route to 0 violations; ECO route session not finished when recorded
-     - -2.8 at global route, flow's view
-     - -135.4 at global route, flow's view
-     - -100.1 at global route, flow's view; -105.6 at FF after the first ECO repair session, its own estimate
+     - detailed route to 0 violations; the ECO route session stalled at 2,077 violations, so the window step ran on the routed top; final, GDS; whole run: SIGNOFF FAIL, 23 checks pass
+     - -1.9 at SS, extracted, sign-off (22 plane inputs)
+     - -18.2 at SS (func, 22 endpoints)
+     - -104.5 at FF, sign-off (plane inputs behind an unbuffered clock wire)
      - 0
-     - 0 (router)
-     - 62,791 cells at global route (the placement check's count)
+     - 0 (router, sign-off deck on 627 of 3,132 windows)
+     - 62,791 cells (SLVT share check)
    * - :doc:`closure-trials`, top placement
      - detailed placement on the routed slice's views, density 0.35 with padding
      - +1.1 ideal clocks
@@ -378,4 +378,7 @@ next build routes. :doc:`closure-build-6` lays both levels out again
 from an empty build for the age scanner and MBIST hand-over mends: the
 slice reaches SIGNOFF OPEN, and the top gains a column for the AXI register
 block and reaches global route. :doc:`closure-build-7` repeats that build
-on a new machine, with the top's placement beside the slice's route.
+on a new machine, with the top's placement beside the slice's route. Its
+top's rerouting ECO stalls, so its final top has no repair buffers, and its
+whole run shows the plane inputs' hold and port skew on one leaf fed over
+an unbuffered clock wire that the tree stage's slew split leaves.

@@ -29,7 +29,8 @@ final top is the routed database with threshold-voltage swaps only
 (`TOP_ECO_REROUTE` defaults to 0 since commit 6c13c1c; the repair and
 route sessions ran in full on closure build 5 at commit 0881aed). Its whole
 sign-off run (`make signoff-run-top`, --record) fails slack, clocks,
-electrical and gatesim, with ir open on its 'tool:' rows, and passes LVS. Hold misses on the plane inputs
+electrical and gatesim, with ir open on its 'tool:' rows (SIGNOFF FAIL, 23
+checks passed). DRC, LVS and the routing check pass. Hold misses on the plane inputs
 at every corner, worst -104.5 ps at FF on `pl3_data`, whose capture
 registers hang from a leaf fed over about 270 um of unbuffered clock wire
 that the tree stage's slew split left (107.7 ps at FF). The same 22 registers come up to 83.1 ps late against
@@ -39,8 +40,8 @@ because the repair sessions' buffers are not in this top. Gatesim failed on
 a bench check that read the scan segment one shift early. The check was
 mended (commit 424b04f) and `signoff run --only gatesim` on the same top
 passes 24 of 24. The AXI ports have half the period in capture again, and
-no AXI path is among the worst of the clk group (setup -0.5 ps in capture
-is a plane input). Our drop check `make spread-drop`, which stands in for
+every AXI path meets it (the 5 endpoints that miss setup in capture, by up
+to 0.5 ps, are plane inputs). Our drop check `make spread-drop`, which stands in for
 the ir item and weights each slice pin by the slice's own current map,
 reads 1.81% on VDD and 1.77% on VSS at the slice pins beside the spine
 against 1.6%, an estimate on typical-only SRAM power. Every miss stands in
@@ -81,13 +82,13 @@ measured the figure yet.
 | MBIST, March C- on every macro | passes on the final netlist | slice: passes, and two injected faults give their macro and address; chip, final netlists of closure build 7: all 80 macros pass in two-state, an injected fault gives slice 5, macro 8, address 100, and the four-state run on three macros passes; the SVF sequence played through the TAP pins passed on closure build 5's netlists | `make sim-mbist-slice` and `make sim-mbist-top` in runs/closure-build-7.rst; `make sim-svf` in runs/closure-build-5.rst |
 | mutants caught, slice | 85% of 30, 70% of 20 | 96.7% of 30, 85% of 20 | `signoff run --only design,bench,mutants` on the benches of commit 6ed534e (runs/closure-build-7.rst) |
 | mutants caught, top | 85% of 30, 70% of 20 | 28 of 30, 18 of 20 | whole top run of runs/closure-build-7.rst |
-| coverage, lines and branches | 90% | slice 100% of lines, 98.4% of branches; top 98.5% of lines, 97.2% of branches | slice: runs/closure-build-6.rst; top: `signoff run --only coverage,mutants` on commit 12a8722 (runs/closure-build-6.rst) |
+| coverage, lines and branches | 90% | slice 100% of lines, 98.4% of branches; top 99.6% of lines, 98.0% of branches | slice: `signoff run --only coverage` on the benches of commit 6ed534e; top: whole top run (runs/closure-build-7.rst) |
 | clock tree, skew at port registers | 5% or 30 ps | slice 54.8 ps at SS against 47.15 ps on 2 of 2,663 port registers (not met); top 64.7 ps at SS and 83.1 ps at FF on 22 of 1,131 port registers, the capture registers of pl3_data behind an unbuffered clock wire (not met) | `make clock-measure` in runs/closure-build-7.rst |
 | clock-pin slew at TT | at most 60 ps | slice 24.3 ps by sign-off; top 39.5 ps on clk and 12.4 ps on tck by `scripts/clock_measure`, and every clock-pin slew item of sign-off passes | slice: runs/closure-build-6.rst; top: runs/closure-build-5.rst |
 | static IR drop | 0.8% slice, 1.6% top | slice 0.53% (3.34 mV, an estimate); top, with each slice pin drawing by the slice's own current map, 1.81% on VDD and 1.77% on VSS at the slice pins beside the spine and 1.30% and 1.37% at the top's cells (not met, an estimate); the sign-off command reads 2.18% and 2.21% at the slices, where its model puts each slice's current (tool row, see signoff/pending) | slice: runs/closure-build-6.rst; top: `make spread-drop` and the whole top run in runs/closure-build-7.rst |
 | slice power on the workload | estimate | 81.7 mW at SS | runs/closure-build-6.rst |
-| MBIST power against traffic | estimate | top 533.2 mW in all-slice MBIST against 627.4 mW at full traffic (ratio 0.850), TT, on the final netlists of closure build 5 with parasitics | `make mbist-power`, runs/closure-build-5.rst |
-| DRC and LVS | no class beyond a stock block's | slice: passes (runs/closure-build-6.rst); top: no marker beyond the stock classes in the 627 of 3,132 windows that the deck drew, LVS passes (trace), routing check passes | whole run in runs/closure-build-5.rst |
+| MBIST power against traffic | estimate | top 540.9 mW in all-slice MBIST against 635.0 mW at full traffic (ratio 0.852), TT, on the final netlists of closure build 7 with parasitics | `make mbist-power`, runs/closure-build-7.rst |
+| DRC and LVS | no class beyond a stock block's | slice: passes (runs/closure-build-6.rst); top: no marker beyond the stock classes in the 627 of 3,132 windows that the deck drew, LVS passes (trace), routing check passes | whole top run in runs/closure-build-7.rst |
 
 ## Using the repository
 
