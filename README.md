@@ -26,26 +26,30 @@ of slew against 320 ps (electrical), because its port buffer was placed
 The top was routed without a violation, but the route session of its
 rerouting ECO stalled at 2,077 violations and wrote no database, so the
 final top is the routed database with threshold-voltage swaps only
-(`TOP_ECO_REROUTE` defaults to 0 since commit 6c13c1c; the repair and
-route sessions ran in full on closure build 5 at commit 0881aed). Its whole
+(`TOP_ECO_REROUTE` defaults to 0 since commit 6c13c1c; the repair and route
+sessions ran in full on closure build 5 at commit 0881aed). Its whole
 sign-off run (`make signoff-run-top`, --record) fails slack, clocks,
 electrical and gatesim, with ir open on its 'tool:' rows (SIGNOFF FAIL, 23
-checks passed). DRC, LVS and the routing check pass. Hold misses on the plane inputs
-at every corner, worst -104.5 ps at FF on `pl3_data`, whose capture
-registers hang from a leaf fed over about 270 um of unbuffered clock wire
-that the tree stage's slew split left (107.7 ps at FF). The same 22 registers come up to 83.1 ps late against
-the 47.15 ps port skew limit. Setup misses by 1.9 ps at SS on 22 plane
-inputs. Slew is over 320 ps on 548 pins at SS,
-because the repair sessions' buffers are not in this top. Gatesim failed on
-a bench check that read the scan segment one shift early. The check was
-mended (commit 424b04f) and `signoff run --only gatesim` on the same top
-passes 24 of 24. The AXI ports have half the period in capture again, and
-every AXI path meets it (the 5 endpoints that miss setup in capture, by up
-to 0.5 ps, are plane inputs). Our drop check `make spread-drop`, which stands in for
-the ir item and weights each slice pin by the slice's own current map,
-reads 1.81% on VDD and 1.77% on VSS at the slice pins beside the spine
-against 1.6%, an estimate on typical-only SRAM power. Every miss stands in
-signoff/pending with its figure, keyed by the items that fail.
+checks passed). DRC, LVS and the routing check pass. Hold misses on the
+plane inputs at every corner, worst -104.5 ps at FF on `pl3_data`, whose
+capture registers hang from a leaf fed over about 270 um of unbuffered clock
+wire that the tree stage's slew split left (107.7 ps at FF). The same 22
+registers come up to 83.1 ps late against the 47.15 ps port skew limit.
+Setup misses by 1.9 ps at SS on 22 plane inputs. Slew is over 320 ps on 548
+pins at SS, because the repair sessions' buffers are not in this top.
+Gatesim failed on a bench check that read the scan segment one shift early.
+The check was mended (commit 424b04f) and `signoff run --only gatesim` on
+the same top passes 24 of 24. The AXI ports have half the period in capture
+again, and every AXI path meets it (the 5 endpoints that miss setup in
+capture, by up to 0.5 ps, are plane inputs). Our drop check `make
+spread-drop`, which stands in for the ir item and weights each slice pin by
+the slice's own current map, reads 1.81% on VDD and 1.77% on VSS at the
+slice pins beside the spine against 1.6%, an estimate on typical-only SRAM
+power. Every miss stands in signoff/pending with its figure, keyed by the
+items that fail, and the flat timing across both levels stands there too
+(setup -13.0 ps at SS into the slices' egress clock gates, not traced). The
+surviving mutants and the reasons why no test catches them are in
+runs/closure-build-7.rst.
 
 **RTL freeze.** The RTL has been frozen since the slice's first routed run
 (slice-route-2), except for changes with reasons from sign-off findings and
