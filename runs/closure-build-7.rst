@@ -280,8 +280,9 @@ Not run
 -------
 
 The chip's scan shift (``make sim-scan-top``), the SVF MBIST sequence
-(``make sim-svf``) and the simulation faults (``make sim-faults
-sim-test-faults``) had not ended when this record was written. The chip's
-STIL shift passed (3,697 vectors, 78,270 compares). No new layout was made
+(``make sim-svf``) and the MBIST simulation faults (``make sim-faults``)
+had not ended when this record was written. The chip's STIL shift passed
+(3,697 vectors, 78,270 compares), and ``make sim-test-faults`` caught every
+planted fault. No new layout was made
 for the late leaf, and the stall of the route session was not traced
 further.
