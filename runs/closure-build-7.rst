@@ -255,7 +255,12 @@ These ran beside the whole run on the final netlists of both levels:
   injected faults, slice scan shift (16 chains) and the slice's STIL shift
   (997 vectors) pass. Chip MBIST passes: all 80 macros in two-state, the
   stuck bit in slice 5 gives macro 8, address 100, and the four-state run
-  on three macros passes.
+  on three macros passes. All 136 chains of the chip shift (3,702 shifts,
+  ``make sim-scan-top``), the chip's STIL chain test passes (3,697 vectors,
+  78,270 compares), and the SVF MBIST sequence played through the TAP pins
+  passes and gives slice 5, macro 8, address 100 for the stuck bit.
+  ``make sim-faults`` and ``make sim-test-faults`` caught every planted
+  fault.
 * ``make mbist-power``: all-slice MBIST 540.9 mW against 635.0 mW at full
   traffic (ratio 0.852, TT, with parasitics), so MBIST is the lighter case.
 
@@ -279,10 +284,6 @@ benches 100% and 98.4%.
 Not run
 -------
 
-The chip's scan shift (``make sim-scan-top``), the SVF MBIST sequence
-(``make sim-svf``) and the MBIST simulation faults (``make sim-faults``)
-had not ended when this record was written. The chip's STIL shift passed
-(3,697 vectors, 78,270 compares), and ``make sim-test-faults`` caught every
-planted fault. No new layout was made
+No new layout was made
 for the late leaf, and the stall of the route session was not traced
 further.

@@ -82,8 +82,8 @@ measured the figure yet.
 | top setup and hold, extracted | no negative slack | setup -1.9 ps at SS on 22 plane inputs (-0.5 ps in capture); hold misses at every corner on the plane inputs, worst -104.5 ps at FF (1,127 endpoints in func), -67.5 ps at SS; 65 of 84 slack items pass. Flat across both levels: setup -13.0 ps at SS (-25.4 ps in capture) into the slices' egress clock gates and hold -101.1 ps at FF (not met) | whole top run and `make flat-timing` in runs/closure-build-7.rst |
 | slice outline | 3:2 at 52% | 129.600 x 194.940 um, 52.0% planned, 55.0% routed | runs/closure-build-6.rst |
 | SLVT share | at most 32% of cells | slice 12.1%; top 13.3%, top with its slices 12.3% | `make slvt-share` in runs/closure-build-7.rst |
-| scan chains | 16 per slice and 8 at top, lengths within 2% | slice: 16 of 496 to 497 cells, shift passes on the final netlist (1,074 shifts) and the STIL chain test passes (997 vectors); chip: the STIL chain test passes on the final netlists of closure build 7 (3,697 vectors, 78,270 compares), and all 136 chains shifted on closure build 5's (3,702 shifts), the longest 1,847 cells | `make sim-scan-slice` and `make sim-stil-shift` in runs/closure-build-7.rst; `make sim-scan-top` in runs/closure-build-5.rst |
-| MBIST, March C- on every macro | passes on the final netlist | slice: passes, and two injected faults give their macro and address; chip, final netlists of closure build 7: all 80 macros pass in two-state, an injected fault gives slice 5, macro 8, address 100, and the four-state run on three macros passes; the SVF sequence played through the TAP pins passed on closure build 5's netlists | `make sim-mbist-slice` and `make sim-mbist-top` in runs/closure-build-7.rst; `make sim-svf` in runs/closure-build-5.rst |
+| scan chains | 16 per slice and 8 at top, lengths within 2% | slice: 16 of 496 to 497 cells, shift passes on the final netlist (1,074 shifts) and the STIL chain test passes (997 vectors); chip, final netlists of closure build 7: all 136 chains shift (3,702 shifts), the longest 1,847 cells, and the STIL chain test passes (3,697 vectors, 78,270 compares) | `make sim-scan-slice`, `make sim-scan-top` and `make sim-stil-shift` in runs/closure-build-7.rst |
+| MBIST, March C- on every macro | passes on the final netlist | slice: passes, and two injected faults give their macro and address; chip, final netlists of closure build 7: all 80 macros pass in two-state, an injected fault gives slice 5, macro 8, address 100, the four-state run on three macros passes, and the SVF sequence played through the TAP pins passes with the same result | `make sim-mbist-slice`, `make sim-mbist-top` and `make sim-svf` in runs/closure-build-7.rst |
 | mutants caught, slice | 85% of 30, 70% of 20 | 96.7% of 30, 85% of 20 | `signoff run --only design,bench,mutants` on the benches of commit 6ed534e (runs/closure-build-7.rst) |
 | mutants caught, top | 85% of 30, 70% of 20 | 28 of 30, 18 of 20 | whole top run of runs/closure-build-7.rst |
 | coverage, lines and branches | 90% | slice 100% of lines, 98.4% of branches; top 99.6% of lines, 98.0% of branches | slice: `signoff run --only coverage` on the benches of commit 6ed534e; top: whole top run (runs/closure-build-7.rst) |
