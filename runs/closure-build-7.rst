@@ -284,6 +284,5 @@ benches 100% and 98.4%.
 Not run
 -------
 
-No new layout was made
-for the late leaf, and the stall of the route session was not traced
-further.
+No new layout was made for the late leaf, and the stall of the route
+session was not traced further.
