@@ -189,9 +189,7 @@ Power
 Both levels use one supply pair, VDD and VSS. The slice routes its signals on
 M2 to M6 and has its supply pins on M7, as straps 0.544 um wide across its
 whole height. The slice grid of *Hron-RSQ specification*, section "Slice power
-grid", repeats them every 5.4 um per net. The slice built so far (run
-slice-route-3) still has them every 10.8 um, and keeps those positions in the
-new grid.
+grid", repeats them every 5.4 um per net.
 
 The top routes signals up to M7, but not over the slices, where an M7
 blockage keeps its wires and straps off the slices' supply pins. Its cells
@@ -209,10 +207,15 @@ sign-off's drop analysis is fed at is generated from the top's floorplan
 the die or the mesh.
 
 Static drop may reach 3% per rail, shared as 1.0% in the slice and 2.0% at
-the top. The first-pass layouts miss both shares (run signoff-1): the slice
-drops 1.23% and the top 7.26% at the workload's power, against limits of 0.8%
-and 1.6% that leave room for 1.25 times that power. These figures rest on the
-typical-only SRAM views and are estimates.
+the top, against limits of 0.8% and 1.6% that leave room for 1.25 times the
+workload's power. The delivered slice stays within its 0.8%. The delivered
+top is over its 1.6% at the slice pins beside the spine by the project's
+weighted check (``make spread-drop``, each slice pin drawing by the slice's
+own current map); the README's target table gives the figures and their
+run. The sign-off command's own drop item cannot serve the top, since its
+model puts each slice's current at the middle of each pin shape, and stands
+as a 'tool:' row in signoff/pending. These figures rest on the typical-only
+SRAM views and are estimates.
 
 
 Test access

@@ -1036,8 +1036,9 @@ both rows of slices, so the top is also checked with each slice's current spread
 Each piece draws the current of the slice's instances nearest to it, from the
 slice's own per-instance powers and places (a macro's power spread over its
 area), so the regfiles along the spine edge load the pieces beside the spine.
-The figures below came from an earlier version of the script, which gave
-every piece an equal share.
+On the final top this weighted check is over the top's 1.6% at the slice
+pins beside the spine. The README's target table gives the figure and the
+run that made it; it is an estimate.
 
 A rail between two via stacks drops i r L\ :sup:`2` / 8. The top's cells draw
 about 0.6 uA per um2, and each rail feeds two half rows (0.54 um), so a rail
@@ -1063,17 +1064,12 @@ worst drop, VDD / VSS (mV)                  first grid      new grid
 ==========================================  ==============  ==============
 whole-slice current, at the slice pins      40.3 / --       19.71 / 19.68
 whole-slice current, at standard cells      -- / 45.7       9.26 / 10.29
-spread current, at the slice pins           12.12 / 12.50   5.63 / 5.31
-spread current, at standard cells           23.17 / 47.81   5.81 / 6.89
 ==========================================  ==============  ==============
 
 The first grid's whole-slice figures are sign-off's of run signoff-1, which
-reports only the worst point of each net. Its worst VSS cell (396.5, 207.9 um)
-is also the worst in the spread run of the first grid. With spread current the
-new grid stays 4.3 mV (VDD) and 3.2 mV (VSS) below the limit, and no rail
-beside a slice goes more than 5.4 um without a via stack, against 59.4 um
-before. Under the
-solver's model the slice pins stay at about 19.7 mV, almost all of it in the
+reports only the worst point of each net. With the new grid no rail beside a
+slice goes more than 5.4 um without a via stack, against 59.4 um before.
+Under the solver's model the slice pins stay at about 19.7 mV, almost all of it in the
 strips and mesh around the pins' middles, and the top's ir check is expected to
 fail there.
 
