@@ -6,10 +6,10 @@
 # a driver of its own, and delay every port register that comes more than
 # trim_window before the mean register clock, all on the placement estimate
 # at the slow corner. Sign-off allows 47.15 ps (5% of the period) from the mean.
-set ::trim_window 30e-12
+set ::trim_window 20e-12
 set ::trim_slew 35e-12
 set ::trim_buffer BUFx4_ASAP7_75t_L
-set ::trim_rounds 3
+set ::trim_rounds 6
 
 source /opt/signoff/sdc.tcl
 set_propagated_clock [all_clocks]

@@ -15,7 +15,8 @@
 
 # The flow sources this file inside a procedure, and the procedures below
 # share these variables with it
-global balance_block balance_dbu balance_skip divider_clock tap_spacing axi_branch split
+global balance_block balance_dbu balance_skip divider_clock tap_spacing axi_branch split balance_clock_buffers
+global balance_wire_limit balance_macros balance_wire_count
 
 set balance_block [ord::get_db_block]
 set balance_dbu [$balance_block getDbUnitsPerMicron]
@@ -23,6 +24,135 @@ set balance_buffer BUFx4_ASAP7_75t_L
 set balance_reach 30.0
 set balance_window 20e-12
 set balance_skip {}
+
+# Longest clock wire from a driver to a sink, Manhattan on the placement
+set balance_wire_limit 80.0
+set balance_wire_count 0
+
+# Slice outlines, where no buffer can stand, with 3 um around them
+set balance_macros {}
+foreach inst [$balance_block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set margin [expr {3 * $balance_dbu}]
+  lappend balance_macros [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+}
+
+proc balance_free {x y} {
+  set core [$::balance_block getCoreArea]
+  if {$x < [$core xMin] || $x > [$core xMax] || $y < [$core yMin] || $y > [$core yMax]} {
+    return 0
+  }
+  foreach macro $::balance_macros {
+    lassign $macro x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Clock nets with a sink farther than balance_wire_limit from their driver,
+# each as {net driver_iterm far_pins}
+proc balance_long_nets {} {
+  set limit [expr {$::balance_wire_limit * $::balance_dbu}]
+  set found {}
+  foreach net [sta::find_all_clk_nets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [$driver getAvgXY] ok dx dy
+    set far {}
+    foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+      if {[get_property $pin direction] eq "output"} continue
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
+      if {abs($x - $dx) + abs($y - $dy) > $limit} {
+        lappend far $pin
+      }
+    }
+    if {[llength $far]} {
+      lappend found [list $net $driver $far]
+    }
+  }
+  return $found
+}
+
+# Repeater place on an L-shaped path from the driver towards the far sinks'
+# centre: the point farthest along it, up to the limit, that lies outside
+# the slices, or "" where none lies beyond a quarter of the limit
+proc balance_repeater_spot {dx dy cx cy} {
+  set limit [expr {$::balance_wire_limit * $::balance_dbu}]
+  set total [expr {abs($cx - $dx) + abs($cy - $dy)}]
+  set step [expr {2 * $::balance_dbu}]
+  set best ""
+  set best_reach 0
+  foreach order {xy yx} {
+    for {set d [expr {min($limit, $total)}]} {$d >= $limit / 4} {set d [expr {$d - $step}]} {
+      set leg [expr {$order eq "xy" ? abs($cx - $dx) : abs($cy - $dy)}]
+      set first [expr {min($d, $leg)}]
+      set second [expr {$d - $first}]
+      set sx [expr {$cx >= $dx ? 1 : -1}]
+      set sy [expr {$cy >= $dy ? 1 : -1}]
+      if {$order eq "xy"} {
+        set x [expr {$dx + $sx * $first}]
+        set y [expr {$dy + $sy * $second}]
+      } else {
+        set y [expr {$dy + $sy * $first}]
+        set x [expr {$dx + $sx * $second}]
+      }
+      if {[balance_free $x $y]} {
+        if {$d > $best_reach} {
+          set best [list $x $y]
+          set best_reach $d
+        }
+        break
+      }
+    }
+  }
+  return $best
+}
+
+# Long clock wires get repeaters: the far sinks of such a net are moved onto
+# a BUFx12 on the way to them, round after round, until every clock net
+# reaches its sinks within balance_wire_limit or no free place is left
+proc balance_long_wires {} {
+  for {set round 0} {$round < 8} {incr round} {
+    set added 0
+    foreach entry [balance_long_nets] {
+      lassign $entry net driver far
+      lassign [$driver getAvgXY] ok dx dy
+      set cx 0
+      set cy 0
+      foreach pin $far {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
+        set cx [expr {$cx + $x}]
+        set cy [expr {$cy + $y}]
+      }
+      set cx [expr {$cx / [llength $far]}]
+      set cy [expr {$cy / [llength $far]}]
+      set spot [balance_repeater_spot $dx $dy $cx $cy]
+      if {$spot eq ""} continue
+      set name clock_wire_[incr ::balance_wire_count]
+      insert_buffer -load_pins $far -buffer_cell BUFx12_ASAP7_75t_L -buffer_name $name -net_name ${name}_net \
+        -location [balance_microns {*}$spot]
+      incr added
+    }
+    if {!$added} break
+    estimate_parasitics -placement
+  }
+  utl::info FLW 975 "Clock wires: $::balance_wire_count repeaters on clock nets longer than $::balance_wire_limit um"
+}
+
+# Clock nets that still reach a sink beyond the limit, each named
+proc balance_report_long_wires {} {
+  set long [balance_long_nets]
+  foreach entry $long {
+    lassign $entry net driver far
+    utl::warn FLW 974 [format "Clock wire: %s from %s reaches %d sinks beyond %.0f um" \
+      [$net getName] [[$driver getInst] getName] [llength $far] $::balance_wire_limit]
+  }
+  utl::info FLW 973 "Clock wires: [llength $long] clock nets reach a sink beyond $::balance_wire_limit um"
+}
 
 proc balance_leaves {} {
   set leaves [dict create]
@@ -187,6 +317,55 @@ proc balance_slew {pin} {
   return [expr {max([$vertex slew rise max], [$vertex slew fall max])}]
 }
 
+# The net that feeds a far copy: the input net of the clock buffer of the
+# same tree nearest the copy, within balance_reach, or else the original's
+# input net, whose long wire balance_long_wires then buffers. Closure build 7
+# fed every copy from the original's input net, and one copy hung 270 um
+# from that net's driver (107.7 ps of wire at FF) and clocked the plane 3
+# port registers late at every corner.
+proc balance_feed {input original x y} {
+  set root [balance_net_root $input]
+  set best $input
+  set best_distance [expr {$::balance_reach * $::balance_dbu}]
+  foreach entry $::balance_clock_buffers {
+    lassign $entry inst bx by
+    if {$inst eq $original} continue
+    set distance [expr {abs($bx - $x) + abs($by - $y)}]
+    if {$distance >= $best_distance} continue
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL" || [balance_net_root $net] ne $root} continue
+    set best $net
+    set best_distance $distance
+  }
+  return $best
+}
+
+# The net at the top of a net's chain of buffers and inverters
+proc balance_net_root {net} {
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set master [[$driver getInst] getMaster]
+    if {![regexp {^(BUF|INV|HB)} [$master getName]]} break
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return [expr {$net eq "NULL" ? "" : [$net getName]}]
+}
+
+# Clock buffers with their places, for balance_feed
+proc balance_clock_buffer_list {} {
+  set found {}
+  foreach net [sta::find_all_clk_nets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    lappend found [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return $found
+}
+
 proc balance_split {driver loads} {
   set places {}
   foreach pin $loads {
@@ -226,7 +405,7 @@ proc balance_split {driver loads} {
   set copy [[[[sta::sta_to_db_pin [lindex $moved 0]] getNet] getFirstOutput] getInst]
   set copy [$copy findITerm A]
   $copy disconnect
-  $copy connect $input
+  $copy connect [balance_feed $input $inst {*}[lindex $centers $far]]
   lassign [lindex $centers [expr {1 - $far}]] x y
   $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
 }
@@ -273,11 +452,13 @@ for {set round 0} {$round < 3} {incr round} {
     lappend crowded [list $driver $loads]
   }
   if {![llength $crowded]} break
+  set ::balance_clock_buffers [balance_clock_buffer_list]
   foreach entry $crowded {
     balance_split {*}$entry
   }
 }
 utl::info FLW 988 "Clock slew: $split leaf buffers copied for a slew of at most [expr {$slew_target * 1e12}] ps at SS"
+balance_long_wires
 
 # AXI clock mux. The tree builder puts a chain of its delay buffers (430 ps
 # at FF) on the mux's clk leg (B1), which the leg built further down
@@ -595,3 +776,4 @@ foreach entry [lrange [lsort -real -decreasing -index 0 $late] 0 4] {
   utl::info FLW 993 [format "Clock balance: late leaf %s at %.1f ps" [lindex $entry 1] [expr {[lindex $entry 0] * 1e12}]]
 }
 unset_case_analysis [get_ports test_mode]
+balance_report_long_wires

@@ -138,6 +138,13 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export POST_CTS_TCL = flow/rsq_top/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 5
+
+# Design repair aims below the pin limits. Repair on the placement and
+# global-route estimates met the 320 ps slew limit, and the detailed route's
+# wires then took 548 pins of the top of closure build 7 over it at SS, where
+# the routed database gets no repair by default (TOP_ECO_REROUTE).
+export SLEW_MARGIN = 25
+export CAP_MARGIN = 20
 export TNS_END_PERCENT = 100
 
 # The test clock mux selects the AXI clock ahead of the port budgets'
