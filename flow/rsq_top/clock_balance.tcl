@@ -16,7 +16,7 @@
 # The flow sources this file inside a procedure, and the procedures below
 # share these variables with it
 global balance_block balance_dbu balance_skip divider_clock tap_spacing axi_branch split balance_clock_buffers
-global balance_wire_limit balance_macros balance_wire_count
+global balance_wire_limit balance_macros balance_wire_count balance_reach balance_fallback_nets
 
 set balance_block [ord::get_db_block]
 set balance_dbu [$balance_block getDbUnitsPerMicron]
@@ -28,6 +28,7 @@ set balance_skip {}
 # Longest clock wire from a driver to a sink, Manhattan on the placement
 set balance_wire_limit 80.0
 set balance_wire_count 0
+set balance_fallback_nets {}
 
 # Slice outlines, where no buffer can stand, with 3 um around them
 set balance_macros {}
@@ -54,24 +55,30 @@ proc balance_free {x y} {
 }
 
 # Clock nets with a sink farther than balance_wire_limit from their driver,
-# each as {net driver_iterm far_pins}
-proc balance_long_nets {} {
+# each as {net driver_iterm far_pins reach_um}
+proc balance_long_nets {{nets ""}} {
   set limit [expr {$::balance_wire_limit * $::balance_dbu}]
   set found {}
-  foreach net [sta::find_all_clk_nets] {
+  if {$nets eq ""} {
+    set nets [sta::find_all_clk_nets]
+  }
+  foreach net $nets {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
     lassign [$driver getAvgXY] ok dx dy
     set far {}
+    set reach 0
     foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
       if {[get_property $pin direction] eq "output"} continue
       lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
-      if {abs($x - $dx) + abs($y - $dy) > $limit} {
+      set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+      set reach [expr {max($reach, $distance)}]
+      if {$distance > $limit} {
         lappend far $pin
       }
     }
     if {[llength $far]} {
-      lappend found [list $net $driver $far]
+      lappend found [list $net $driver $far [expr {$reach / double($::balance_dbu)}]]
     }
   }
   return $found
@@ -112,13 +119,23 @@ proc balance_repeater_spot {dx dy cx cy} {
   return $best
 }
 
-# Long clock wires get repeaters: the far sinks of such a net are moved onto
-# a BUFx12 on the way to them, round after round, until every clock net
-# reaches its sinks within balance_wire_limit or no free place is left
+# Long wires of the split step's input nets get repeaters. The split moves
+# the original buffer to the centre of its own group, which can lie far from
+# the buffer that drives it: in a start of closure build 8 that left 270 um
+# of clock wire in front of the original (wire12197), as closure build 7 had
+# it in front of the copy. The far sinks of such a net are moved onto a
+# BUFx12 on the way to them, round after round, until the net and the
+# repeaters' nets reach their sinks within balance_wire_limit or no free
+# place is left. Only the split step's input nets are repaired: the same
+# repair on every clock net of the top (175 repeaters, the first start of
+# closure build 8) spread the registers' clock from 842 to 1,645 ps at SS,
+# where the builder's tree gave 442 to 1,043 ps.
 proc balance_long_wires {} {
-  for {set round 0} {$round < 8} {incr round} {
+  set nets $::balance_fallback_nets
+  for {set round 0} {$round < 8 && [llength $nets]} {incr round} {
     set added 0
-    foreach entry [balance_long_nets] {
+    set next {}
+    foreach entry [balance_long_nets $nets] {
       lassign $entry net driver far
       lassign [$driver getAvgXY] ok dx dy
       set cx 0
@@ -135,9 +152,11 @@ proc balance_long_wires {} {
       set name clock_wire_[incr ::balance_wire_count]
       insert_buffer -load_pins $far -buffer_cell BUFx12_ASAP7_75t_L -buffer_name $name -net_name ${name}_net \
         -location [balance_microns {*}$spot]
+      lappend next [[sta::sta_to_db_pin [lindex $far 0]] getNet]
       incr added
     }
     if {!$added} break
+    set nets $next
     estimate_parasitics -placement
   }
   utl::info FLW 975 "Clock wires: $::balance_wire_count repeaters on clock nets longer than $::balance_wire_limit um"
@@ -147,9 +166,9 @@ proc balance_long_wires {} {
 proc balance_report_long_wires {} {
   set long [balance_long_nets]
   foreach entry $long {
-    lassign $entry net driver far
-    utl::warn FLW 974 [format "Clock wire: %s from %s reaches %d sinks beyond %.0f um" \
-      [$net getName] [[$driver getInst] getName] [llength $far] $::balance_wire_limit]
+    lassign $entry net driver far reach
+    utl::warn FLW 974 [format "Clock wire: %s from %s reaches %d sinks beyond %.0f um, the farthest %.1f um away" \
+      [$net getName] [[$driver getInst] getName] [llength $far] $::balance_wire_limit $reach]
   }
   utl::info FLW 973 "Clock wires: [llength $long] clock nets reach a sink beyond $::balance_wire_limit um"
 }
@@ -325,7 +344,7 @@ proc balance_slew {pin} {
 # port registers late at every corner.
 proc balance_feed {input original x y} {
   set root [balance_net_root $input]
-  set best $input
+  set best ""
   set best_distance [expr {$::balance_reach * $::balance_dbu}]
   foreach entry $::balance_clock_buffers {
     lassign $entry inst bx by
@@ -336,6 +355,9 @@ proc balance_feed {input original x y} {
     if {$net eq "NULL" || [balance_net_root $net] ne $root} continue
     set best $net
     set best_distance $distance
+  }
+  if {$best eq ""} {
+    return $input
   }
   return $best
 }
@@ -398,6 +420,7 @@ proc balance_split {driver loads} {
   set distances [lmap center $centers { expr {abs([lindex $center 0] - $x) + abs([lindex $center 1] - $y)} }]
   set far [expr {[lindex $distances 1] >= [lindex $distances 0] ? 1 : 0}]
   set input [[$inst findITerm A] getNet]
+  lappend ::balance_fallback_nets $input
   set name clock_split_[incr ::split]
   set moved [lmap place [lindex $groups $far] { lindex $place 0 }]
   insert_buffer -load_pins $moved -buffer_cell [[$inst getMaster] getName] -buffer_name $name -net_name ${name}_net \
