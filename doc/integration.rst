@@ -524,10 +524,20 @@ delays and nothing that the top would count again. The model keeps the clock
 insertion delay of the slice (its ``min_clock_tree_path`` and
 ``max_clock_tree_path``), and the source latency is set to zero before it is
 written. Each input carries a ``max_transition`` of 320 ps and each output
-the ``max_capacitance`` of the cell that drives it inside the slice. The
-views of the first-pass slice (run slice-route-3) were written before these
-limits were added and carry none, so the top's repair and sign-off saw no
-slew limit at the slice inputs (run signoff-1).
+the ``max_capacitance`` of the cell that drives it inside the slice.
+
+``write_timing_model`` sets the design's derating factors aside while it
+times the model and writes each input's setup and hold margin as a scalar at
+the input's own slew, and a timer derates a model's delay arcs but not its
+check arcs. The view script therefore times every input again after writing
+the model, with the slice's 5% derates (10% on the SRAMs) in effect and no
+clock uncertainty, and replaces each setup and hold arc with a table over
+the pin's slew at 0 and 300 ps, never below the model's own value
+(``flow/rsq_slice/abstract.tcl``). The margins are the model's: setup is the
+data arrival from the pin less the capture clock delay plus the check, hold
+the capture clock delay less the data arrival plus the check, the worst over
+every endpoint of each capture edge. The delay arcs stay without derates,
+since the top's own derates act on them.
 
 The SPEF of each corner comes from one extraction with the flow's rules, since
 the ASAP7 kit's rules file holds a single RC corner, so the three files are

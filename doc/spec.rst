@@ -861,7 +861,13 @@ the 1,124 had less setup slack at SS than twice their hold shortfall at FF.
 The balancing step therefore splits every tree net that drives the leaf
 buffers of port registers with more than 50 ps of slew at SS, as it splits a
 crowded leaf, so that the stage above those leaves is a buffer's and not a
-wire's.
+wire's. A split moves the original buffer to the centre of its own group and
+puts the copy at the centre of the far group, fed from the input net of the
+nearest buffer of the same tree within 30 um, or else from the original's
+input net. Each split's input net then gets BUFx12 repeaters, outside the
+slices, towards every sink more than 80 um from its driver, so that no split
+leaves a long unbuffered clock wire, and the step ends with a report of
+every clock net that still reaches a sink beyond 80 um.
 
 The AXI registers must also be clocked at the core's mean arrival. The
 divider's clock-to-output, the test clock mux and the AXI tree behind it take
