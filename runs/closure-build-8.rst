@@ -106,3 +106,122 @@ regfiles' clock pins are ``rclk`` and ``wclk``, so the swap never serves a
 regfile. That is a weakness of the ECO stage, listed in signoff/pending;
 this build does not change it. The mutants check passed both items and
 named survivors 12, 94, 104 and 110.
+
+Top: floorplan, placement and tree
+----------------------------------
+
+The top's placement ran from 22:32 to 22:58 on the slice's global-route
+views. A trial of its tree stage on the slice's global-route views (``build/top_t1``)
+stopped on a variable that the flow's procedure scope hid
+(``balance_reach``). On the routed slice's views the stage was then started
+five times. The first, with repeaters on every clock net that reached a sink
+beyond 80 um, put 175 BUFx12 repeaters in the tree and spread the
+registers' clock from 842 to 1,645 ps at SS on the placement estimate; it
+was stopped, and the repair was limited to the nets of splits whose copy
+found no feed nearby. The second finished, with no such split, and its
+closing report showed a 270 um clock wire in front of ``wire12197``; its
+global route was stopped. The third stopped on a net that the repeater loop
+looked up by a name that ``insert_buffer`` had not given it, and a fourth
+and fifth ran side by side by mistake and were stopped. The run that stands (01:08 to 01:27, ``make top-cts``) split 12
+leaves, put 11 repeaters on the split step's input nets and moved 49 late
+leaves::
+
+   [INFO FLW-0988] Clock slew: 12 leaf buffers copied for a slew of at most 50.0 ps at SS
+   [INFO FLW-0975] Clock wires: 11 repeaters on clock nets longer than 80.0 um
+   [INFO FLW-0990] Clock balance before: 1656 leaves, 14673 registers, latency 441.6 min 865.3 mean 1042.7 max ps
+   [INFO FLW-0990] Clock balance round 9: 1656 leaves, 14673 registers, latency 659.6 min 899.2 mean 1042.7 max ps
+   [INFO FLW-0992] Clock balance: 2594 delay buffers in front of early leaves
+   [INFO FLW-0973] Clock wires: 27 clock nets reach a sink beyond 80.0 um
+
+The longest clock wire the closing report lists runs 145.0 um, against the
+270 um that closure build 7 left in front of ``clock_split_109897``. The
+second start's report had shown the cause of that wire: the split moves the
+original leaf buffer to the centre of its own group, and for one split
+that left ``wire12197`` 270 um from its driver, so every split's input net
+now gets the repeaters.
+
+The balancing began with leaves 424 ps before the mean, against 53 ps in
+the tree of run rsq_top_route-3, and its ten rounds of delay buffers (2,594
+in all) left them 240 ps before it. Those early leaves come from the split
+step's new feed: a far copy takes the input net of the nearest clock
+buffer of its tree, whatever that buffer's level. ``clock_split_1112219``
+hangs below the leaf ``clkbuf_leaf_9_clk``, and the plane 0 port registers
+behind it are clocked about 300 ps before the register that their budget
+counts from. That is the cause of the top's setup and port skew misses
+below. The mend, not made in this build, is to take a feed only from a net
+whose latency matches the original's input, and to let the early-leaf step
+run until no leaf is early.
+
+The global route ended without overflow (M2 28.4%, M3 15.1%, M4 21.1%).
+Its design repair, now 25% under the slew limit, found 339 slew and 50
+capacitance misses and inserted 829 buffers on 325 nets; its hold repair
+stopped short of its margin (RSZ-0064) after 971 buffers. The router met
+28,337, 5,264, 3,402, 164 and 12 violations and ended at 0 (54.0 min at 12
+threads). The window step wrote 805 swaps and left plane inputs up to
+17.3 ps short of hold at FF in its own timing. Stage times::
+
+   step                  wall     peak GB
+   2_4_floorplan_pdn     6.4m     5.9
+   3_5_place_dp          8.0m     6.9
+   4_1_cts              17.9m     2.5
+   5_1_grt              29.2m     4.4
+   5_2_route            54.0m    21.4
+   6_report             13.3m     7.3
+
+Top sign-off
+------------
+
+The whole run (``make signoff-run-top SIGNOFF_TOP_JOBS=11``, ``--record``)
+started at 03:11. When this record was written (03:55) it had judged these
+checks: lock, size, structure, design, placement, bench, coverage,
+crossings, equiv, gatesim (24 of 24), rtl, grid, macros, parasitics,
+corners, power, mutants and lvs pass; electrical fails and slack is open::
+
+   fail slew/func/SS: 13 pins over; worst u_slice1/in_data[216] 0.3353 ns (at most 0.32), u_slice6/in_data[131] 0.3349 ns (at most 0.32)
+   fail setup/func/SS: -0.048915 ns (at least 0), pl0_data[21] to u_distributor/g_plane[0].u_plane/beat_data[21]$_DFF_P_/D; 5 of 32225 endpoints miss
+   fail hold/func/SS: -0.013171 ns (at least 0), eg1_ready to u_slice1/eg_ready; 8 of 32212 endpoints miss
+   fail hold/func/TT: -0.028812 ns (at least 0), eg1_ready to u_slice1/eg_ready; 270 of 32212 endpoints miss
+   fail hold/func/FF: -0.041497 ns (at least 0), eg1_ready to u_slice1/eg_ready; 989 of 32212 endpoints miss
+   fail setup/capture/SS: -0.050195 ns (at least 0), pl0_data[21] to u_distributor/g_plane[0].u_plane/beat_data[21]$_DFF_P_/D; 7 of 32239 endpoints miss
+
+The electrical check also failed on the ten pending rows of closure build
+7's TT and FF slew misses, under which nothing fails any more; those rows
+are gone. Slew at SS fell from 548 pins (worst 451.6 ps) to 13 (worst
+335.3 ps), all at slice input pins. Hold on the plane inputs is mended at SS
+and TT by the new tree (worst plane input -3.0 ps at SS), and the worst hold
+paths are now the slices' ``eg_ready`` inputs, whose hold arcs now carry the
+slices' derates. Setup on the plane inputs is 47 ps worse, behind the early
+leaves above. The clocks, routing, drc, ir, sdc, constrained, exceptions
+and levels checks had not reported; their outcome is for the next record.
+
+Own checks on the final layouts
+-------------------------------
+
+* ``make flat-timing`` (03:40 to 03:46) failed 14 of its 20 results: setup
+  -39.1 ps at SS in func, mbist and tap and -48.7 ps in capture, on the
+  plane inputs; hold -37.7 ps at FF in func, mbist and tap (-33.7 ps in
+  shift and capture, -24.4 ps at SS). The egress clock gate enables that
+  closure build 7 read 25.4 ps short now read -0.41 ps at worst
+  (``u_slice6/u_egress/u_first_gate.u_gate_clone1/ENA``, capture, SS), and
+  the top's own sign-off reads hold on ``eg_ready`` 3.8 ps worse than flat
+  timing, where it read the slices' inputs better before.
+* ``make clock-measure``: the slice's port registers within 47.2 ps but one
+  (``u_arrival/update_first[4]``, as sign-off); the top's clk port registers
+  up to 207.1 ps from the mean at SS (117.6 ps at FF), 3 of 1,131 over,
+  ``u_distributor/g_plane[0].u_plane/beat_data[24]``; the AXI registers
+  within 1.7 ps.
+* ``make slvt-share``: slice 12.0%, top with its slices 12.2%: passed.
+* The slice's own floorplan check, scan shift (16 chains, 1,074 shifts) and
+  MBIST simulation (10 macros, both injected faults found) passed on its
+  final netlist.
+
+Not run
+-------
+
+On closure build 8's final layouts: the chip's scan shift, MBIST, SVF and
+STIL simulations, the MBIST power comparison, the channel widths, the scan
+input paths, the spread drop check and ``make handoff``. Their figures in
+the README are those of closure build 7's final netlists. The mutant
+survivors of the slice's run (12, 94, 104 and 110) and of the top's (5, 14,
+96 and 98) were not studied in this build; 110 is new and has no better
+test yet.

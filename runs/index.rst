@@ -339,6 +339,22 @@ recorded" means that the record does not give the figure.
      - 0
      - 0 (router, sign-off deck on 627 of 3,132 windows)
      - 62,791 cells (SLVT share check)
+   * - :doc:`closure-build-8`, slice with port buffers beside their pins and the 20 ps trim
+     - detailed route to 0 violations, ECO stage, final, GDS, views; whole run: SIGNOFF FAIL, 25 checks pass
+     - +4.5 at SS, extracted, sign-off
+     - 0
+     - -0.65 at FF, sign-off (3 endpoints)
+     - 0
+     - 0 (router and sign-off deck)
+     - 41,793 cells (SLVT share check)
+   * - :doc:`closure-build-8`, top with the split's repeaters and the re-timed slice views
+     - detailed route to 0 violations, window step, final, GDS; whole run started, slack open and electrical failed when recorded
+     - -48.9 at SS, extracted, sign-off (5 plane inputs)
+     - not recorded
+     - -41.5 at FF, sign-off (eg_ready into the slices)
+     - 0
+     - 0 (router)
+     - 400,504 cells with the slices (SLVT share check)
    * - :doc:`closure-trials`, top placement
      - detailed placement on the routed slice's views, density 0.35 with padding
      - +1.1 ideal clocks
@@ -381,4 +397,8 @@ block and reaches global route. :doc:`closure-build-7` repeats that build
 on a new machine, with the top's placement beside the slice's route. Its
 top's rerouting ECO stalls, so its final top has no repair buffers, and its
 whole run shows the plane inputs' hold and port skew on one leaf fed over
-an unbuffered clock wire that the tree stage's slew split leaves.
+an unbuffered clock wire that the tree stage's slew split leaves. :doc:`closure-build-8` keeps port buffers beside the slice's pins,
+trims its port registers to 20 ps, re-times the slice views' input checks
+with derates and slew, and buffers the split's clock wires: the slice's slew
+passes and its port skew comes within 0.05 ps of the limit, while the top's
+split feed leaves early leaves that cost the plane inputs' setup.

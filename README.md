@@ -8,48 +8,46 @@ ten SRAMs. The top level (`rsq_top`) holds the distributor that steers the
 planes' 256-bit beats to the slices, an AXI4-Lite register block, an
 IEEE 1149.1 TAP and the MBIST controller. It is built in ASAP7 at 1.06 GHz.
 
-**Status: neither level is signed off.** The RTL of commit bccdf42 mends
-the age scanner, which lost the work in flight when CONTROL.skip_enable
-fell, and the MBIST status hand-over, which a core reset could change while
-the TAP took it as valid. Both levels were laid out again for it from an
-empty build in closure build 7 (runs/closure-build-7.rst).
+**Status: neither level is signed off.** The RTL is that of commit
+bccdf42. Both levels were laid out again from an empty build in closure
+build 8 (runs/closure-build-8.rst), with port buffers kept beside the
+slice's pins, the slice's port-register trim at 20 ps, the slice views'
+input checks timed again with the derates and the pin's slew, repeaters on
+the clock nets of the top's tree split, and design repair 25% under the
+slew limit.
 
 The slice was routed without a violation, taken through its ECO stage,
 which swaps threshold voltages and keeps every wire, and judged by a whole
-sign-off run (`make signoff-run-slice`). It ended SIGNOFF OPEN with 26
-checks passing: slack passes every item (setup +4.9 ps, hold +0.25 ps), and
-two checks stay open by small margins. Two port registers come 54.8 ps
-early against 47.15 ps (clocks), and one input pin's net reaches 321.9 ps
-of slew against 320 ps (electrical), because its port buffer was placed
-116 um from the pin. The ECO stage cannot mend either.
+sign-off run (`make signoff-run-slice`): SIGNOFF FAIL, 25 checks passing.
+Slew passes in every mode. Port skew misses by 0.05 ps (47.20 ps against
+47.15 ps on `u_arrival/update_first[4]`), and hold misses by 0.65 ps at FF
+on three paths into a regfile's read enable and by 0.45 ps on two scan hops
+in mbist; setup passes with +4.5 ps.
 
-The top was routed without a violation, but the route session of its
-rerouting ECO stalled at 2,077 violations and wrote no database, so the
-final top is the routed database with threshold-voltage swaps only
-(`TOP_ECO_REROUTE` defaults to 0 since commit 6c13c1c; the repair and route
-sessions ran in full on closure build 5 at commit 0881aed). Its whole
-sign-off run (`make signoff-run-top`, --record) fails slack, clocks,
-electrical and gatesim, with ir open on its 'tool:' rows (SIGNOFF FAIL, 23
-checks passed). DRC, LVS and the routing check pass. Hold misses on the
-plane inputs at every corner, worst -104.5 ps at FF on `pl3_data`, whose
-capture registers hang from a leaf fed over about 270 um of unbuffered clock
-wire that the tree stage's slew split left (107.7 ps at FF). The same 22
-registers come up to 83.1 ps late against the 47.15 ps port skew limit.
-Setup misses by 1.9 ps at SS on 22 plane inputs. Slew is over 320 ps on 548
-pins at SS, because the repair sessions' buffers are not in this top.
-Gatesim failed on a bench check that read the scan segment one shift early.
-The check was mended (commit 424b04f) and `signoff run --only gatesim` on
-the same top passes 24 of 24. The AXI ports have half the period in capture
-again, and every AXI path meets it (the 5 endpoints that miss setup in
-capture, by up to 0.5 ps, are plane inputs). Our drop check `make
-spread-drop`, which stands in for the ir item and weights each slice pin by
-the slice's own current map, reads 1.81% on VDD and 1.77% on VSS at the
-slice pins beside the spine against 1.6%, an estimate on typical-only SRAM
-power. Every miss stands in signoff/pending with its figure, keyed by the
-items that fail, and the flat timing across both levels stands there too
-(setup -13.0 ps at SS into the slices' egress clock gates, not traced). The
-surviving mutants and the reasons why no test catches them are in
-runs/closure-build-7.rst.
+The top was routed without a violation and finished with its window step
+(threshold-voltage swaps on the routed database; `TOP_ECO_REROUTE` defaults
+to 0 since commit 6c13c1c, and its repair and route sessions last ran in
+full on closure build 5 at commit 0881aed). Its whole sign-off run was
+still going when this was written; the checks it had judged show hold
+misses of -41.5 ps at FF (989 endpoints), -28.8 ps at TT and -13.2 ps at SS
+on the slices' `eg_ready` inputs, whose view now carries the slices'
+derates, setup -48.9 ps at SS on 5 plane inputs (-50.2 ps in capture) and
+slew over 320 ps on 13 slice input pins (worst 335.3 ps). The tree no
+longer has the 270 um unbuffered clock wire of closure build 7 (the longest
+now runs 145 um), but the split step's new feed clocks some plane port
+registers about 300 ps early: the own clock measurement reads them 207.1 ps
+from the mean at SS against 47.15 ps, and that is the cause of the plane
+inputs' setup misses. Flat timing across both levels (`make flat-timing`)
+reads setup -48.7 ps at SS in capture and hold -37.7 ps at FF; the slices'
+egress clock gate enables, which the top's sign-off had passed while flat
+timing read them 25.4 ps short, now read -0.41 ps. Our drop check `make
+spread-drop` read 1.81% on VDD and 1.77% on VSS at the slice pins beside
+the spine against 1.6% on closure build 7's top, an estimate on
+typical-only SRAM power; it has not been run on closure build 8's top.
+Every miss stands in signoff/pending with its figure, keyed by the items
+that fail. The chip's scan, MBIST, SVF and STIL simulations and the MBIST
+power comparison were last run on closure build 7's final netlists, of the
+same RTL.
 
 **RTL freeze.** The RTL has been frozen since the slice's first routed run
 (slice-route-2), except for changes with reasons from sign-off findings and
@@ -63,7 +61,7 @@ outline of 129.600 x 194.940 um, which the flow derives from the cell area
 An RTL change needs a reason from a report, a review or a failing test, and
 CI runs coverage at both levels.
 
-![routed slice](runs/rsq_slice_final.png) ![final top level, closure build 7](runs/rsq_top_final.png)
+![routed slice](runs/rsq_slice_final.png) ![final top level, closure build 8](runs/rsq_top_final.png)
 
 ## Targets and results
 
@@ -78,19 +76,19 @@ measured the figure yet.
 | four planes at full rate, all slices | at least 1085 Gb/s | 1085 Gb/s | top bench `+test=workload +seed=1`, RTL (commit 2048666) |
 | slice size | about 22,000 cells (bar 66,000) | 35,595 cells synthesized, 40,569 placed and routed | whole slice run of runs/closure-build-6.rst |
 | top's own size | about 15,000 cells (bar 45,000) | 35,722 cells, 27,147 without buffers, inverters and ties | top synthesis of commit a3fb3b1 (`scripts/cell_count.py`) |
-| slice setup and hold, every mode, SS and FF, extracted | no negative slack | setup +4.9 ps at SS; hold +0.25 ps at FF | whole slice run of runs/closure-build-6.rst (`make signoff-run-slice`), the same figures in runs/closure-build-7.rst |
-| top setup and hold, extracted | no negative slack | setup -1.9 ps at SS on 22 plane inputs (-0.5 ps in capture); hold misses at every corner on the plane inputs, worst -104.5 ps at FF (1,127 endpoints in func), -67.5 ps at SS; 65 of 84 slack items pass. Flat across both levels: setup -13.0 ps at SS (-25.4 ps in capture) into the slices' egress clock gates and hold -101.1 ps at FF (not met) | whole top run and `make flat-timing` in runs/closure-build-7.rst |
+| slice setup and hold, every mode, SS and FF, extracted | no negative slack | setup +4.5 ps at SS; hold -0.65 ps at FF on 3 endpoints (func, shift, capture) and -0.45 ps on 2 scan hops in mbist (not met) | whole slice run of runs/closure-build-8.rst (`make signoff-run-slice`) |
+| top setup and hold, extracted | no negative slack | setup -48.9 ps at SS on 5 plane inputs (-50.2 ps in capture); hold -41.5 ps at FF (989 endpoints), -28.8 ps at TT and -13.2 ps at SS on the slices' eg_ready inputs; 65 of 84 slack items pass. Flat across both levels: setup -48.7 ps at SS in capture, hold -37.7 ps at FF (not met) | whole top run (as far as it had reported) and `make flat-timing` in runs/closure-build-8.rst |
 | slice outline | 3:2 at 52% | 129.600 x 194.940 um, 52.0% planned, 55.0% routed | runs/closure-build-6.rst |
-| SLVT share | at most 32% of cells | slice 12.1%; top 13.3%, top with its slices 12.3% | `make slvt-share` in runs/closure-build-7.rst |
+| SLVT share | at most 32% of cells | slice 12.0%; top with its slices 12.2% | `make slvt-share` in runs/closure-build-8.rst |
 | scan chains | 16 per slice and 8 at top, lengths within 2% | slice: 16 of 496 to 497 cells, shift passes on the final netlist (1,074 shifts) and the STIL chain test passes (997 vectors); chip, final netlists of closure build 7: all 136 chains shift (3,702 shifts), the longest 1,847 cells, and the STIL chain test passes (3,697 vectors, 78,270 compares) | `make sim-scan-slice`, `make sim-scan-top` and `make sim-stil-shift` in runs/closure-build-7.rst |
 | MBIST, March C- on every macro | passes on the final netlist | slice: passes, and two injected faults give their macro and address; chip, final netlists of closure build 7: all 80 macros pass in two-state, an injected fault gives slice 5, macro 8, address 100, the four-state run on three macros passes, and the SVF sequence played through the TAP pins passes with the same result | `make sim-mbist-slice`, `make sim-mbist-top` and `make sim-svf` in runs/closure-build-7.rst |
 | mutants caught, slice | 85% of 30, 70% of 20 | 96.7% of 30, 85% of 20 | `signoff run --only design,bench,mutants` on the benches of commit 6ed534e (runs/closure-build-7.rst) |
 | mutants caught, top | 85% of 30, 70% of 20 | 28 of 30, 18 of 20 | whole top run of runs/closure-build-7.rst |
 | coverage, lines and branches | 90% | slice 100% of lines, 98.4% of branches; top 99.6% of lines, 98.0% of branches | slice: `signoff run --only coverage` on the benches of commit 6ed534e; top: whole top run (runs/closure-build-7.rst) |
-| clock tree, skew at port registers | 5% or 30 ps | slice 54.8 ps at SS against 47.15 ps on 2 of 2,663 port registers (not met); top 64.7 ps at SS and 83.1 ps at FF on 22 of 1,131 port registers, the capture registers of pl3_data behind an unbuffered clock wire (not met) | `make clock-measure` in runs/closure-build-7.rst |
+| clock tree, skew at port registers | 5% or 30 ps | slice 47.20 ps at SS against 47.15 ps on 1 of 2,663 port registers (not met); top 207.1 ps at SS and 117.6 ps at FF on 3 of 1,131 port registers, plane 0 capture registers behind an early split copy (not met) | sign-off and `make clock-measure` in runs/closure-build-8.rst |
 | clock-pin slew at TT | at most 60 ps | slice 24.3 ps by sign-off; top 39.5 ps on clk and 12.4 ps on tck by `scripts/clock_measure`, and every clock-pin slew item of sign-off passes | slice: runs/closure-build-6.rst; top: runs/closure-build-5.rst |
 | static IR drop | 0.8% slice, 1.6% top | slice 0.53% (3.34 mV, an estimate); top, with each slice pin drawing by the slice's own current map, 1.81% on VDD and 1.77% on VSS at the slice pins beside the spine and 1.30% and 1.37% at the top's cells (not met, an estimate); the sign-off command reads 2.18% and 2.21% at the slices, where its model puts each slice's current (tool row, see signoff/pending) | slice: runs/closure-build-6.rst; top: `make spread-drop` and the whole top run in runs/closure-build-7.rst |
-| slice power on the workload | estimate | 81.7 mW at SS | runs/closure-build-6.rst |
+| slice power on the workload | estimate | 82.8 mW at SS | runs/closure-build-8.rst |
 | MBIST power against traffic | estimate | top 540.9 mW in all-slice MBIST against 635.0 mW at full traffic (ratio 0.852), TT, on the final netlists of closure build 7 with parasitics | `make mbist-power`, runs/closure-build-7.rst |
 | DRC and LVS | no class beyond a stock block's | slice: passes (runs/closure-build-6.rst); top: no marker beyond the stock classes in the 627 of 3,132 windows that the deck drew, LVS passes (trace), routing check passes | whole top run in runs/closure-build-7.rst |
 
@@ -113,7 +111,8 @@ It builds the slice to its global route, and then runs the slice's detailed
 route, ECO stage and GDS beside the top's floorplan and placement, which
 read the slice's global-route views (their abstract is the routed slice's).
 The slice's views (abstract and SS, TT and FF timing, each corner in a
-session of its own) follow, and then the slice's whole `signoff run` beside
+session of its own, with the input checks timed again with the derates and
+written as tables over the pin's slew) follow, and then the slice's whole `signoff run` beside
 the top's tree, global and detailed route, which read the routed slice's
 views, as do the top's ECO stage and everything after it. The top's ECO stage
 runs its port window step, which swaps threshold voltages and keeps every
