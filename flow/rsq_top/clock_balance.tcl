@@ -211,15 +211,7 @@ proc balance_summary {label leaves} {
 # output of a clock gate or mux. A leaf moves only within its own tree, or
 # an ungated register would end up behind a FIFO entry's clock gate.
 proc balance_root {name} {
-  set net [[$::balance_db($name) findITerm A] getNet]
-  while {$net ne "NULL"} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} break
-    set master [[$driver getInst] getMaster]
-    if {![regexp {^(BUF|INV|HB)} [$master getName]]} break
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-  return [expr {$net eq "NULL" ? "" : [$net getName]}]
+  return [balance_net_root [[$::balance_db($name) findITerm A] getNet]]
 }
 
 proc balance_center {name} {
