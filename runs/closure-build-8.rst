@@ -225,3 +225,8 @@ the README are those of closure build 7's final netlists. The mutant
 survivors of the slice's run (12, 94, 104 and 110) and of the top's (5, 14,
 96 and 98) were not studied in this build; 110 is new and has no better
 test yet.
+
+The whole top run ended SIGNOFF FAIL with 24 checks passing; failed:
+electrical, levels (the slice's run is not PASS); open: ir (its 'tool:'
+rows), slack, clocks (12 of 49 items fail, the port skew rows). Routing,
+DRC, sdc, constrained and exceptions pass.

@@ -17,16 +17,16 @@ rsq_slice,wire_length_um,306594
 rsq_top,bench_planes_gbps,1085
 rsq_top,bench_steady_end_ns,2187.29
 rsq_top,bench_steady_start_ns,301.289
-rsq_top,cell_area_um2,11014.3
+rsq_top,cell_area_um2,11262.8
 rsq_top,core_area_um2,306774
 rsq_top,die_area_um2,309405
 rsq_top,excepted_endpoints,1074
 rsq_top,exceptions,23
-rsq_top,hold_slack_ns,-0.104537
+rsq_top,hold_slack_ns,-0.041787
 rsq_top,max_delays_ns,30.943
 rsq_top,period_ns,0.943
-rsq_top,power_mw,695.246
-rsq_top,setup_slack_ns,-0.001856
+rsq_top,power_mw,703.665
+rsq_top,setup_slack_ns,-0.050195
 rsq_top,synth_cells,35728
 rsq_top,timed_endpoints,173310
-rsq_top,wire_length_um,1.37114e+06
+rsq_top,wire_length_um,1.37578e+06
