@@ -17,16 +17,20 @@
 # share these variables with it
 global balance_block balance_dbu balance_skip divider_clock tap_spacing axi_branch split balance_clock_buffers
 global balance_wire_limit balance_macros balance_wire_count balance_reach balance_fallback_nets
+global balance_feed_tolerance balance_feeds
 
 set balance_block [ord::get_db_block]
 set balance_dbu [$balance_block getDbUnitsPerMicron]
 set balance_buffer BUFx4_ASAP7_75t_L
 set balance_reach 30.0
 set balance_window 20e-12
+set balance_feed_tolerance 15e-12
+set balance_feeds 0
 set balance_skip {}
 
 # Longest clock wire from a driver to a sink, Manhattan on the placement
 set balance_wire_limit 80.0
+set slice_feed_limit 40.0
 set balance_wire_count 0
 set balance_fallback_nets {}
 
@@ -130,8 +134,8 @@ proc balance_repeater_spot {dx dy cx cy} {
 # repair on every clock net of the top (175 repeaters, the first start of
 # closure build 8) spread the registers' clock from 842 to 1,645 ps at SS,
 # where the builder's tree gave 442 to 1,043 ps.
-proc balance_long_wires {} {
-  set nets $::balance_fallback_nets
+proc balance_long_wires {nets {label "clock nets"}} {
+  set first $::balance_wire_count
   for {set round 0} {$round < 8 && [llength $nets]} {incr round} {
     set added 0
     set next {}
@@ -159,7 +163,7 @@ proc balance_long_wires {} {
     set nets $next
     estimate_parasitics -placement
   }
-  utl::info FLW 975 "Clock wires: $::balance_wire_count repeaters on clock nets longer than $::balance_wire_limit um"
+  utl::info FLW 975 "Clock wires: [expr {$::balance_wire_count - $first}] repeaters on $label longer than $::balance_wire_limit um"
 }
 
 # Clock nets that still reach a sink beyond the limit, each named
@@ -328,30 +332,40 @@ proc balance_slew {pin} {
   return [expr {max([$vertex slew rise max], [$vertex slew fall max])}]
 }
 
-# The net that feeds a far copy: the input net of the clock buffer of the
-# same tree nearest the copy, within balance_reach, or else the original's
-# input net, whose long wire balance_long_wires then buffers. Closure build 7
-# fed every copy from the original's input net, and one copy hung 270 um
-# from that net's driver (107.7 ps of wire at FF) and clocked the plane 3
-# port registers late at every corner.
+# The net that feeds a far copy: the input net of the nearest clock buffer
+# of the same tree, within balance_reach, whose input comes within
+# balance_feed_tolerance of the original's input at SS, or else the
+# original's input net, whose long wire balance_long_wires then buffers.
+# Closure build 7 fed every copy from the original's input net, and one copy
+# hung 270 um from that net's driver (107.7 ps of wire at FF) and clocked the
+# plane 3 port registers late at every corner. Closure build 8 took the
+# nearest buffer of the tree at whatever level: a copy fed from a net one
+# level up brought its registers 240 ps early (the earliest leaf at 441.6 ps
+# against a mean of 865 ps), more than the early-leaf step could add back.
 proc balance_feed {input original x y} {
   set root [balance_net_root $input]
-  set best ""
-  set best_distance [expr {$::balance_reach * $::balance_dbu}]
+  set target [balance_arrival [get_pins [$original getName]/A]]
+  if {$target eq ""} {
+    return $input
+  }
+  set near {}
   foreach entry $::balance_clock_buffers {
     lassign $entry inst bx by
     if {$inst eq $original} continue
     set distance [expr {abs($bx - $x) + abs($by - $y)}]
-    if {$distance >= $best_distance} continue
+    if {$distance >= $::balance_reach * $::balance_dbu} continue
+    lappend near [list $distance $inst]
+  }
+  foreach entry [lsort -integer -index 0 $near] {
+    set inst [lindex $entry 1]
     set net [[$inst findITerm A] getNet]
-    if {$net eq "NULL" || [balance_net_root $net] ne $root} continue
-    set best $net
-    set best_distance $distance
+    if {$net eq "NULL" || $net eq $input || [balance_net_root $net] ne $root} continue
+    set latency [balance_arrival [get_pins [$inst getName]/A]]
+    if {$latency eq "" || abs($latency - $target) > $::balance_feed_tolerance} continue
+    incr ::balance_feeds
+    return $net
   }
-  if {$best eq ""} {
-    return $input
-  }
-  return $best
+  return $input
 }
 
 # The net at the top of a net's chain of buffers and inverters
@@ -472,8 +486,8 @@ for {set round 0} {$round < 3} {incr round} {
     balance_split {*}$entry
   }
 }
-utl::info FLW 988 "Clock slew: $split leaf buffers copied for a slew of at most [expr {$slew_target * 1e12}] ps at SS"
-balance_long_wires
+utl::info FLW 988 "Clock slew: $split leaf buffers copied for a slew of at most [expr {$slew_target * 1e12}] ps at SS, $::balance_feeds fed from a nearby buffer of the same latency"
+balance_long_wires $::balance_fallback_nets "the split step's input nets"
 
 # AXI clock mux. The tree builder puts a chain of its delay buffers (430 ps
 # at FF) on the mux's clk leg (B1), which the leg built further down
@@ -530,9 +544,10 @@ dict for {leaf latency} $averages {
 utl::info FLW 991 "Clock balance: $moved late leaves moved onto a nearby leaf's input"
 
 # Delay in front of early leaves, one buffer a round, since a buffer's delay
-# depends on the leaf it drives
+# depends on the leaf it drives. The rounds go on until no leaf is early:
+# closure build 8 stopped after ten, with leaves still 215 ps early.
 set inserted 0
-for {set round 0} {$round < 10} {incr round} {
+for {set round 0} {$round < 40} {incr round} {
   estimate_parasitics -placement
   set leaves [balance_leaves]
   set mean [balance_summary "round $round" $leaves]
@@ -547,6 +562,9 @@ for {set round 0} {$round < 10} {incr round} {
     incr added
   }
   if {!$added} break
+}
+if {$added} {
+  utl::warn FLW 972 "Clock balance: leaves still early after $round rounds"
 }
 utl::info FLW 992 "Clock balance: $inserted delay buffers in front of early leaves"
 
@@ -567,6 +585,32 @@ if {![regexp {clk_mean_arrival_ps\s+([0-9.]+)} $slice_text -> slice_mean]} {
   utl::error FLW 985 "no clk_mean_arrival_ps in $slice_clock"
 }
 set slice_mean [expr {$slice_mean * 1e-12}]
+
+# The wire from the tree to each slice's pin buffer gets repeaters first.
+# Wire delay is the same at every corner while the buffers' delay at FF is
+# about 60% of that at SS, so a slice behind a long wire, aligned at SS,
+# comes late at FF. In closure build 8, 111.6 um of wire in front of
+# u_slice1's pin buffer gave 68 ps at FF, and eg1_ready missed hold into
+# u_slice1 by 41.5 ps at FF where the other slices missed by 2 to 26 ps.
+set slice_feeds {}
+foreach inst [$balance_block getInsts] {
+  if {[[$inst getMaster] getName] ne "rsq_slice"} continue
+  set pin_buffer [[[$inst findITerm clk] getNet] getFirstOutput]
+  if {$pin_buffer eq "NULL"} {
+    utl::error FLW 969 "no buffer drives [$inst getName]/clk"
+  }
+  lappend slice_feeds [[[$pin_buffer getInst] findITerm A] getNet]
+}
+set wire_limit $balance_wire_limit
+set balance_wire_limit $slice_feed_limit
+balance_long_wires $slice_feeds "the slices' clock feeds"
+set balance_wire_limit $wire_limit
+# A slice may end up to slice_window early at SS, against balance_window
+# for a leaf: the slices' eg_ready inputs have setup slack at SS for no
+# more (closure build 8: u_slice6 and u_slice4, 19.6 and 18.0 ps early on
+# the placement estimate, missed setup from eg6_ready and eg4_ready by 23.1
+# and 16.4 ps at SS).
+set slice_window 12e-12
 set slice_delays 0
 for {set round 0} {$round < 12} {incr round} {
   estimate_parasitics -placement
@@ -579,11 +623,11 @@ for {set round 0} {$round < 12} {incr round} {
       utl::error FLW 984 "no clk arrival at [$inst getName]/clk"
     }
     set early [expr {$mean - $slice_mean - $arrival}]
-    if {$round == 0 || $early > $balance_window} {
+    if {$round == 0 || $early > $slice_window} {
       utl::info FLW 983 [format "Slice clock: %s registers at %.1f ps against the core's mean of %.1f ps" \
         [$inst getName] [expr {($arrival + $slice_mean) * 1e12}] [expr {$mean * 1e12}]]
     }
-    if {$early <= $balance_window} continue
+    if {$early <= $slice_window} continue
     set buffer [[[$inst findITerm clk] getNet] getFirstOutput]
     if {$buffer eq "NULL"} {
       utl::error FLW 980 "no buffer drives [$inst getName]/clk"
@@ -779,6 +823,73 @@ foreach inst [$balance_block getInsts] {
   incr lockup_taps
 }
 utl::info FLW 976 "Lockup latches on an earlier clock: $lockup_taps"
+
+# Late gated trees. A clock gate's own tree adds two or three levels after
+# the gate, and the late-leaf step moves a leaf only within its own tree, so
+# a whole gated tree can stay late: in the tree stage of closure build 9's
+# first start, plane 3's lane and entry gates clocked their registers up to
+# 64 ps after the core's mean at SS, port registers among them. Such a gate
+# takes its clock from an earlier net on its own path from the clk port,
+# over a branch as the divider's, picked by latency so that its registers
+# come to the core's mean.
+proc gate_registers_mean {root} {
+  set all {}
+  dict for {leaf values} [balance_leaves] {
+    if {[balance_root $leaf] eq $root} { lappend all {*}$values }
+  }
+  if {![llength $all]} { return "" }
+  return [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+}
+estimate_parasitics -placement
+set leaves [balance_leaves]
+set mean [balance_summary "gates before" $leaves]
+set by_root [dict create]
+dict for {leaf values} $leaves {
+  dict lappend by_root [balance_root $leaf] {*}$values
+}
+set gate_taps 0
+dict for {root values} $by_root {
+  set late [expr {[tcl::mathop::+ {*}$values] / [llength $values] - $mean}]
+  if {$late <= 2 * $balance_window} continue
+  set net [$balance_block findNet $root]
+  if {$net eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} continue
+  set gate [$driver getInst]
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set name [$gate getName]
+  set clock [get_pins $name/CLK]
+  set candidates [clock_path_nets $clock]
+  set latency [balance_arrival $clock]
+  utl::info FLW 964 [format "Late gate %s: registers %.1f ps after the core's mean, gate clock at %.1f ps" \
+    $name [expr {$late * 1e12}] [expr {$latency * 1e12}]]
+  set branch {}
+  set branch_delay 0
+  set tried {}
+  for {set round 0} {$round < 3 && $late > $balance_window} {incr round} {
+    set want [expr {$latency - $late - $branch_delay}]
+    set best ""
+    foreach candidate $candidates {
+      lassign $candidate candidate_net time
+      if {$time <= $want && ($best eq "" || $time > [lindex $best 1])} {
+        set best $candidate
+      }
+    }
+    if {$best eq "" || [lindex $best 0] in $tried} break
+    lappend tried [lindex $best 0]
+    set branch [tap_branch $clock [lindex $best 0] clock_gate_${gate_taps}_$round $branch]
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set now [balance_arrival $clock]
+    set branch_delay [expr {$now - [lindex $best 1]}]
+    set registers [gate_registers_mean $root]
+    set mean [core_mean]
+    set late [expr {$registers - $mean}]
+    set latency $now
+    utl::info FLW 963 [format "Late gate %s: clock from %s (%.1f ps) over %d buffers, registers %.1f ps from the core's mean" \
+      $name [[lindex $best 0] getName] [expr {[lindex $best 1] * 1e12}] [llength $branch] [expr {$late * 1e12}]]
+  }
+  incr gate_taps
+}
+utl::info FLW 962 "Late gated trees on an earlier clock: $gate_taps"
 
 estimate_parasitics -placement
 set leaves [balance_leaves]

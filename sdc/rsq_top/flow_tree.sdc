@@ -22,6 +22,9 @@ set_multicycle_path 9 -hold -end -from $test_inputs
 # free only so that the flow repairs the scan shift paths
 set_false_path -from [get_ports {test_mode scan_en}] -to [get_clocks tck]
 
-# The slice's timing views carry no slew limit on their inputs, so the
-# design gets the sign-off data limit, as in the flow's first constraints
-set_max_transition 320 [current_design]
+# The design gets a data slew limit 30 ps under sign-off's 320 ps, and the
+# repairs aim SLEW_MARGIN under that. With 320 ps here, the final top of
+# closure build 8 had 13 slice input pins across the spine at 324 to 335 ps
+# at SS after detailed routing, driven by single lane tap cells
+# (u_distributor/g_tap[1].g_west.u_tap/_0732_, an INVx1, to u_slice1/in_data[216]).
+set_max_transition 290 [current_design]
