@@ -690,6 +690,31 @@ proc tap_branch {clock net prefix old} {
   return $branch
 }
 
+# The latest of the candidates ({net latency} pairs) at or before want, or ""
+# where there is none or it was tried already
+proc latest_before {candidates want tried} {
+  set best ""
+  foreach candidate $candidates {
+    lassign $candidate net time
+    if {$time <= $want && ($best eq "" || $time > [lindex $best 1])} {
+      set best $candidate
+    }
+  }
+  if {$best eq "" || [lindex $best 0] in $tried} {
+    return ""
+  }
+  return $best
+}
+
+# A clock pin onto a candidate's net over a new branch: the branch and the
+# pin's new arrival
+proc retap {clock best prefix branch} {
+  set branch [tap_branch $clock [lindex $best 0] $prefix $branch]
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  return [list $branch [balance_arrival $clock]]
+}
+
 proc axi_tap {net} {
   set ::axi_branch [tap_branch $::divider_clock $net clock_axi_branch $::axi_branch]
 }
@@ -801,19 +826,10 @@ foreach inst [$balance_block getInsts] {
   set tried {}
   for {set round 0} {$round < 4 && $slack < $lockup_target} {incr round} {
     set want [expr {$latency - ($lockup_target - $slack) * 1e-12 - $branch_delay}]
-    set best ""
-    foreach candidate $candidates {
-      lassign $candidate net time
-      if {$time <= $want && ($best eq "" || $time > [lindex $best 1])} {
-        set best $candidate
-      }
-    }
-    if {$best eq "" || [lindex $best 0] in $tried} break
+    set best [latest_before $candidates $want $tried]
+    if {$best eq ""} break
     lappend tried [lindex $best 0]
-    set branch [tap_branch $clock [lindex $best 0] clock_lockup_${lockup_taps}_$round $branch]
-    estimate_parasitics -placement
-    sta::worst_slack_cmd max
-    set now [balance_arrival $clock]
+    lassign [retap $clock $best clock_lockup_${lockup_taps}_$round $branch] branch now
     set branch_delay [expr {$now - [lindex $best 1]}]
     set slack [get_property [get_pins $name/Q] slack_max]
     set latency $now
@@ -866,19 +882,10 @@ dict for {root values} $by_root {
   set tried {}
   for {set round 0} {$round < 3 && $late > $balance_window} {incr round} {
     set want [expr {$latency - $late - $branch_delay}]
-    set best ""
-    foreach candidate $candidates {
-      lassign $candidate candidate_net time
-      if {$time <= $want && ($best eq "" || $time > [lindex $best 1])} {
-        set best $candidate
-      }
-    }
-    if {$best eq "" || [lindex $best 0] in $tried} break
+    set best [latest_before $candidates $want $tried]
+    if {$best eq ""} break
     lappend tried [lindex $best 0]
-    set branch [tap_branch $clock [lindex $best 0] clock_gate_${gate_taps}_$round $branch]
-    estimate_parasitics -placement
-    sta::worst_slack_cmd max
-    set now [balance_arrival $clock]
+    lassign [retap $clock $best clock_gate_${gate_taps}_$round $branch] branch now
     set branch_delay [expr {$now - [lindex $best 1]}]
     set registers [gate_registers_mean $root]
     set mean [core_mean]
