@@ -6,11 +6,7 @@
 # a driver of its own, and delay every port register that comes more than
 # trim_window before the mean register clock, all on the placement estimate
 # at the slow corner. Sign-off allows 47.15 ps (5% of the period) from the mean.
-# The routed slice of closure build 8 had the twelve u_arrival/update_first
-# registers, behind a clock gate that the builder hangs before the tree's
-# delay chain, 47.2 ps early at SS where the estimate had put them within
-# 20 ps, so the window leaves 35 ps for what routing moves.
-set ::trim_window 12e-12
+set ::trim_window 20e-12
 set ::trim_slew 35e-12
 set ::trim_buffer BUFx4_ASAP7_75t_L
 set ::trim_rounds 6
