@@ -225,26 +225,46 @@ puts "eco_swap: $hold_swaps hold swaps, $hold_reverted reverted for setup"
 
 # Hold at macro pins. A macro's data paths can be all LVT already and still
 # short of the macro's hold time, 50 ps in the fakeram views. The buffers
-# that drive the macro's clock pin alone, one after another, go from LVT to
-# SLVT instead, which brings that macro's clock earlier. Each such buffer
-# serves one macro and no register, so only that macro's own paths move,
-# and a swap stands only under the same rule as above.
+# that drive the macro's capturing clock pin alone, one after another, go
+# from LVT to SLVT instead, which brings that clock earlier. Each such buffer
+# serves one clock pin and no register, so only the paths that it clocks
+# move, and a swap stands only where setup stays as it was and hold gets no
+# worse. The capturing pin is the path's own: a register file has a read
+# and a write clock (rclk, wclk), and closure build 8's slice left a read
+# enable 0.65 ps short at FF where the search looked for a pin named clk.
+proc hold_state {} {
+  set count 0
+  set worst 0
+  foreach corner $::env(CORNERS) {
+    foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max 0 \
+                    -group_path_count 100000 -endpoint_path_count 1] {
+      incr count
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+  }
+  return [list $count $worst]
+}
 set clock_swaps 0
-set macros {}
+set macro_clocks {}
 foreach corner $::env(CORNERS) {
   foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max 0 \
                   -group_path_count 100000 -endpoint_path_count 1] {
     set pin_name [get_full_name [get_property $path endpoint]]
     set inst [[ord::get_db_block] findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
-    if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
-      dict set macros [$inst getName] $inst
+    if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} continue
+    set clock_pin [get_property $path endpoint_clock_pin]
+    if {$clock_pin eq "" || $clock_pin eq "NULL"} {
+      puts "eco_swap: no capturing clock pin on the path to $pin_name, left as it is"
+      continue
     }
+    dict set macro_clocks [get_full_name $clock_pin] 1
   }
 }
-foreach {name macro} $macros {
-  set clock_iterm [$macro findITerm clk]
+lassign [hold_state] hold_count hold_worst
+foreach clock_name [dict keys $macro_clocks] {
+  set clock_iterm [[ord::get_db_block] findITerm $clock_name]
   if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} {
-    puts "eco_swap: $name has no clk pin on a net, left as it is"
+    puts "eco_swap: $clock_name is not on a net, left as it is"
     continue
   }
   set net [$clock_iterm getNet]
@@ -259,12 +279,17 @@ foreach {name macro} $macros {
       set before [[$driver getMaster] getName]
       swap_to $driver $twin
       lassign [setup_misses] count_after worst_after
-      if {$count_after > $setup_count || $worst_after < $setup_worst} {
+      lassign [hold_state] hold_count_after hold_worst_after
+      if {$count_after > $setup_count || $worst_after < $setup_worst ||
+          $hold_count_after > $hold_count || $hold_worst_after < $hold_worst} {
         swap_to $driver $before
-        puts "eco_swap: clock buffer [$driver getName] of $name back to $before for setup"
+        puts "eco_swap: clock buffer [$driver getName] of $clock_name back to $before"
         break
       }
-      puts "eco_swap: clock buffer [$driver getName] of $name to $twin"
+      puts [format "eco_swap: clock buffer %s of %s to %s, hold misses %d to %d, worst %.2f to %.2f ps" \
+        [$driver getName] $clock_name $twin $hold_count $hold_count_after $hold_worst $hold_worst_after]
+      set hold_count $hold_count_after
+      set hold_worst $hold_worst_after
       incr clock_swaps
     }
     set input ""

@@ -16,3 +16,11 @@ set_max_transition 260 [current_design]
 # in_data into the input FIFO 1.8 ps short at FF, under the flow's 5 ps repair
 # margin. The cell inputs are therefore repaired 20 ps beyond sign-off too.
 set_input_delay {*}$core -min -20 $cell_inputs
+
+# The slices' eg_ready inputs missed hold at the top by up to 41.5 ps at FF
+# on the final layouts of closure build 8 (runs/closure-build-8.rst), where
+# the top's derates act on the whole clock path of the budget's reference
+# register and of the slice's capture register. Their setup slack at SS is
+# too small for hold buffers at the top, so the slice repairs hold from
+# eg_ready 40 ps beyond the sign-off constraint, on its short paths only.
+set_input_delay {*}$core -min -40 [get_ports eg_ready]
