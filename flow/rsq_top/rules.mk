@@ -131,7 +131,7 @@ top-place: top-floorplan
 	$(stage) $(rsq_top_stamps)/place $(rsq_top_results)/3_place.odb \
 	  $(rsq_top_results)/2_floorplan.odb $(rsq_top_results)/2_floorplan.sdc flow/rsq_top/config.mk \
 	  $(wildcard flow/common/*place*.tcl) flow/common/check_design.tcl flow/common/scan_stitch.tcl \
-	  flow/rsq_top/region_members.tcl flow/rsq_top/post_detail_place.tcl -- \
+	  flow/rsq_top/region_members.tcl flow/rsq_top/post_detail_place.tcl $(rsq_top_place_views) -- \
 	  $(rsq_top_orfs_place) do-place
 
 # Global route of the placed top, without detailed routing, for the spine's
