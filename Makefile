@@ -133,14 +133,21 @@ own_checks = own-slice-floorplan own-reset-x sims sim-faults checks checks-fault
 .PHONY: signoff signoff-build signoff-slice signoff-run signoff-run-slice signoff-run-top own-checks \
 	own-slice-floorplan own-reset-x
 
+# Two goals side by side, each in a make of its own. A -j given to one make
+# reaches the flow's own make through its jobserver, which then runs a
+# stage's steps at once: the slice's fill step started beside its detailed
+# route and failed, and the top's floorplan beside its netlist step.
+side_by_side = $(MAKE) --no-print-directory $(1) & first=$$!; $(MAKE) --no-print-directory $(2) & second=$$!; \
+	wait $$first || status=1; wait $$second || status=1
+
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory slice-stage SLICE_VIEW_SOURCE=$(TOP_PLACE_VIEW_SOURCE) || status=1; \
-	$(MAKE) --no-print-directory -j2 -k slice-gds top-place || status=1; \
+	$(call side_by_side,slice-gds,top-place); \
 	$(MAKE) --no-print-directory slice-views || status=1; \
-	$(MAKE) --no-print-directory -j2 -k signoff-run-slice top-route || status=1; \
+	$(call side_by_side,signoff-run-slice,top-route); \
 	$(MAKE) --no-print-directory top-gds || status=1; \
-	$(MAKE) --no-print-directory -j2 -k signoff-run-top own-checks || status=1; \
+	$(call side_by_side,signoff-run-top,-k own-checks); \
 	$(MAKE) --no-print-directory -k spread-drop spread-drop-faults || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
@@ -148,7 +155,7 @@ signoff:
 # Both levels to GDS, without the checks
 signoff-build:
 	$(MAKE) --no-print-directory slice-stage SLICE_VIEW_SOURCE=$(TOP_PLACE_VIEW_SOURCE)
-	$(MAKE) --no-print-directory -j2 slice-gds top-place
+	status=0; $(call side_by_side,slice-gds,top-place); exit $$status
 	$(MAKE) --no-print-directory slice-views
 	$(MAKE) --no-print-directory top-gds
 
