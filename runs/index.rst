@@ -348,13 +348,45 @@ recorded" means that the record does not give the figure.
      - 0 (router and sign-off deck)
      - 41,793 cells (SLVT share check)
    * - :doc:`closure-build-8`, top with the split's repeaters and the re-timed slice views
-     - detailed route to 0 violations, window step, final, GDS; whole run started, slack open and electrical failed when recorded
+     - detailed route to 0 violations, window step, final, GDS; whole run: SIGNOFF FAIL, 24 checks pass
      - -48.9 at SS, extracted, sign-off (5 plane inputs)
-     - not recorded
+     - -181.1 at SS (func, 5 endpoints)
      - -41.5 at FF, sign-off (eg_ready into the slices)
      - 0
      - 0 (router)
      - 400,504 cells with the slices (SLVT share check)
+   * - :doc:`closure-build-9`, slice trial: eg_ready hold margin, 12 ps trim, macro clock swap by pin
+     - detailed route, ECO stage, final, GDS, views; whole run: SIGNOFF FAIL, 25 checks pass
+     - +7.9 at SS, extracted, sign-off
+     - not recorded
+     - -2.31 at FF, sign-off (3 endpoints)
+     - not recorded
+     - 0 (router)
+     - 42,474 placed cells, 6,347.9 um2
+   * - :doc:`closure-build-9`, top with matched split feeds, early leaves to the end, slice feed repeaters
+     - detailed route, window step, final, GDS; whole run with its figures recorded, report lost
+     - -1.0, extracted, sign-off (item not kept)
+     - not recorded
+     - -31.5, sign-off (item not kept)
+     - not recorded
+     - not recorded
+     - 11,222.4 um2 of top cells
+   * - :doc:`closure-build-10`, slice with the eg_ready hold margin and the macro clock swap by pin
+     - detailed route to 0 violations, ECO stage, final, GDS, views; whole run: SIGNOFF OPEN, 27 checks pass (report lost)
+     - +3.6 at SS, extracted, sign-off
+     - not recorded
+     - -0.13 at FF, sign-off (1 scan hop)
+     - 0
+     - 0 (router and sign-off deck)
+     - 41,813 placed cells, 6,281.7 um2, 55.5%
+   * - :doc:`closure-build-10`, top placed on the slice's new views
+     - global route, then lost with the machine
+     - -397.8 at detailed placement, ideal clocks (scan_out[18])
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - 47,919 cells, 69.1%
    * - :doc:`closure-trials`, top placement
      - detailed placement on the routed slice's views, density 0.35 with padding
      - +1.1 ideal clocks
@@ -401,4 +433,9 @@ an unbuffered clock wire that the tree stage's slew split leaves. :doc:`closure-
 trims its port registers to 20 ps, re-times the slice views' input checks
 with derates and slew, and buffers the split's clock wires: the slice's slew
 passes and its port skew comes within 0.05 ps of the limit, while the top's
-split feed leaves early leaves that cost the plane inputs' setup.
+split feed leaves early leaves that cost the plane inputs' setup. :doc:`closure-build-9` lays the top out
+again with split feeds matched in delay, early leaves taken to the end and
+repeaters on the slices' clock feeds, which took setup from -50.2 to -1.0 ps
+and hold from -41.8 to -31.5 ps; its report was lost with the machine. Its
+slice trial with an ``eg_ready`` hold margin came out worse than the slice
+it would replace.
