@@ -1,0 +1,61 @@
+Eleventh build: both levels from an empty build, the flow of closure build 10
+=============================================================================
+
+The machine that held closure build 10 was replaced, and its build folder
+went with it. This build lays both levels out again from an empty build
+folder (``make signoff``, started 15:19) with the RTL of commit bccdf42
+and the flow of closure build 10 (commit a3a5c52): no stage input differs.
+Stage commands and thread counts are those of the README.
+
+Trial: a leaf clock swap in the slice's ECO stage, not taken
+-------------------------------------------------------------
+
+Closure build 10's slice missed hold by 0.13 ps at FF on one scan hop
+(``u_regs/data[25]`` QN straight to ``u_regs/data[12]/SI``), which has no
+cell for the ECO stage's hold swaps to slow. While the slice routed, a
+step for ``flow/common/eco_swap.tcl`` was tried on a copy of this build's
+slice at global route (placement parasitics, scratch folder, not a
+stage): for each register endpoint still within the hold margin, the leaf
+buffer that clocks the capturing register goes from LVT to SLVT, kept only
+where setup and hold misses get no worse in the session's own timing, every
+register on the leaf stays within 40 ps of the mean clock arrival, and the
+endpoint gains 1 ps. Three findings stopped it:
+
+* the existing steps look instances up in the database by the timer's
+  names, and the database escapes the brackets of array instances, so an
+  instance in an array is not found and is passed over without a word: the
+  trial's first version skipped every register in an array
+  (``u_input_fifo/g_entry[3].entry_beat0[35]``) until it mapped the
+  timer's objects instead; the hold swaps pass over any cell so named;
+* ``u_regs/data[*]`` are registers on port paths, so the hop's capturing
+  leaf is one that sign-off's port skew measures;
+* the session's own timing after a clock buffer swap disagrees with a
+  fresh session on the written database. Three leaf buffers swapped by
+  ``replace_cell`` read 267 hold misses and -21.7 ps at FF in the session,
+  also after ``sta::delays_invalid`` and ``sta::arrivals_invalid``, and 263
+  misses and -11.2 ps once the database was written and read again; the
+  whole trial step read 110 misses in its guard, 203 in its closing
+  report and 241 in a fresh session.
+
+A guard that reads the first figure cannot keep a swap safely, so the step
+was not taken into the flow, and the hop stays open. The macro clock swap
+that closure build 10 took in (``clock_swap`` of the same kind of guard)
+rests on the same in-session timing; sign-off judged its result in closure
+build 10 without a hold miss at a macro pin.
+
+Slice
+-----
+
+The slice's stages ran as in closure build 10, to the same figures where
+both were read: the router met 18,548, 3,290 and 2,668 violations in its
+first three passes, as there. This machine is slower: the detailed route's
+first three passes took from 16:05 to about 19:55 at the same 10 threads,
+against 106.5 minutes for the whole detailed route in closure build 10, and
+the four checks that ran beside it on 4 threads (the trial above) account
+for little of that.
+
+``make signoff`` was stopped after the slice's detailed route had started,
+so that the slice's whole run would not share the machine with the top's
+tree and route: the slice's GDS, its views and its whole run
+(``make signoff-run-slice SIGNOFF_SLICE_JOBS=10``) run one after the other,
+and the top's route only after them.

@@ -9,45 +9,50 @@ planes' 256-bit beats to the slices, an AXI4-Lite register block, an
 IEEE 1149.1 TAP and the MBIST controller. It is built in ASAP7 at 1.06 GHz.
 
 **Status: neither level is signed off.** The RTL is that of commit
-bccdf42. Both levels were laid out again from an empty build in closure
-build 8 (runs/closure-build-8.rst), with port buffers kept beside the
-slice's pins, the slice's port-register trim at 20 ps, the slice views'
-input checks timed again with the derates and the pin's slew, repeaters on
-the clock nets of the top's tree split, and design repair 25% under the
-slew limit.
+bccdf42, and the flow at the head is that of commit a3a5c52.
 
-The slice was routed without a violation, taken through its ECO stage,
-which swaps threshold voltages and keeps every wire, and judged by a whole
-sign-off run (`make signoff-run-slice`): SIGNOFF FAIL, 25 checks passing.
-Slew passes in every mode. Port skew misses by 0.05 ps (47.20 ps against
-47.15 ps on `u_arrival/update_first[4]`), and hold misses by 0.65 ps at FF
-on three paths into a regfile's read enable and by 0.45 ps on two scan hops
-in mbist; setup passes with +4.5 ps.
+The slice at the head's flow was laid out from an empty build in closure
+build 10 (runs/closure-build-10.rst): routed without a violation, taken
+through its ECO stage, which swaps threshold voltages and keeps every wire,
+and judged by a whole sign-off run (`make signoff-run-slice`): SIGNOFF
+OPEN, 27 checks passing. The one open item is hold, -0.13 ps at FF on one
+scan hop (`u_regs/data[25]` QN straight to `u_regs/data[12]/SI`, between
+two leaves 36.9 ps apart) in func, shift, capture and mbist. Setup passes
+with +3.6 ps, port skew with 46.46 ps against 47.15 ps, and slew with
+317.3 ps against 320 ps. The machine that held that build was replaced
+before the layout could be kept, and closure build 11
+(runs/closure-build-11.rst) lays the same flow out again.
 
-The top was routed without a violation and finished with its window step
-(threshold-voltage swaps on the routed database; `TOP_ECO_REROUTE` defaults
-to 0 since commit 6c13c1c, and its repair and route sessions last ran in
-full on closure build 5 at commit 0881aed). Its whole sign-off run was
-still going when this was written; the checks it had judged show hold
-misses of -41.5 ps at FF (989 endpoints), -28.8 ps at TT and -13.2 ps at SS
-on the slices' `eg_ready` inputs, whose view now carries the slices'
-derates, setup -48.9 ps at SS on 5 plane inputs (-50.2 ps in capture) and
-slew over 320 ps on 13 slice input pins (worst 335.3 ps). The tree no
-longer has the 270 um unbuffered clock wire of closure build 7 (the longest
-now runs 145 um), but the split step's new feed clocks some plane port
-registers about 300 ps early: the own clock measurement reads them 207.1 ps
-from the mean at SS against 47.15 ps, and that is the cause of the plane
-inputs' setup misses. Flat timing across both levels (`make flat-timing`)
-reads setup -48.7 ps at SS in capture and hold -37.7 ps at FF; the slices'
-egress clock gate enables, which the top's sign-off had passed while flat
-timing read them 25.4 ps short, now read -0.41 ps. Our drop check `make
-spread-drop` read 1.81% on VDD and 1.77% on VSS at the slice pins beside
-the spine against 1.6% on closure build 7's top, an estimate on
-typical-only SRAM power; it has not been run on closure build 8's top.
-Every miss stands in signoff/pending with its figure, keyed by the items
-that fail. The chip's scan, MBIST, SVF and STIL simulations and the MBIST
-power comparison were last run on closure build 7's final netlists, of the
-same RTL.
+The last top layout whose whole sign-off run was read is closure build 8's
+(runs/closure-build-8.rst: RTL of bccdf42, top flow of commit c251fbc,
+finished with its window step, threshold-voltage swaps on the routed
+database; `TOP_ECO_REROUTE` defaults to 0 since commit 6c13c1c, and its
+repair and route sessions last ran in full on closure build 5 at commit
+0881aed). That run ended SIGNOFF FAIL with 24 checks passing: hold -41.5 ps
+at FF (989 endpoints), -28.8 ps at TT and -13.2 ps at SS on the slices'
+`eg_ready` inputs, setup -48.9 ps at SS on 5 plane inputs (-50.2 ps in
+capture), slew over 320 ps on 13 slice input pins (worst 335.3 ps), and
+plane 0 port registers 207.1 ps from the mean clock arrival at SS against
+47.15 ps by the own clock measurement, behind an early split copy of the
+tree. Flat timing across both levels (`make flat-timing`) read setup
+-48.7 ps at SS in capture and hold -37.7 ps at FF. Every miss of that top
+stands in signoff/pending with its figure.
+
+The top's flow at the head (the tree mends of commits 6b3b2b8 and faa6470:
+split copies fed only from buffers matched in delay, early leaves taken to
+the end, repeaters on the slices' clock feeds, a data slew limit of 290 ps
+in the flow and a hold finish on input ports; placement on the slice views
+that carry the slice's `eg_ready` hold margin) has not been laid out to the
+end and judged. Closure build 9 (runs/closure-build-9.rst) laid out the
+tree mends on closure build 8's slice, and its whole run recorded setup
+-1.0 ps and hold -31.5 ps as its worst figures before its machine was
+replaced; the items behind them and the verdict were not read. Closure
+build 10 placed the top on the new slice views and reached global route
+before its machine was replaced. Our drop check `make spread-drop` read
+1.81% on VDD and 1.77% on VSS at the slice pins beside the spine against
+1.6% on closure build 7's top, an estimate on typical-only SRAM power. The
+chip's scan, MBIST, SVF and STIL simulations and the MBIST power comparison
+were last run on closure build 7's final netlists, of the same RTL.
 
 **RTL freeze.** The RTL has been frozen since the slice's first routed run
 (slice-route-2), except for changes with reasons from sign-off findings and
@@ -76,7 +81,7 @@ measured the figure yet.
 | four planes at full rate, all slices | at least 1085 Gb/s | 1085 Gb/s | top bench `+test=workload +seed=1`, RTL (commit 2048666) |
 | slice size | about 22,000 cells (bar 66,000) | 35,595 cells synthesized, 40,569 placed and routed | whole slice run of runs/closure-build-6.rst |
 | top's own size | about 15,000 cells (bar 45,000) | 35,722 cells, 27,147 without buffers, inverters and ties | top synthesis of commit a3fb3b1 (`scripts/cell_count.py`) |
-| slice setup and hold, every mode, SS and FF, extracted | no negative slack | setup +4.5 ps at SS; hold -0.65 ps at FF on 3 endpoints (func, shift, capture) and -0.45 ps on 2 scan hops in mbist (not met) | whole slice run of runs/closure-build-8.rst (`make signoff-run-slice`) |
+| slice setup and hold, every mode, SS and FF, extracted | no negative slack | setup +3.6 ps at SS; hold -0.13 ps at FF on 1 scan hop in func, shift, capture and mbist (not met) | whole slice run of runs/closure-build-10.rst (`make signoff-run-slice`; the layout and report were lost with the machine, the figures were read before) |
 | top setup and hold, extracted | no negative slack | setup -48.9 ps at SS on 5 plane inputs (-50.2 ps in capture); hold -41.5 ps at FF (989 endpoints), -28.8 ps at TT and -13.2 ps at SS on the slices' eg_ready inputs; 65 of 84 slack items pass. Flat across both levels: setup -48.7 ps at SS in capture, hold -37.7 ps at FF (not met) | whole top run (as far as it had reported) and `make flat-timing` in runs/closure-build-8.rst |
 | slice outline | 3:2 at 52% | 129.600 x 194.940 um, 52.0% planned, 55.0% routed | runs/closure-build-6.rst |
 | SLVT share | at most 32% of cells | slice 12.0%; top with its slices 12.2% | `make slvt-share` in runs/closure-build-8.rst |
@@ -85,7 +90,7 @@ measured the figure yet.
 | mutants caught, slice | 85% of 30, 70% of 20 | 96.7% of 30, 85% of 20 | `signoff run --only design,bench,mutants` on the benches of commit 6ed534e (runs/closure-build-7.rst) |
 | mutants caught, top | 85% of 30, 70% of 20 | 28 of 30, 18 of 20 | whole top run of runs/closure-build-7.rst |
 | coverage, lines and branches | 90% | slice 100% of lines, 98.4% of branches; top 99.6% of lines, 98.0% of branches | slice: `signoff run --only coverage` on the benches of commit 6ed534e; top: whole top run (runs/closure-build-7.rst) |
-| clock tree, skew at port registers | 5% or 30 ps | slice 47.20 ps at SS against 47.15 ps on 1 of 2,663 port registers (not met); top 207.1 ps at SS and 117.6 ps at FF on 3 of 1,131 port registers, plane 0 capture registers behind an early split copy (not met) | sign-off and `make clock-measure` in runs/closure-build-8.rst |
+| clock tree, skew at port registers | 5% or 30 ps | slice 46.46 ps at SS against 47.15 ps (`u_arrival/update_first[4]`, passes); top, closure build 8: 207.1 ps at SS and 117.6 ps at FF on 3 of 1,131 port registers, plane 0 capture registers behind an early split copy (not met) | slice: sign-off in runs/closure-build-10.rst; top: `make clock-measure` in runs/closure-build-8.rst |
 | clock-pin slew at TT | at most 60 ps | slice 24.3 ps by sign-off; top 39.5 ps on clk and 12.4 ps on tck by `scripts/clock_measure`, and every clock-pin slew item of sign-off passes | slice: runs/closure-build-6.rst; top: runs/closure-build-5.rst |
 | static IR drop | 0.8% slice, 1.6% top | slice 0.53% (3.34 mV, an estimate); top, with each slice pin drawing by the slice's own current map, 1.81% on VDD and 1.77% on VSS at the slice pins beside the spine and 1.30% and 1.37% at the top's cells (not met, an estimate); the sign-off command reads 2.18% and 2.21% at the slices, where its model puts each slice's current (tool row, see signoff/pending) | slice: runs/closure-build-6.rst; top: `make spread-drop` and the whole top run in runs/closure-build-7.rst |
 | slice power on the workload | estimate | 82.8 mW at SS | runs/closure-build-8.rst |
