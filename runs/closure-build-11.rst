@@ -50,9 +50,10 @@ The slice's stages ran as in closure build 10, to the same figures where
 both were read: the router met 18,548, 3,290 and 2,668 violations in its
 first three passes, as there. This machine is slower: the detailed route's
 first three passes took from 16:05 to about 19:55 at the same 10 threads,
-against 106.5 minutes for the whole detailed route in closure build 10, and
-the four checks that ran beside it on 4 threads (the trial above) account
-for little of that.
+against 106.5 minutes for the whole detailed route in closure build 10.
+Beside it ran the top's synthesis, floorplan and placement, and for about
+50 minutes the trial's scratch sessions on 4 threads; how much of the
+difference each accounts for was not measured.
 
 ``make signoff`` was stopped after the slice's detailed route had started,
 so that the slice's whole run would not share the machine with the top's
