@@ -60,3 +60,16 @@ so that the slice's whole run would not share the machine with the top's
 tree and route: the slice's GDS, its views and its whole run
 (``make signoff-run-slice SIGNOFF_SLICE_JOBS=10``) run one after the other,
 and the top's route only after them.
+
+Top placement
+-------------
+
+The top was placed on the slice's global-route views (``make top-place``)
+beside the slice's detailed route, to the figures of closure build 10:
+setup -397.8 ps at SS with ideal clocks (TNS -6,046.7 ps), 69.1%
+utilization, in 50.2 minutes of flow steps (``scripts/stage_times``; the
+power grid 14.8 and detailed placement 18.2 of them). ``make top-image``
+drew ``runs/rsq_top_place.png`` from it: the plane logic packed at the
+spine's west end, the AXI block and the distributor's middle section in
+the centre, and the east half of the spine sparse. The top's tree, route
+and ECO stage wait for the slice's final views.
