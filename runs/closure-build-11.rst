@@ -69,7 +69,7 @@ beside the slice's detailed route, to the figures of closure build 10:
 setup -397.8 ps at SS with ideal clocks (TNS -6,046.7 ps), 69.1%
 utilization, in 50.2 minutes of flow steps (``scripts/stage_times``; the
 power grid 14.8 and detailed placement 18.2 of them). ``make top-image``
-drew ``runs/rsq_top_place.png`` from it: the plane logic packed at the
-spine's west end, the AXI block and the distributor's middle section in
-the centre, and the east half of the spine sparse. The top's tree, route
+drew ``runs/rsq_top_place.png`` from it: the spine's cells lie densest at
+its west end, where the plane columns are, and thin out towards its east
+end. The top's tree, route
 and ECO stage wait for the slice's final views.
