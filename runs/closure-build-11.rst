@@ -73,3 +73,31 @@ drew ``runs/rsq_top_place.png`` from it: the spine's cells lie densest at
 its west end, where the plane columns are, and thin out towards its east
 end. The top's tree, route
 and ECO stage wait for the slice's final views.
+
+Slice stages after the route
+----------------------------
+
+The router went on as in closure build 10: 220, 1 and 1 violations, and 0
+at its end; the tree stage's trim put in the same 710 port-register
+buffers, and the global route's hold repair found the same 453 endpoints.
+The ECO stage (``5_4_eco.log``) made the same swaps: 3 slew swaps, 213 hold
+swaps, none reverted, and 8 macro clock buffer swaps (``clkbuf_sram_2`` of
+``u_flow_state1.u_macro/rclk`` among them), 224 in all, with 163 pins still
+over the flow's 260 ps slew limit in its own timing, the worst at
+318.3 ps. Its own timing read hold -10.5 ps at FF on 23 endpoints after
+the swaps, where closure build 10's whole run on the same swaps found one
+endpoint at -0.13 ps: the ECO session's figures are not sign-off's.
+Stage times on this machine (``scripts/stage_times``)::
+
+   step                  wall     peak GB
+   3_3_place_gp          5.0m     1.2
+   4_1_cts               7.6m     1.2
+   5_1_grt              21.7m     1.9
+   5_2_route           323.6m    21.6
+   6_report              5.8m     1.9
+   total               374.3m
+
+The slice's GDS was written at 21:41. Its views followed one corner a
+session, and its whole run (``make signoff-run-slice
+SIGNOFF_SLICE_JOBS=10``, ``--record``) started at 21:54 beside them.
+
