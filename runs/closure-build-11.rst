@@ -84,7 +84,7 @@ The ECO stage (``5_4_eco.log``) made the same swaps: 3 slew swaps, 213 hold
 swaps, none reverted, and 8 macro clock buffer swaps (``clkbuf_sram_2`` of
 ``u_flow_state1.u_macro/rclk`` among them), 224 in all, with 163 pins still
 over the flow's 260 ps slew limit in its own timing, the worst at
-318.3 ps. Its own timing read hold -10.5 ps at FF on 23 endpoints after
+318.7 ps. Its own timing read hold -10.5 ps at FF on 23 endpoints after
 the swaps, where closure build 10's whole run on the same swaps found one
 endpoint at -0.13 ps: the ECO session's figures are not sign-off's.
 Stage times on this machine (``scripts/stage_times``)::
