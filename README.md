@@ -66,7 +66,7 @@ outline of 129.600 x 194.940 um, which the flow derives from the cell area
 An RTL change needs a reason from a report, a review or a failing test, and
 CI runs coverage at both levels.
 
-![routed slice](runs/rsq_slice_final.png) ![final top level, closure build 8](runs/rsq_top_final.png)
+![routed slice, closure build 11](runs/rsq_slice_final.png) ![final top level, closure build 8](runs/rsq_top_final.png)
 
 ## Targets and results
 
