@@ -99,5 +99,29 @@ Stage times on this machine (``scripts/stage_times``)::
 
 The slice's GDS was written at 21:41. Its views followed one corner a
 session, and its whole run (``make signoff-run-slice
-SIGNOFF_SLICE_JOBS=10``, ``--record``) started at 21:54 beside them.
+SIGNOFF_SLICE_JOBS=10``, ``--record``) ran beside them from 21:54 to
+about 22:16 and ended::
 
+   SIGNOFF OPEN rsq_slice (not signed off): 27 passed; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   fail hold/mbist/FF: -0.000126 ns (at least 0), u_regs/data[25]$_DFFE_PP_/QN to u_regs/data[12]$_DFFE_PP_/SI; 1 of 17514 endpoints miss
+   port_skew/func/SS/clk: 0.046465 ns (at most 0.04715), u_arrival/update_first[4]$_DFF_P_/CLK at 0.333, mean 0.3795; 0 of 2663 port registers over
+   slew/func/SS: 0 pins over; worst _3045_/A1 0.3173 ns (at most 0.32)
+   drop/VDD: 0.69111 % (at most 0.8); drop/VSS: 0.52381 %
+
+Every figure is closure build 10's: setup +3.6 ps at SS, hold -0.13 ps at
+FF on the one scan hop in func, shift, capture and mbist (74 of 78 slack
+items pass), 6,281.7 um2 of cell area, 82.8 mW, clock-pin slew 31.3 ps at
+TT, DRC on 52 of 260 windows and LVS pass, mutants and coverage pass. The
+slice therefore passes its clocks and electrical checks and misses its
+slack by 0.13 ps on one hop, which has no mend in this flow.
+
+The top's tree, route and ECO stage were not started in this session: on
+this machine they would have run past its end, and the top's whole run
+with them.
+
+
+After the run, the comment above the ``eg_ready`` minimum input delay in
+``sdc/rsq_slice/flow.sdc`` was rewritten to give only the constraint's
+reason. The constraint is unchanged, but the slice's stages hash their
+inputs' content, so ``make`` at the head lays the slice out again before it
+reuses anything of this build.

@@ -387,6 +387,22 @@ recorded" means that the record does not give the figure.
      - not recorded
      - not recorded
      - 47,919 cells, 69.1%
+   * - :doc:`closure-build-11`, slice at the head's flow, from an empty build
+     - detailed route to 0 violations, ECO stage, final, GDS, views; whole run: SIGNOFF OPEN, 27 checks pass
+     - +3.6 at SS, extracted, sign-off
+     - not recorded
+     - -0.13 at FF, sign-off (1 scan hop)
+     - 0
+     - 0 (router and sign-off deck)
+     - 6,281.7 um2 of cells, as closure build 10
+   * - :doc:`closure-build-11`, top placed on the slice's global-route views
+     - detailed placement; tree and route not run
+     - -397.8 at detailed placement, ideal clocks
+     - -6,046.7
+     - +0.4 at FF, placement estimate, no hold repair
+     - not recorded
+     - not recorded
+     - 69.1%
    * - :doc:`closure-trials`, top placement
      - detailed placement on the routed slice's views, density 0.35 with padding
      - +1.1 ideal clocks

@@ -1,19 +1,19 @@
 name,figure,value
 rsq_slice,bench_latency_cycles,10
 rsq_slice,bench_slice_gbps,271
-rsq_slice,cell_area_um2,6280.23
+rsq_slice,cell_area_um2,6281.72
 rsq_slice,core_area_um2,24567.9
 rsq_slice,die_area_um2,25264.2
 rsq_slice,excepted_endpoints,12
 rsq_slice,exceptions,12
-rsq_slice,hold_slack_ns,-0.000651
+rsq_slice,hold_slack_ns,-0.000126
 rsq_slice,max_delays_ns,10.943
 rsq_slice,period_ns,0.943
-rsq_slice,power_mw,82.7865
-rsq_slice,setup_slack_ns,0.004548
+rsq_slice,power_mw,82.7997
+rsq_slice,setup_slack_ns,0.003627
 rsq_slice,synth_cells,35595
 rsq_slice,timed_endpoints,72315
-rsq_slice,wire_length_um,306594
+rsq_slice,wire_length_um,306699
 rsq_top,bench_planes_gbps,1085
 rsq_top,bench_steady_end_ns,2187.29
 rsq_top,bench_steady_start_ns,301.289

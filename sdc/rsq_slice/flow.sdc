@@ -17,10 +17,10 @@ set_max_transition 260 [current_design]
 # margin. The cell inputs are therefore repaired 20 ps beyond sign-off too.
 set_input_delay {*}$core -min -20 $cell_inputs
 
-# The slices' eg_ready inputs missed hold at the top by up to 41.5 ps at FF
-# on the final layouts of closure build 8 (runs/closure-build-8.rst), where
-# the top's derates act on the whole clock path of the budget's reference
-# register and of the slice's capture register. Their setup slack at SS is
-# too small for hold buffers at the top, so the slice repairs hold from
-# eg_ready 40 ps beyond the sign-off constraint, on its short paths only.
+# At the top, the path from each egress port's ready input to the slice's
+# eg_ready has too little setup slack at SS for the hold buffers that FF
+# would need there, and the top's derates act on the whole clock path of the
+# budget's reference register and of the slice's capture register. The
+# slice therefore repairs hold from eg_ready 40 ps beyond the sign-off
+# constraint, on its short paths only, which its timing view then carries.
 set_input_delay {*}$core -min -40 [get_ports eg_ready]

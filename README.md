@@ -20,8 +20,10 @@ scan hop (`u_regs/data[25]` QN straight to `u_regs/data[12]/SI`, between
 two leaves 36.9 ps apart) in func, shift, capture and mbist. Setup passes
 with +3.6 ps, port skew with 46.46 ps against 47.15 ps, and slew with
 317.3 ps against 320 ps. The machine that held that build was replaced
-before the layout could be kept, and closure build 11
-(runs/closure-build-11.rst) lays the same flow out again.
+before the layout could be kept. Closure build 11
+(runs/closure-build-11.rst) laid the same flow out again from an empty
+build and judged it by a whole run with the same result and figures; its
+picture is below.
 
 The last top layout whose whole sign-off run was read is closure build 8's
 (runs/closure-build-8.rst: RTL of bccdf42, top flow of commit c251fbc,
@@ -48,7 +50,10 @@ tree mends on closure build 8's slice, and its whole run recorded setup
 -1.0 ps and hold -31.5 ps as its worst figures before its machine was
 replaced; the items behind them and the verdict were not read. Closure
 build 10 placed the top on the new slice views and reached global route
-before its machine was replaced. Our drop check `make spread-drop` read
+before its machine was replaced, and closure build 11 placed it again
+(setup -397.8 ps with ideal clocks, 69.1% utilization, as before); its
+tree, route and whole run did not fit in the session on this machine,
+whose detailed route of the slice took 323.6 minutes against 106.5. Our drop check `make spread-drop` read
 1.81% on VDD and 1.77% on VSS at the slice pins beside the spine against
 1.6% on closure build 7's top, an estimate on typical-only SRAM power. The
 chip's scan, MBIST, SVF and STIL simulations and the MBIST power comparison
@@ -81,7 +86,7 @@ measured the figure yet.
 | four planes at full rate, all slices | at least 1085 Gb/s | 1085 Gb/s | top bench `+test=workload +seed=1`, RTL (commit 2048666) |
 | slice size | about 22,000 cells (bar 66,000) | 35,595 cells synthesized, 40,569 placed and routed | whole slice run of runs/closure-build-6.rst |
 | top's own size | about 15,000 cells (bar 45,000) | 35,722 cells, 27,147 without buffers, inverters and ties | top synthesis of commit a3fb3b1 (`scripts/cell_count.py`) |
-| slice setup and hold, every mode, SS and FF, extracted | no negative slack | setup +3.6 ps at SS; hold -0.13 ps at FF on 1 scan hop in func, shift, capture and mbist (not met) | whole slice run of runs/closure-build-10.rst (`make signoff-run-slice`; the layout and report were lost with the machine, the figures were read before) |
+| slice setup and hold, every mode, SS and FF, extracted | no negative slack | setup +3.6 ps at SS; hold -0.13 ps at FF on 1 scan hop in func, shift, capture and mbist (not met) | whole slice runs of runs/closure-build-10.rst and runs/closure-build-11.rst (`make signoff-run-slice`) |
 | top setup and hold, extracted | no negative slack | setup -48.9 ps at SS on 5 plane inputs (-50.2 ps in capture); hold -41.5 ps at FF (989 endpoints), -28.8 ps at TT and -13.2 ps at SS on the slices' eg_ready inputs; 65 of 84 slack items pass. Flat across both levels: setup -48.7 ps at SS in capture, hold -37.7 ps at FF (not met) | whole top run (as far as it had reported) and `make flat-timing` in runs/closure-build-8.rst |
 | slice outline | 3:2 at 52% | 129.600 x 194.940 um, 52.0% planned, 55.0% routed | runs/closure-build-6.rst |
 | SLVT share | at most 32% of cells | slice 12.0%; top with its slices 12.2% | `make slvt-share` in runs/closure-build-8.rst |
@@ -90,7 +95,7 @@ measured the figure yet.
 | mutants caught, slice | 85% of 30, 70% of 20 | 96.7% of 30, 85% of 20 | `signoff run --only design,bench,mutants` on the benches of commit 6ed534e (runs/closure-build-7.rst) |
 | mutants caught, top | 85% of 30, 70% of 20 | 28 of 30, 18 of 20 | whole top run of runs/closure-build-7.rst |
 | coverage, lines and branches | 90% | slice 100% of lines, 98.4% of branches; top 99.6% of lines, 98.0% of branches | slice: `signoff run --only coverage` on the benches of commit 6ed534e; top: whole top run (runs/closure-build-7.rst) |
-| clock tree, skew at port registers | 5% or 30 ps | slice 46.46 ps at SS against 47.15 ps (`u_arrival/update_first[4]`, passes); top, closure build 8: 207.1 ps at SS and 117.6 ps at FF on 3 of 1,131 port registers, plane 0 capture registers behind an early split copy (not met) | slice: sign-off in runs/closure-build-10.rst; top: `make clock-measure` in runs/closure-build-8.rst |
+| clock tree, skew at port registers | 5% or 30 ps | slice 46.46 ps at SS against 47.15 ps (`u_arrival/update_first[4]`, passes); top, closure build 8: 207.1 ps at SS and 117.6 ps at FF on 3 of 1,131 port registers, plane 0 capture registers behind an early split copy (not met) | slice: sign-off in runs/closure-build-11.rst; top: `make clock-measure` in runs/closure-build-8.rst |
 | clock-pin slew at TT | at most 60 ps | slice 24.3 ps by sign-off; top 39.5 ps on clk and 12.4 ps on tck by `scripts/clock_measure`, and every clock-pin slew item of sign-off passes | slice: runs/closure-build-6.rst; top: runs/closure-build-5.rst |
 | static IR drop | 0.8% slice, 1.6% top | slice 0.53% (3.34 mV, an estimate); top, with each slice pin drawing by the slice's own current map, 1.81% on VDD and 1.77% on VSS at the slice pins beside the spine and 1.30% and 1.37% at the top's cells (not met, an estimate); the sign-off command reads 2.18% and 2.21% at the slices, where its model puts each slice's current (tool row, see signoff/pending) | slice: runs/closure-build-6.rst; top: `make spread-drop` and the whole top run in runs/closure-build-7.rst |
 | slice power on the workload | estimate | 82.8 mW at SS | runs/closure-build-8.rst |
